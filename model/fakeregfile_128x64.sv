@@ -1,0 +1,51 @@
+// Simulation model of the 128x64 two-port register file macro, with the pins of its LEF and Liberty.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [0:127];
+  logic [6:0] write_addr_q;
+  logic write_done_q;
+  time write_time_q;
+  logic [6:0] read_addr_q;
+  logic read_done_q;
+  time read_time_q;
+
+  // WRITE PORT
+  always @(posedge wclk) begin
+    write_done_q <= wen_in;
+    write_addr_q <= waddr_in;
+    write_time_q <= $time;
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // READ PORT
+  always @(posedge rclk) begin
+    read_done_q <= ren_in;
+    read_addr_q <= raddr_in;
+    read_time_q <= $time;
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // Both ports have settled by the falling edge, so a read and a write of one word on the same
+  // edge are found here in any order of evaluation. The macro gives no defined data then.
+  always @(negedge rclk) begin
+    if (read_done_q && write_done_q && read_time_q == write_time_q && read_addr_q == write_addr_q) begin
+      rdata_out <= 'x;
+      $error("fakeregfile_128x64 %m: word %0d read and written on one edge", read_addr_q);
+    end
+  end
+
+endmodule
