@@ -244,8 +244,16 @@ The cases where requests meet on one register, element or resource:
 Reset
 -----
 
-``rst_n`` and ``presetn`` each reset one clock domain. Each is asserted asynchronously and released
-on the second rising edge of its own clock after the pin rises.
+``rst_n`` resets the core domain, which is the spine's ``clk`` logic and all eight lanes, and
+``presetn`` resets the APB domain. Each pin is asserted asynchronously and goes through a
+synchronizer of two registers on its own clock. Counting the rising edges of that clock after the
+pin rises as R1, R2 and R3:
+
+- the synchronizer's output rises just after R2
+- every register of the domain takes its reset value on each edge up to and including R2
+- the first transfer on a port of that domain can complete on R3
+
+All eight lanes and the spine leave reset on the same R2.
 
 .. list-table::
    :header-rows: 1
@@ -253,26 +261,32 @@ on the second rising edge of its own clock after the pin rises.
 
    * - event
      - what is seen
-   * - ``rst_n`` low
+   * - ``rst_n`` falls
      - at once, without a clock edge: ``uop_ready``, ``ld_ready``, ``st_valid`` and every
-       ``fma_op_valid``, ``alu_op_valid``, ``fma_res_ready`` and ``alu_res_ready`` are 0. No
-       transfer completes on these ports. All instructions in flight are dropped. Register
-       contents in the banks are kept but are undefined for any register that was being written.
+       ``fma_op_valid``, ``alu_op_valid``, ``fma_res_ready`` and ``alu_res_ready`` are 0, and stay 0
+       until R2. No transfer completes on these ports on any edge while the synchronizer's output
+       is low. Micro-ops in the link, instructions in flight, and load and store beats inside the
+       block are dropped. ``CTRL``, ``ERROR`` and the counters return to their reset values. The
+       banks keep their contents, but a register that was being written is undefined.
    * - ``rst_n`` released
-     - ``uop_ready`` and ``ld_ready`` are 1 from the second ``clk`` edge after release. A micro-op
-       offered in that first cycle is taken.
+     - ``uop_ready`` and ``ld_ready`` are 1 from just after R2, so a micro-op or load beat offered
+       in the first cycle is taken on R3. ``st_valid`` and the pipe ports' valids and readies stay
+       0 until an instruction uses them.
    * - ``rst_n`` low, APB running
-     - APB keeps working. ``STATUS.CORE_RESET`` reads 1. An access to a register held in the core
-       domain completes in the ``pclk`` domain with ``pslverr = 1`` and read data 0, and a write
-       is dropped.
-   * - ``presetn`` low
-     - at once: ``pready`` and ``pslverr`` are 0, so no APB transfer completes. The core domain
-       runs on with the control values it last received.
+     - APB keeps working. ``ID`` and ``STATUS`` read normally, and ``STATUS.CORE_RESET`` is 1 from
+       two or three ``pclk`` edges after ``rst_n`` falls until two or three ``pclk`` edges after
+       R2. A core-domain access is refused with ``pslverr = 1`` and read data 0 as given in
+       :doc:`registers`, and a write has no effect.
+   * - ``presetn`` falls
+     - at once, without a clock edge: ``pready``, ``pslverr`` and ``prdata`` are 0, so no APB
+       transfer completes. An access in progress is abandoned. If it was a core-domain write, it
+       may or may not take effect.
    * - ``presetn`` low, core running
-     - instructions, chaining and data are unaffected. Counters in the core domain keep counting.
+     - micro-ops, chaining and data are unaffected. ``CTRL`` and ``ERROR`` keep their values and
+       the counters keep counting, because they are in the core domain.
    * - ``presetn`` released
-     - APB registers of the ``pclk`` domain hold their reset values, and the reset value of
-       ``CTRL`` is sent to the core domain. An access in the first cycle after release completes.
+     - an access whose setup phase is in the first ``pclk`` cycle after R2 ends on R4 or later,
+       with the wait states of :doc:`registers`.
 
 Scan
 ----

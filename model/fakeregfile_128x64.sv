@@ -18,6 +18,8 @@ module fakeregfile_128x64 (
   logic [6:0] read_addr_q;
   logic read_done_q;
   time read_time_q;
+  logic [63:0] read_data_q;
+  logic collision_q;
 
   // WRITE PORT
   always @(posedge wclk) begin
@@ -35,17 +37,19 @@ module fakeregfile_128x64 (
     read_addr_q <= raddr_in;
     read_time_q <= $time;
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      read_data_q <= mem[raddr_in];
     end
   end
 
   // Both ports have settled by the falling edge, so a read and a write of one word on the same
   // edge are found here in any order of evaluation. The macro gives no defined data then.
   always @(negedge rclk) begin
+    collision_q <= read_done_q && write_done_q && read_time_q == write_time_q && read_addr_q == write_addr_q;
     if (read_done_q && write_done_q && read_time_q == write_time_q && read_addr_q == write_addr_q) begin
-      rdata_out <= 'x;
       $error("fakeregfile_128x64 %m: word %0d read and written on one edge", read_addr_q);
     end
   end
+
+  assign rdata_out = collision_q ? 'x : read_data_q;
 
 endmodule
