@@ -1,0 +1,243 @@
+Model check of the chaining protocol
+====================================
+
+We checked the chaining protocol with two Murphi models before the scoreboard and the lane
+sequencer were written. The first holds the messages between the scoreboard and the lanes, the
+second one lane cycle by cycle. A short script then applies the lane's slot, arbitration and fill
+rules to full-length streams to find the collector depth. Every run below ended with no error.
+
+``make model`` runs all of it outside CI (``include model/model.mk``). It needs Debian's
+``rumur`` package, compiles the generated C with ``cc -O2 -mcx16 -std=c11`` and runs every model on
+4 threads with a 300 s limit, past which the run fails. A run that finds an error leaves its
+counterexample in ``build/model/<run>.log``. The whole target takes about 4.5 minutes, most of it
+in the two message runs and in compiling the generated C.
+
+Message model
+-------------
+
+``model/murphi/vrf_chain_messages.m`` holds the scoreboard and two lanes at element level.
+
+- Scoreboard: micro-ops drawn nondeterministically, in-order issue, hold on a busy port, WAW and
+  WAR, two entries per port, instance numbers modulo 4 (starting at 3, so they wrap early), chain
+  tags, and a done mask per entry and lane.
+- Broadcast: each lane takes the micro-ops in order, with its own arbitrary delay.
+- Lanes: one active and one queued instruction per port, tag resolution on arrival to writer
+  active, writer queued or complete, the pointer update on writer completion, read streams that
+  take element ``j`` only when each chained source allows it, write streams that never run ahead of
+  their own operands, and done pulses that return with arbitrary delay.
+- Errors: a third instruction at a lane port, a done for a port with nothing in flight, a tag that
+  resolves to the wrong writer or to complete before its writer completed, and an active pointer to
+  a writer other than the one completing.
+- Checks: every element a reader takes was written by the writer that is architecturally last
+  before the reader, writers of one register complete in issue order in every lane, every
+  scoreboard entry not yet reported by a lane is on its way to that lane, in it, or has its done
+  pulse on the way back, a held micro-op always names such an entry, the lanes still hold nothing
+  that the scoreboard has retired when it issues past a WAW or WAR, and no state is stuck before the
+  whole program has finished.
+
+Two runs cover the sizes that fit in five minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - micro-ops
+     - elements per lane
+     - draw
+     - states
+     - time
+   * - ``messages_p2``
+     - 2
+     - 0 to 2 (vl 1 or 4)
+     - all units, FMA ``vc = vb``, ALU ``vb = va``
+     - 2,116,841
+     - 61 s
+   * - ``messages_p3``
+     - 3
+     - 0 or 1 (vl 1 or 2)
+     - FMA, LOAD and STORE, FMA ``vb = vc = va``, FMA and STORE at full length
+     - 3,206,350
+     - 111 s
+
+Registers are a scalarset of two. What the cuts leave out:
+
+- Three micro-ops with two elements per lane, and four micro-ops at any size. The three-op draw
+  with every unit was past 9 million states at five minutes and was stopped.
+- An ALU in the three-op run. At this level it behaves as the FMA on other ports.
+- Groups, banks and the bypass, which are the lane model's.
+- A port holding more than two writers in a lane, so instance numbers are never reused while an old
+  one is still in a lane. The model shows that the two in flight are always told apart.
+
+Lane model
+----------
+
+``model/murphi/vrf_lane_cycle.m`` is one lane, one clock cycle per rule.
+
+- Size: four registers (two groups, eight elements each), the frame counter starting at each of
+  the four phases, collectors of ``COLLECTOR_DEPTH`` elements, pipes of latency 2 with four
+  entries, write buffers of two groups, 12 load credits, and the E12 hold (a first element is not
+  presented before 8 cycles after the lane micro-op register).
+- Streams: FMA a and b, ALU a and store, with their slots, per-slot arbitration, the spare-cycle
+  rule, the fill rule, drop and re-read, the bypass compare and take-into-collector, chained waits
+  on committed groups with the writer's element count, and the pointer update on writer
+  completion.
+- Stalls: in each run up to two bursts of 1 or 5 cycles, each on any of FMA operand ready, ALU
+  operand ready, store ready, FMA result valid and ALU result valid, starting in any cycle.
+- Scenarios: ten short programs, which the bench cases below carry to full length.
+- Checks: each element read from a bank or taken from a result port register was written by the
+  writer that is architecturally last before the reader, no macro word is read on its write edge,
+  no write buffer or load buffer overflows, writers of one register complete in issue order, every
+  stream finishes within 90 cycles, and with ``RATE_CHECK`` an unstalled FMA or ALU presents one
+  element per cycle once it has started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``COLLECTOR_DEPTH``
+     - full-rate check
+     - states
+     - time
+   * - ``lane_depth4``
+     - 4
+     - off
+     - 620,127
+     - 9 s
+   * - ``lane_depth8``
+     - 8
+     - on
+     - 541,450
+     - 8 s
+
+It leaves out FMA c and ALU b (they add slots 1 and 2 but no new rule), store credits, more than
+two stall bursts, pipe latencies other than 2 (the depth sweep covers 2 to 19), and the timing of
+the first element against E12 under contention, which no assertion checks.
+
+We made sure that the interesting states are reached. With an error put in at each of them, the
+model reaches a lost bypass while a one-group writer waits behind the queued writer (case 4), a
+dropped group and a lost slot. With the pointer update on writer completion removed, the model
+fails at once.
+
+Rules the models had to fix
+---------------------------
+
+The protocol left some choices open. The models use these, and the RTL must do the same.
+
+- A scoreboard entry is freed in the cycle its last done pulse arrives. A micro-op held on that
+  entry issues in the next cycle.
+- A tag resolved in the cycle its writer completes sees the completion (pointer complete, or
+  active for a writer that was queued).
+- A chained stream starts on the bypass. It moves to bank reads, starting at the group of its next
+  element, when its collector is full, when its writer has already moved that element past the
+  result port register, when its next element is at or beyond the writer's element count, or when
+  its pointer becomes complete. It does not return to the bypass.
+- A stream on a queued writer takes nothing from the bypass and reads only groups at or beyond
+  ``ceil(nw/4)`` of that writer.
+- The fill rule counts as "elements the port can take" the smaller of 2 and the elements now in
+  the collector.
+- A slot tie (equal elements buffered) goes to the lower stream in the order FMA a, FMA b, FMA c,
+  ALU a, ALU b, store.
+- A write port accepts results only for its active instruction, so the queued writer waits for the
+  active one's last group to be written.
+- A group leaves its write buffer at its write edge. Result ready in the slot cycle already counts
+  that room, while readers see the group committed only from the next cycle.
+
+Counterexamples
+---------------
+
+**Held on a finished entry.** FMA v0 with vl 0 then a second FMA to v0. Both lanes reported the
+first one, but it stayed in its entry until a later step, and the second was held with no hazard
+left. It is only a one-cycle lag, but it makes the hold rule depend on when the entry is freed. Decision:
+the entry is freed in the cycle of its last done pulse (see above). Bench case B7.
+
+**Depth 4 loses full rate.** FMA v1 = v0 and ALU v2 = v0, started one cycle apart on the even
+bank. In the spare cycle FMA a holds four elements, so its second group fails the fill rule. It is
+asked for in the next FMA a slot with two elements left and lands on the edge where the port wants
+its next element, so one cycle passes without an element. The lane model fails its full-rate check at depth
+4. Decision: the depth comes from the sweep below. Bench case B4.
+
+**Write buffer room released late.** With two groups of write buffer and room counted until the
+group shows as committed, the lone ALU at frame phase 2 has a write stream span of 33. Results come
+one per cycle, a completed group can wait up to four cycles for its slot, and the element in the
+result port register counts against the room. The chain then reaches 34. Decision: a written group
+frees its room at the write edge (see above), which brings every case of the sweep to 32 at depth 8
+with two groups. Bench case B6.
+
+**Depth 7 is one short.** At depth 7 the fill rule still skips a slot in some phases, which gives
+spans of 33 (lone ALU), 34 (lone FMA) and 35 (chain). Depth 8 is the least that gives 32
+everywhere, which leaves no margin inside the allowed 4 to 8. Bench case B5.
+
+Collector depth
+---------------
+
+``model/collector_depth.py`` applies the lane model's slot, arbitration, fill, bypass and write
+rules to full-length streams (32 elements per lane) with no stalls, for each frame phase at the
+start, pipe latencies 2 to 19, and three cases: the lone ALU, the lone FMA, and the chain LOAD ->
+FMA -> ALU -> STORE with the micro-ops arriving one cycle apart. It prints the worst span over the
+four phases for depths 4 to 8 and the least depth at which every stream spans 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - depth 4
+     - depth 5
+     - depth 6
+     - depth 7
+     - depth 8
+   * - lone ALU, any latency
+     - 60
+     - 47
+     - 35
+     - 33
+     - 32
+   * - lone FMA, any latency
+     - 60
+     - 51
+     - 38
+     - 34
+     - 32
+   * - chain, latency 2 to 19
+     - 60
+     - 51
+     - 40 to 44
+     - 32 to 35
+     - 32
+
+The sweep gives ``COLLECTOR_DEPTH = 8``. It runs in about 3 s.
+
+Bench cases
+-----------
+
+Each case names the micro-ops in issue order, with vl for all eight lanes. Data is checked against
+a reference that runs the micro-ops one at a time.
+
+- B1, reader longer than its writer: LOAD v1 (vl 8), then ALU v2 = v1 + v3 (vl 256) chained.
+  Repeat with the LOAD at vl 0, 1, 3 and 33. Every lane must finish, and elements past the LOAD
+  keep their old values.
+- B2, writer with no element in a lane: LOAD v1 (vl 1), then FMA v2 = v1 * v1 + v1 (vl 256).
+  Lanes 1 to 7 get no LOAD element and must not wait.
+- B3, two readers on one bank slot: FMA v1 = v0 * v0 + v0 (vl 48), then ALU v2 = v1 + v0
+  (vl 256), issued back to back, with FMA result valid held low for 5 cycles after the first
+  result and again for 1 cycle later.
+- B4, FMA and ALU one cycle apart: FMA v1 = v0 * v0 + v0 and ALU v2 = v0 + v0 (vl 256), offered on
+  consecutive cycles, at each of the four frame phases (0 to 3 idle cycles after reset). Every
+  operand stream must span 32 cycles. Repeat with a STORE of v0 offered in the next cycle.
+- B5, full chain at each phase: LOAD v1, FMA v2 = v1 * v3 + v4, ALU v5 = v2 + v6, STORE v5 (vl
+  256), at pipe latencies 2 and 19 and each of the four frame phases. ``FIGURE chain_cycles`` must
+  be 32.
+- B6, write buffer at full rate: ALU v3 = v1 + v2 (vl 256) with pipe latency 2, at each of the
+  four frame phases. ``alu_res_ready`` must stay 1 from the first result to the last.
+- B7, issue right after the last done: FMA v0 = v0 * v0 + v0 (vl 0), then FMA v0 = v1 * v1 + v1
+  (vl 256). The second micro-op must issue in the cycle after the first one's last done pulse.
+- B8, reader chained to a queued writer: FMA v2 = v0 * v0 + v0, FMA v1 = v0 * v0 + v0, ALU v3 =
+  v1 + v1, then FMA v0 = v2 * v2 + v2 with vl 32 (one group per lane), the others at vl 256. ALU
+  operand ready is held low for 5 cycles after its first element (so it loses the bypass) and FMA
+  result valid for 5 cycles while the ALU still reads. The ALU must see only the second FMA's
+  results and must finish.
+- B9, back-to-back loads with a partial last group: LOAD v0, LOAD v1 and LOAD v2 at vl 232
+  (29 elements per lane), with ``ld_valid`` 1 every cycle. ``ld_ready`` must fall before any lane
+  holds more than 12 entries, and every element must land.
+- B10, read before write: LOAD v0 (vl 256), then FMA v0 = v0 * v0 + v0 chained, then STORE v0.
+  The FMA must read each element before it is overwritten, and the STORE must see the FMA's
+  results.
