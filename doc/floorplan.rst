@@ -1,0 +1,199 @@
+Lane floorplan
+==============
+
+The lane partition ``vrf_lane`` is a tall rectangle of 122 by 134 um with its two banks as rows
+of macros along the top and bottom edges and the logic in the band between them. In the lane's own
+frame, x = 0 is the inner edge, which faces the spine and carries the spine pins, and x = 122 um
+is the outer edge, which carries the pipe pins. The top places the lane as it is (``R0``) on the
+right of the spine and mirrored (``MY``) on the left.
+
+The scripts are ``flow/vrf_lane/floorplan.tcl`` (outline, macros, taps, pins) and
+``flow/vrf_lane/setup.tcl`` (its sizes and the grid's straps). They find the macros by their
+master and read bank, row and column from the instance names that the RTL gives them.
+
+Outline
+-------
+
+We sized the core for 53% starting utilization, counting standard cells and macros over the core.
+The plan's estimate was 25,000 cells of about 4,200 um2, and the 16 macros of 8.36 by 33.6 um take
+4,494 um2, so the core needs about 16,400 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - um
+     - note
+   * - die
+     - 122 x 134
+     - 16,348 um2
+   * - core
+     - 120.96 x 132.84
+     - 2,240 sites of 0.054 um by 492 rows of 0.27 um, 16,068 um2
+   * - core margin
+     - 0.54 left, 0.50 right, 0.81 bottom, 0.35 top
+     - the core snaps to whole sites and rows
+   * - macro row
+     - 106.88 x 33.6
+     - 8 x 8.36 + 4 x 10
+   * - side strips beside a macro row
+     - 7.02 inner, 7.06 outer
+     - routing to the band's corners, with short rows
+   * - logic band
+     - 120.96 x 65.64
+     - y from 34.41 to 100.05 um
+
+The first synthesis of the lane RTL gave 23,772 cells (7,167 flops, 1,054 clock gates and the 16
+macros) with a standard-cell area of about 4,060 um2. With the macros and the tap cells the
+floorplan starts at 54.5%. The scan flops and the placement's buffers bring it to 59% after
+placement, with 25,478 standard cells besides the taps.
+
+Macros
+------
+
+Each bank is one row of eight macros. Bank 0 (even groups) lies along the top edge and bank 1
+(odd groups) along the bottom edge. The macros have all their signal pins on one long edge, with
+read data and the addresses at one end and the write mask at the other. The bottom row is flipped
+(``MX``) so that in both rows the read data end faces the band.
+
+A row is four pairs, one per element column, from column 0 at the inner edge to column 3 at the
+outer edge. The two macros of a pair are the two macro rows (h) of that column, so they share
+write data and address. Macro row 0 is mirrored and macro row 1 is not, so the pair's pins face
+each other across a 10 um channel and the pairs stand back to back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - bank
+     - y (um)
+     - h = 0
+     - h = 1
+   * - 0 (even)
+     - 100.05
+     - ``MY``
+     - ``R0``
+   * - 1 (odd)
+     - 0.81
+     - ``R180``
+     - ``MX``
+
+The left edge of column ``e``, macro row ``h``, lies at x = 7.56 + 26.72 e + 18.36 h um.
+
+The write mask pins are all tied high, since masking uses the write enables of the macro columns.
+Each macro gets one tie cell for its 64 mask pins, and that net is kept whole. Left to repair,
+every mask pin would get a tie cell of its own, 1,024 in all.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 40
+
+   * - ports
+     - count
+     - edge
+     - place
+   * - ``fma_*``, ``alu_*``
+     - 456
+     - outer (x = 122)
+     - M4 and M6, y from 35.41 to 99.05 um
+   * - ``spine_*``, ``scan_*``, ``scan_en``, ``test_mode``
+     - 205
+     - inner (x = 0)
+     - M4 and M6, y from 35.41 to 99.05 um
+   * - ``clk``
+     - 1
+     - inner (x = 0)
+     - M4, y = 67.2 um, the middle of the band
+
+The band edge on each side offers about 1,300 M4 and 990 M6 tracks, so neither edge is crowded.
+The pin placer orders the pins within their stretch by wire length. No pin lies beside a macro
+row, since the rows beside the macros are left for the macros' own wiring.
+
+Power grid
+----------
+
+The lane is fed over its whole area through its M6 straps, which are its supply pins. The top's
+M7 straps land on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps across the whole lane, band and macro rows alike
+   * - M5
+     - 0.12
+     - 1.8
+     - added straps over each macro, landing on its M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - straps to the lane's edges, the supply pins
+
+The M5 straps must cross the band as well as the macro rows. Without them the M1 and M2 rails of
+the band would have no path to the M6 pins. The lane's share of the static drop is 0.8%, which
+the grid has not yet been checked against.
+
+Taps are placed every 25 um along each row (``TAPCELL_ASAP7_75t_L``, also as end caps), so no
+cell is more than about 13 um from a tap against the limit of 30 um. The rows are cut around the
+macros, including the pin channels and the side strips.
+
+Signal routing uses M2 to M6. M1 holds the cells' pins and the rails.
+
+Clock plan
+----------
+
+``clk`` enters at the middle of the inner edge. The macros' clock pins hang behind the eight bank
+clock gates (read and write for each macro row of each bank), which sit on an early branch about
+50 ps ahead of the register tree, so the address and data registers meet the macros' 50 ps hold
+without delay cells. Synthesis adds about 1,050 clock gates of its own for the registers' enables.
+Their test enables are joined to ``scan_en`` when the flops are swapped for scan flops. The clock
+tree is not built yet, and the flow so far times the lane with ideal clocks.
+
+Port budgets
+------------
+
+The first lane budgets follow the top's port delays, counted from the mean clock arrival at the
+lane's registers. They will be set again once from flat timing of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - ports (``func``)
+     - max (ps)
+     - min (ps)
+     - reason
+   * - ``fma_*``, ``alu_*``
+     - 470
+     - -20
+     - 420 ps outside the top, about 40 ps of strip buffer and 10 ps of tap skew
+   * - ``spine_*``, scan ports
+     - 625
+     - 0
+     - 60% of the period outside the lane
+
+In ``shift`` every port has 4,000 ps on a 10 ns clock.
+
+Scan
+----
+
+After the floorplan every flop (``DFFHQNx``) is swapped for the ``SDFHx`` of its size under its
+own name. After global placement the flops are split into four horizontal strips of equal count,
+one chain each, and each strip is walked in 4 um columns from the inner edge outwards. ``SDFHx``
+has only an inverted output, so every chain inverts at each flop. A chain starts at
+``scan_in[k]`` and ends at ``scan_out[k]``, which the RTL ties low until then.

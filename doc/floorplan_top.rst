@@ -1,0 +1,220 @@
+Top floorplan
+=============
+
+The top level places the eight lane partitions as four mirrored pairs along a vertical spine.
+Lanes ``2p`` (left, mirrored ``MY``) and ``2p+1`` (right, ``R0``) form pair ``p``, counted from
+the top edge. Each lane turns its inner edge (spine pins) to the spine and its outer edge (pipe
+pins) to the die's long edge. The spine holds the top's own logic, and the top strip holds the
+ports of the top edge with their input registers.
+
+The scripts are ``flow/sempach_vrf/floorplan.tcl`` (outline, lanes, keep-out, pins),
+``pdn.tcl`` (grid) and ``clock.tcl`` (trunk). They find the lanes by query, so no instance name is
+written into them.
+
+Outline
+-------
+
+The die is 284 by 584 um, about 2.06 to 1. We built it up from the lane outline (122 by 134 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - across (x)
+     - um
+     - use
+   * - side strip, twice
+     - 5
+     - port buffers of the pipe ports
+   * - lane, twice
+     - 122
+     - lanes of one pair
+   * - spine
+     - 30
+     - top's own logic, clock trunk, monitor
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - down (y)
+     - um
+     - use
+   * - top strip
+     - 24
+     - top-edge ports, their buffers, link, load and store input registers
+   * - pair, four times
+     - 134
+     - two lanes and the spine between them
+   * - channel, three times
+     - 6
+     - between pairs, no cells
+   * - bottom strip
+     - 6
+     - rows under the last pair
+
+This gives 2 x 5 + 2 x 122 + 30 = 284 um and 24 + 4 x 134 + 3 x 6 + 6 = 584 um. The lanes take
+130,784 of the 165,856 um2, so the lanes alone fill 79% of the die. The channels stay at 6 um, half
+of the 12 um allowed, because the lanes exchange nothing with each other across them.
+
+The rows fill the die except one row height (0.27 um) along the bottom edge, where the lowest rail
+would lie half outside the die and lose its vias. Lane origins are rounded to 0.192 um, the common
+step of the M4 to M7 tracks, so the lanes' pins stay on the top's tracks. The rows keep 1 um from
+every lane.
+
+Spine and strips
+----------------
+
+The spine is 30.064 um wide once the lanes are rounded (126.992 to 157.056 um). The top's logic
+may use the spine, the top strip, the side strips and the bottom strip. The rows that cross a
+channel are cut back to the side strips and the spine, so no cell can stand beside a lane between
+two pairs. The side strips hold one
+buffer for each pipe port, between the die edge and the lane pin that the port serves.
+
+Monitor keep-out
+----------------
+
+The power team's monitor takes 15 by 15 um of the spine, 5 um from its left edge and centred on
+the channel below pair 1 (the second pair). As placed, it spans x = 131.992 to 146.992 um and
+y = 275.5 to 290.5 um. It has routing blockages on M1 to M5 and a placement blockage. The grid
+cuts its M1 and M2 rails there, so the placement blockage reaches two rows (0.54 um) further up and
+down, or cells next to it would lose one supply.
+
+The broadcast, load and store buses for pairs 2 and 3 pass the monitor on M7 across the whole
+spine width and on M3 and M5 in the 10 um to its right. That is about 690 wires against about 950
+tracks.
+
+Pins
+----
+
+Every ``fma_*`` and ``alu_*`` port sits on the die's long edge at the height and on the layer
+(M4 or M6) of the lane pin that it serves, so its wire runs straight across the side strip. The
+456 pipe pins of a lane therefore lie within that lane's logic band, 3,648 in all.
+
+The other 1,287 ports are on the top edge, on M5 and M7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - count
+     - place on the top edge (x, um)
+   * - ``clk``
+     - 1
+     - above the spine centre, on M7
+   * - ``ld_*``
+     - 514
+     - 0 to 117
+   * - ``st_*``
+     - 514
+     - 167 to 284
+   * - ``uop_*``, APB, ``pclk``, resets, scan, ``test_mode``
+     - 258
+     - 67 to 217
+
+Power grid
+----------
+
+The cells of the spine and strips take M1 and M2 rails and M5 and M6 straps. These stop at the
+lanes and at the keep-out. Above them M7, M8 and M9 cover the whole die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 58
+
+   * - layer
+     - width
+     - pitch per rail
+     - role
+   * - M5
+     - 0.12
+     - 2.16
+     - rails to M6 in the spine and strips
+   * - M6
+     - 0.288
+     - 4.32
+     - spine and strips to M7
+   * - M7
+     - 0.544
+     - 10
+     - joins the lanes' M6 supply pins and the M6 straps
+   * - M8
+     - 1.6
+     - 10
+     - sideways spread from the bumps
+   * - M9
+     - 1.6
+     - 10
+     - bump layer, supply pins of the top
+
+On M7 to M9 the two rails are 5 um apart. VDD's M8 and M9 straps pass through x, y = 17 + 50n um
+and VSS's through 42 + 50n um, which are the bump sites, one every 50 um in each direction for
+each rail (72 for VDD and 55 for VSS). We feed each bump at three points 6 um apart along its M9
+strap, across the width of a 16 um pad, because a single point per bump overstates the drop at
+a real pad. Sign-off takes these points as its sources.
+
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to M9 a cut pitch of
+0.114 um, because the default via arrays break the cut spacing rules there. M8 and M9 have no
+resistance in the platform, so any drop analysis in the flow needs ``set_layer_rc`` for them
+first. The straps of M8 and M9 are 1.6 um, below the 1.805 um at which the rules ask for two cuts
+a via. They widen toward the 2 um limit if the drop check asks for it.
+
+Clock trunk
+-----------
+
+``clk`` enters at the top edge above the spine. A root buffer in the top strip drives a trunk
+that runs down the spine in the 10 um to the right of the keep-out (x = 152 um), with a buffer at
+most every 75 um, to a centre level with the monitor (y = 283 um). From the centre, two branches of
+two stages reach a point between pairs 0 and 1 (y = 423 um) and one between pairs 2 and 3
+(y = 143 um). Each of these drives the taps of its two pairs, 70 um away, at the pair's middle on
+the spine centre line. Every tap is three equal stages of 70 um from the centre, so the four taps
+agree by construction. A trunk from the top edge straight down would put pair 3 about 125 ps after
+pair 0 at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - buffer
+     - place (x, y um)
+     - drives
+   * - ``clock_root``
+     - 142.0, 572.0
+     - trunk
+   * - ``clock_trunk_1`` to ``_3``
+     - 152.0, 499.8 / 427.5 / 355.3
+     - trunk
+   * - ``clock_center``
+     - 152.0, 283.0
+     - both branches
+   * - ``clock_upper_middle``, ``clock_upper_branch``
+     - 152.0, 353.0 / 423.1
+     - taps 0 and 1
+   * - ``clock_lower_middle``, ``clock_lower_branch``
+     - 152.0, 213.0 / 142.9
+     - taps 2 and 3
+   * - ``clock_tap_0`` to ``_3``
+     - 142.0, 493.0 / 353.1 / 212.9 / 73.0
+     - the pair's two lane clock pins
+
+All are BUFx12f cells, fixed and kept from resizing. Each tap already drives its two lane clock
+pins. The spine's registers stay on the root net until the tree stage, which will:
+
+- give each register the tap of the pair beside it, and the top strip's registers the tap of
+  pair 0,
+- build a tree below each tap with ``clock_tree_synthesis -clk_nets`` naming the four tap nets, so
+  that the trunk is not buffered again,
+- balance each tap's registers to the lanes' own insertion delay, which the lane's timing view
+  gives, rather than to zero,
+- report the arrival at the four taps, which must agree within 10 ps at SS and at FF.
+
+Scan
+----
+
+The top's flops become scan flops after the floorplan, as in the lane, and are stitched after
+global placement. Chains 32 to 35 take the ``clk`` flops in four stretches from the top edge down,
+and chain 36 takes the ``pclk`` flops. The second stage of every synchronizer follows its first
+stage directly, so no chain ends on a first stage and the first stage feeds nothing else. The
+reset synchronizers keep their flops with an asynchronous clear and are on no chain. Chains 0 to
+31 belong to the lanes and pass from the top edge straight to their lane.

@@ -1,0 +1,32 @@
+# DESIGN
+set design sempach_vrf
+set func_sdc constraints/sempach_vrf_func.sdc
+set macro_lefs [list $env(LANE_LEF)]
+# The register file's Liberty is read only for the constraints that name it inside the lanes.
+set macro_libs [list $env(LANE_LIB) $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+# OUTLINE
+set die_width 284.0
+set die_height 584.0
+set side_strip 5.0                     ;# pipe port buffers along each long edge
+set top_strip 24.0                     ;# top-edge ports, their buffers and input registers
+set channel 6.0                        ;# between pairs
+set lane_step 0.192                    ;# common step of the M4 to M7 tracks
+set row_halo 1.0                       ;# rows kept back from the lanes
+set tap_distance 25
+
+# MONITOR KEEP-OUT
+set monitor_size 15.0
+set monitor_inset 5.0                  ;# from the spine's left edge
+set monitor_layers {M1 M2 M3 M4 M5}
+
+# PINS AND LAYERS
+set signal_layers M2-M7
+set pin_depth 0.5
+
+# CLOCK TRUNK
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_step 75.0                    ;# longest wire between trunk buffers
+
+# PLACEMENT
+set place_density 0.55

@@ -1,0 +1,145 @@
+source flow/lib/common.tcl
+open_stage global_place
+
+set chip [ord::get_db_block]
+set dbu [$chip getDbUnitsPerMicron]
+
+# DOMAINS
+# A flop belongs to the clock port that its clock pin reaches back to, through clock gates and the
+# trunk buffers.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set domain_flops [dict create clk {} pclk {}]
+foreach inst [$chip getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [$inst findITerm CLK]]
+  if {![dict exists $domain_flops $source]} {
+    utl::error FLW 60 "[$inst getName] is clocked from '$source'"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domain_flops $source [list $inst $x $y]
+}
+
+# ORDER
+# Chains 32 to 35 take the clk flops in four stretches of the spine from the top edge down, and
+# chain 36 takes the pclk flops. Each stretch is walked in bands of 4 um, left to right and back.
+# The second stage of a synchronizer follows its first at once, so that the first stage feeds
+# nothing but the second and no chain ends on it.
+proc walk {flops} {
+  set band [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set row [expr {-$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $inst $row $key]
+  }
+  set order {}
+  foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend order [lindex $flop 0]
+  }
+  set result {}
+  set seconds {}
+  foreach inst $order {
+    if {[regexp {^(.*sync)\.stage_2} [$inst getName] -> prefix]} {
+      dict set seconds $prefix $inst
+    }
+  }
+  foreach inst $order {
+    set name [$inst getName]
+    if {[regexp {^(.*sync)\.stage_2} $name -> prefix]} {
+      continue
+    }
+    lappend result $inst
+    if {[regexp {^(.*sync)\.stage_1} $name -> prefix] && [dict exists $seconds $prefix]} {
+      lappend result [dict get $seconds $prefix]
+      dict unset seconds $prefix
+    }
+  }
+  return [concat $result [dict values $seconds]]
+}
+
+set chains {}
+set core_flops [lsort -integer -decreasing -index 2 [dict get $domain_flops clk]]
+set per_chain [expr {([llength $core_flops] + 3) / 4}]
+for {set stretch 0} {$stretch < 4} {incr stretch} {
+  dict set chains [expr {32 + $stretch}] \
+    [walk [lrange $core_flops [expr {$stretch * $per_chain}] [expr {($stretch + 1) * $per_chain - 1}]]]
+}
+dict set chains 36 [walk [dict get $domain_flops pclk]]
+
+# STITCH
+# SDFH has only QN, so the chain inverts at every flop.
+dict for {chain flops} $chains {
+  set in_port [$chip findBTerm scan_in\[$chain\]]
+  set previous [$in_port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $chip scan_in_$chain]
+    $in_port connect $previous
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties the spine's scan outputs low. The port leaves that net, and a tie cell that then
+  # drives nothing is removed.
+  set out_port [$chip findBTerm scan_out\[$chain\]]
+  set tied [$out_port getNet]
+  if {$tied ne "NULL"} {
+    $out_port disconnect
+    set loads [llength [$tied getBTerms]]
+    foreach iterm [$tied getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+  }
+  set last [[lindex $flops end] findITerm QN]
+  set out_net [$last getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $chip scan_out_$chain]
+    $last connect $out_net
+  }
+  $out_port connect $out_net
+  utl::info FLW 61 "chain $chain: [llength $flops] flops"
+}
+
+foreach inst [$chip getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+    utl::error FLW 62 "[$inst getName] is on no chain"
+  }
+}
+
+save_stage scan_stitch

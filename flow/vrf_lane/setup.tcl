@@ -1,0 +1,33 @@
+# DESIGN
+set design vrf_lane
+set func_sdc constraints/vrf_lane_func.sdc
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib]
+
+# FLOORPLAN
+set die_area {0 0 122 134}
+set core_area {0.54 0.81 121.5 133.65}   ;# 2240 sites of 0.054 um by 492 rows of 0.27 um
+set macro_master fakeregfile_128x64
+set macro_pattern {g_bank\[([01])\]\.u_bank\.g_row\[([01])\]\.g_column\[([0-3])\]}   ;# bank 0 holds the even groups
+set pair_channel 10.0
+set tap_distance 25
+
+# PINS AND LAYERS
+set pin_layers {M4 M6}
+set signal_layers M2-M6
+
+# GRID
+# layer, width, spacing, pitch and offset of each strap set
+set core_straps {
+  M5 0.12 0.072 5.4 0.3
+  M6 0.288 0.096 5.4 0.513
+}
+set core_connects {{M1 M2} {M2 M5} {M5 M6}}
+set grid_pins M6
+set macro_straps {
+  M5 0.12 0.072 1.8 0.6
+}
+set macro_connects {{M4 M5} {M5 M6}}
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,53 @@
+include = "signoff/vrf_lane.limits.toml"
+design = "designs/vrf_lane.json"
+
+[files]
+synth = "build/vrf_lane/synth.v"
+def = "build/vrf_lane/final.def"
+gds = "build/vrf_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vrf_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vrf_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the lane's flops become scan flops after the floorplan and are stitched into four chains by location after global placement"
+
+# First lane budgets, counted from the mean clock arrival at the lane's registers.
+[[timing.port]]
+name = ["fma_*", "alu_*"]
+modes = ["func"]
+input_ns = [-0.02, 0.47]
+output_ns = [-0.02, 0.47]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = ["spine_*", "scan_*", "test_mode", "clk"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+against = "mean"
