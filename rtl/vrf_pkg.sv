@@ -15,7 +15,7 @@ package vrf_pkg;
   // COLLECTOR AND CREDIT SIZING
   localparam int COLLECTOR_DEPTH_DEFAULT = 8;
   localparam int LD_CREDITS = 12;                // load entries a lane can hold
-  localparam int ST_CREDITS = 12;                // store entries the spine holds for a lane
+  localparam int ST_CREDITS = 8;                 // store entries the spine holds for a lane
 
   // UNITS
   localparam logic [1:0] UNIT_FMA = 2'd0;
