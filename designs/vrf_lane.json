@@ -17,8 +17,18 @@
     "rtl/vrf_write_xbar.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.041667, "target_ns": 1.041667}],
-  "reset": {"port": "spine_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.041667,
+      "target_ns": 1.041667
+    }
+  ],
+  "reset": {
+    "port": "spine_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sempach_vrf_tb",
     "files": [
@@ -40,13 +50,24 @@
       "tb/sempach_vrf_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_lane_0"
+    "instance": "dut.u_lane_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/vrf_lane_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/vrf_lane_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
