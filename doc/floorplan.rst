@@ -197,3 +197,83 @@ own name. After global placement the flops are split into four horizontal strips
 one chain each, and each strip is walked in 4 um columns from the inner edge outwards. ``SDFHx``
 has only an inverted output, so every chain inverts at each flop. A chain starts at
 ``scan_in[k]`` and ends at ``scan_out[k]``, which the RTL ties low until then.
+
+Floorplan checks
+----------------
+
+``scripts/check_floorplan.tcl`` holds the placed DEF of a level, read with the platform's LEFs, and
+the flow's settings to the floorplan and scan targets. It prints one ``PASS`` or ``FAIL`` line with
+its figure for each check and exits with status 1 if any check fails. A figure that can't be read
+counts as a failure. The lane's check also reads the floorplan database, which only the router can
+open, so the script runs in the router. ``make check-floorplan-lane`` runs on every CI landing and
+``make check-floorplan-top`` by hand, because CI does not place the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check (lane)
+     - target
+   * - ``utilization``
+     - standard cells and macros of the floorplan database over its core, 53% within 3 points
+   * - ``die_shape``
+     - taller than wide
+   * - ``macro_rows``
+     - 16 macros, bank 0 along the top edge and bank 1 along the bottom edge, each within 1 um of it
+   * - ``macro_orientation``
+     - from the inner edge, ``MY``, ``R0`` in pairs along the top row and ``R180``, ``MX`` along the
+       bottom row
+   * - ``pipe_pins``
+     - every ``fma_*`` and ``alu_*`` pin on the outer edge, between the macro rows, on M4 or M6
+   * - ``inner_pins``
+     - every other signal pin (``spine_*``, ``clk``, scan and ``test_mode``) on the inner edge, between
+       the macro rows, on M4 or M6
+   * - ``scan_chains``
+     - 4 chains, each walked from ``scan_in[k]`` through the ``SI`` pins to ``scan_out[k]``, which
+       together hold every flop
+   * - ``routing_layers``
+     - the flow's signal layers lie within M1 to M6 and reach M6
+   * - ``layers_above``
+     - no pin and no signal wire above M6
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check (top)
+     - target
+   * - ``aspect_ratio``
+     - height over width between 1.8 and 2.2
+   * - ``lane_pairs``
+     - 8 lanes, found by the ``fma_op_valid`` port that each drives, with lane 2p (``MY``) left of lane
+       2p+1 (``R0``) in pair p from the top edge down, and the columns aligned
+   * - ``channels``
+     - every gap between pairs above 0 and at most 12 um
+   * - ``monitor_keepout``
+     - one 15 by 15 um box with routing blockages on each of M1 to M5, under a placement blockage, in
+       the spine, centred on the channel below pair 1, and no cell overlapping it
+   * - ``pipe_pins``
+     - every ``fma_*`` and ``alu_*`` pin on the long edge beside its lane, on the layer of the lane pin
+       that it serves and level with it within 0.01 um
+   * - ``top_edge_pins``
+     - every other signal pin on the top edge and inside the die
+   * - ``scan_chains``
+     - 37 chains, which pass the 32 lane chains and hold every flop of the top except the 4 stages
+       of the reset synchronizers
+   * - ``routing_layers``
+     - the flow's signal layers lie within M1 to M7 and reach M7
+   * - ``layers_above``
+     - no signal pin and no signal wire above M7
+
+The chains are followed through buffers and inverters, since repair may buffer a scan net.
+Every pin must also lie inside the die. The signal layers of the flow are M2 to M6 in the lane and
+M2 to M7 at the top, because M1 carries the cells' pins and rails.
+
+We keep one test of the check itself. ``make check-floorplan-damage`` writes a copy of the placed
+lane DEF with ``tests/cases/damage_lane_def.tcl``, which turns one macro from ``MY`` to ``R0``,
+moves ``fma_op_a[0]`` to the inner edge, takes one flop off its chain and adds one signal wire on
+M7. The check must end with status 1 and report ``macro_orientation``, ``pipe_pins``,
+``scan_chains`` and ``layers_above`` as failed.
+
+The check does not cover routed wires inside the keep-out, because nothing is routed when it runs,
+nor the order of the flops along a chain or the pin order within an edge.

@@ -346,7 +346,7 @@ its outer edge. Its inner edge has the ``spine_*`` ports, all in the ``clk`` dom
    * - ``spine_st_credit``
      - in
      - 1
-     - one pulse for each store entry the spine has freed. The lane starts with 12 credits.
+     - one pulse for each store entry the spine has freed. The lane starts with 8 credits.
    * - ``fma_*``, ``alu_*``
      - 
      - 

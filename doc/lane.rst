@@ -235,10 +235,11 @@ writer has everything committed. A group counts as committed on the edge after i
 register is loaded, which is the macro's write edge.
 
 A chained source reads group ``g`` from the bank when its pointer is complete, or when it is active
-and ``g`` is below the committed count or ``g >= ceil(nw / 4)``. With a queued pointer it never
-reads the bank. Groups past the writer's last one count as committed from the start, so a reader
-longer than its writer, or one in a lane where the writer has no element, never waits for elements
-that will not come. A writer's last partial group is committed when its write port completes.
+and ``g`` is below the committed count or ``g >= ceil(nw / 4)``. With a queued pointer it reads
+only groups with ``g >= ceil(nw / 4)``, where ``nw`` comes from the queued writer's micro-op.
+Groups past the writer's last one count as committed from the start, so a reader longer than its
+writer, or one in a lane where the writer has no element, never waits for elements that will not
+come. A writer's last partial group is committed when its write port completes.
 
 Bypass
 ------
@@ -249,10 +250,10 @@ result for its queued instruction. A result leaves it for the write buffer on th
 visible to the bypass for one cycle.
 
 When an operand port's instruction becomes active, each chained source starts in bypass mode if its
-pointer is queued, or if it is active and the writer has produced nothing and has ``nw > 0``.
-Otherwise it starts in bank mode. A source in bypass mode requests no bank reads. In every cycle it
-compares its register and the index of its next element against the result port register of its
-writer port, which must hold a valid result of the active instance. On a match:
+pointer is queued, or if it is active and the writer has produced nothing. Otherwise it starts in
+bank mode. A source in bypass mode requests no bank reads. In every cycle it compares its register
+and the index of its next element against the result port register of its writer port, which must
+hold a valid result of the active instance. On a match:
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +263,7 @@ writer port, which must hold a valid result of the active instance. On a match:
      - result goes to
    * - collector empty and the operand port register loads on this edge
      - the operand port register
-   * - otherwise, collector not full
+   * - otherwise, collector holds fewer than ``COLLECTOR_DEPTH`` elements before this edge
      - the collector
    * - collector full
      - nowhere. The source loses the bypass and changes to bank mode.
@@ -272,8 +273,12 @@ compare, so the bypass path is one compare, a two-level select and the port regi
 operand port registers (FMA a, b and c, ALU a and b, and store) are loaded from the bypass or the
 collector head in this one cycle.
 
+A source on a queued writer takes nothing from the bypass, because the result port registers hold
+the results of the active instances. It waits in bypass mode and starts taking results when its
+pointer becomes active, so it chains at full rate once its writer starts.
+
 A source in bypass mode also changes to bank mode when its next element index reaches the writer's
-``nw``, or when its pointer becomes complete. In bank mode it requests the group of its next
+``nw`` (at once for a writer with ``nw = 0``), or when its pointer becomes complete. In bank mode it requests the group of its next
 element with ``k`` counted from that element, so earlier elements of the group are not read again,
 and it never returns to the bypass within that instruction.
 
@@ -287,7 +292,8 @@ Write buffers
 -------------
 
 Each write port has a write buffer (``vrf_write_buffer``) of two groups, eight elements. Result
-``j`` of an instruction goes to column ``j mod 4`` of group buffer ``(j / 4) mod 2``. A group is
+``j`` of an instruction goes to column ``j mod 4`` of group buffer ``(j / 4) mod 2``, and the
+oldest group buffer returns to 0 when the instruction retires. A group is
 ready when it has four elements, or when it holds the instruction's last element. In the write
 port's slot the oldest ready group is written to the bank of its group's parity, with the write
 enables of the columns it holds.
@@ -316,7 +322,7 @@ Store entries
 
 A STORE sends ``beats`` entries on ``spine_st_valid`` and ``spine_st_data``, one cycle each. The
 first ``n(k)`` carry elements 0 to ``n(k) - 1``, and a last entry beyond them carries 0. The
-lane starts with ``ST_CREDITS`` (12) credits, spends one on every entry and gets one back on every
+lane starts with ``ST_CREDITS`` (8) credits, spends one on every entry and gets one back on every
 ``spine_st_credit`` pulse.
 
 Completion

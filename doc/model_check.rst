@@ -132,7 +132,10 @@ The protocol left some choices open. The models use these, and the RTL must do t
   result port register, when its next element is at or beyond the writer's element count, or when
   its pointer becomes complete. It does not return to the bypass.
 - A stream on a queued writer takes nothing from the bypass and reads only groups at or beyond
-  ``ceil(nw/4)`` of that writer.
+  ``ceil(nw/4)`` of that writer. It starts on the bypass like any chained stream and waits there,
+  so it takes the writer's results from the first one once the writer becomes active. It moves to
+  bank reads while the writer is queued only when its next element is at or beyond ``nw``, which
+  for a stream that has taken nothing means ``nw = 0``.
 - The fill rule counts as "elements the port can take" the smaller of 2 and the elements now in
   the collector.
 - A slot tie (equal elements buffered) goes to the lower stream in the order FMA a, FMA b, FMA c,
@@ -141,6 +144,27 @@ The protocol left some choices open. The models use these, and the RTL must do t
   active one's last group to be written.
 - A group leaves its write buffer at its write edge. Result ready in the slot cycle already counts
   that room, while readers see the group committed only from the next cycle.
+
+The RTL against the models
+--------------------------
+
+The RTL follows every rule above. It differs from the lane model in these points, which no model
+run covers:
+
+- The bank write register adds an edge between the write slot and the macro write edge. A group
+  is counted as committed on the macro write edge, so readers see it two cycles after the slot
+  cycle instead of one, and a write port retires and starts its queued instruction two cycles
+  later than in the model. Both only delay chained bank reads and back-to-back instructions on one
+  port. The chain of the depth sweep takes every chained element from the bypass, so the spans do
+  not change.
+- A landing group is checked against the collector count before the landing edge, and an element
+  that the port takes on that edge is not counted as gone. In the same way a bypassed element goes
+  into a full collector only if the collector holds fewer than ``COLLECTOR_DEPTH`` elements before
+  the edge. The model counts the element leaving. The RTL therefore drops a group or loses the
+  bypass in some cycles after a stall where the model does not, which costs only re-reads. With
+  both rules changed to the RTL's, the sweep still gives 32 at depth 8 for every case and latency.
+- A stream whose group is being dropped makes no request in that cycle, so the slot can go to the
+  other stream. The model lets it win the slot and then discards the request.
 
 Counterexamples
 ---------------

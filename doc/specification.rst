@@ -42,8 +42,18 @@ take their operands from the result ports before the banks are written.
      - function
    * - ``vrf_lane_seq``
      - lane micro-op queues, the six read and three write streams, frame counter, chaining checks
+   * - ``vrf_lane_stream`` (x6)
+     - fill state of one read stream, bypass or bank mode, chained group check, read request
+   * - ``vrf_lane_arbiter``
+     - read slot arbitration, bank read requests, groups in flight, landing and drop
+   * - ``vrf_lane_load_queue``
+     - ``LD_CREDITS`` load entries waiting for their LOAD
    * - ``vrf_bank`` (x2)
      - eight macro wrappers, row select on read data, write enables per element column
+   * - ``vrf_sram_128x64`` (x8 per bank)
+     - wrapper of one ``fakeregfile_128x64`` macro
+   * - ``vrf_clock_gate`` (x4 per bank)
+     - wrapper of one clock gate cell
    * - ``vrf_read_xbar``
      - rotating crossbar from the two banks to the six collectors
    * - ``vrf_collector`` (x6)
@@ -62,8 +72,13 @@ take their operands from the result ports before the banks are written.
      - micro-op pipeline along the spine, equal arrival in every lane
    * - ``vrf_load_stage``, ``vrf_store_stage``
      - 512-bit load and store data paths with credits
+   * - ``vrf_core_regs``
+     - ``CTRL``, ``ERROR`` and the event counters in the ``clk`` domain, core side of the APB
+       handshake
    * - ``vrf_apb_regs``
      - APB registers in the ``pclk`` domain
+   * - ``vrf_sync`` (x4)
+     - two-stage synchronizer for one bit
    * - ``vrf_reset_sync`` (x2)
      - reset synchronizers, asynchronous assert and synchronous release
 

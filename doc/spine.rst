@@ -117,9 +117,10 @@ The head is held, and everything behind it waits, when any of these is true:
 - write after read: the micro-op writes a register that an instruction in flight in an operand or
   store stream reads
 
-The rules use the state after the previous edge only. A stream that completes an instruction in
-the cycle of the check frees its place one cycle later. Because of the write-after-write rule,
-every register has at most one writer in flight.
+The rules use the state after the previous edge. An instruction leaves its stream on the edge at
+the end of the cycle in which its last ``spine_done`` pulse reaches the scoreboard, so a micro-op
+held on it issues in the next cycle. Because of the write-after-write rule, every register has at
+most one writer in flight.
 
 Chaining
 ~~~~~~~~
@@ -140,8 +141,9 @@ Completion counting
 
 Each lane pulses ``spine_done`` once for each instruction that it finishes in a stream, in issue
 order. The scoreboard counts the pulses of each lane and stream that belong to instructions not
-yet retired (0 to 2). When every lane's count for a stream is at least 1, the oldest instruction
-of that stream retires, and every count of that stream drops by 1 on the same edge. A stream
+yet retired (0 to 2). When every lane has a count of at least 1 for a stream or a pulse arriving
+in this cycle, the oldest instruction of that stream retires, and every count of that stream drops
+by 1 on the same edge. A stream
 retires at most one instruction per cycle.
 
 Vector length and lane fields
@@ -237,6 +239,8 @@ Store data
 Each lane sends its store entries with ``spine_st_valid`` from a register on edge C. They pass a
 register beside the pair (C + 1) and one near the top (C + 2), and are written into that lane's
 store buffer on C + 3. There are eight store buffers of ``ST_CREDITS`` entries, one per lane.
+A buffer must hold every credit of its lane, because all entries in flight collect there while
+``st_ready`` is low.
 
 When every buffer holds an entry and the output register is empty or being taken, one entry of
 each buffer moves into the output register, which drives ``st_valid`` and ``st_data``. Each such
@@ -245,11 +249,11 @@ and then through two registers per pair, placed as the micro-op stages. ``st_val
 the core reset.
 
 With ``st_ready`` at 1, an entry sent on edge C is written into the buffer on C + 3 and moves to
-the output register on C + 4, where its credit register is loaded too. The credit reaches the
-lane's input on C + 6, so the lane sees the pulse in the cycle after C + 6. A lane that registers
-``spine_st_credit`` and sends on the edge after can use the credit on C + 8. The ``ST_CREDITS`` of
-12 therefore cover the round trip with up to four edges to spare for the lane. The output
-register holds one beat outside the credit count.
+the output register on C + 4, where its credit register is loaded too. The credit passes the two
+pair registers on C + 5 and C + 6 and is counted by the lane on C + 7, which can send against it on
+C + 8. The round trip is therefore eight edges, and ``ST_CREDITS`` of 8 gives one entry per cycle
+with no edge to spare. A register added on either path needs one more credit and one more buffer
+entry per lane. The output register holds one beat outside the credit count.
 
 APB registers
 -------------

@@ -75,7 +75,10 @@ module vrf_write_buffer (
           group_last_q[buffer] <= next_index == element_count;
         end
       end
-      if (go) begin
+      // Group 0 of the next instruction goes to buffer 0, so the oldest buffer restarts there.
+      if (clear) begin
+        oldest_q <= 1'b0;
+      end else if (go) begin
         oldest_q <= ~oldest_q;
       end
     end
