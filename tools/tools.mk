@@ -21,8 +21,10 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)'
 # The pictures are drawn by the open tool, since the router draws none.
 OPENROAD := openroad
 PNR_TOOL := laypnr
+# Hook scripts of the router's own commands, which the flow's scripts pick up by stage.
+PNR_OPTIONS := PNR_HOOKS=tools/pnr_hooks
 # $(call pnr,script,log,variables)
-pnr = env $(3) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+pnr = env $(3) $(PNR_OPTIONS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder or behind a link, so it runs in the real folder with
