@@ -14,7 +14,7 @@ LANE_SETUP := flow/lib/common.tcl flow/$(LANE)/setup.tcl
 # flops, scan cells (swapped in by the flow), large clock gates and the platform's barred sizes.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* TAPCELL* FILLER* DECAP*
 
-.PHONY: all lane lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-equiv lane-early lane-ci clean-lane FORCE
+.PHONY: all lane lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-groute lane-route lane-final lane-views lane-gds lane-signoff lane-signoff-quick lane-equiv lane-early lane-ci clean-lane FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 
@@ -33,6 +33,14 @@ SETTINGS_global_place := $(DONT_USE)
 INPUTS_scan_stitch := $(LANE_BUILD)/global_place.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/scan/stitch.tcl
 INPUTS_placed := $(LANE_BUILD)/scan_stitch.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/placed.tcl
 SETTINGS_placed := $(DONT_USE)
+INPUTS_cts := $(LANE_BUILD)/placed.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/cts.tcl flow/$(LANE)/clock.tcl
+SETTINGS_cts := $(DONT_USE)
+INPUTS_global_route := $(LANE_BUILD)/cts.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/groute.tcl
+SETTINGS_global_route := $(DONT_USE)
+INPUTS_route := $(LANE_BUILD)/global_route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/route.tcl
+INPUTS_final := $(LANE_BUILD)/route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/final.tcl
+LANE_CORNERS := slow typical fast
+$(foreach corner,$(LANE_CORNERS),$(eval INPUTS_views_$(corner) := $(LANE_BUILD)/final.odb $(LANE_SETUP) $(LANE_BUILD)/views.sdc flow/lib/views.tcl))
 
 $(LANE_BUILD)/%.inputs: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -67,11 +75,67 @@ $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/placed.inputs
 	$(call pnr,flow/lib/placed.tcl,$(LANE_BUILD)/placed.log,$(LANE_PNR_ENV))
 	cat $(LANE_BUILD)/placed.timing.rpt
 
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.inputs
+	$(call pnr,flow/lib/cts.tcl,$(LANE_BUILD)/cts.log,$(LANE_PNR_ENV))
+	cat $(LANE_BUILD)/cts.timing.rpt
+
+$(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/global_route.inputs
+	$(call pnr,flow/lib/groute.tcl,$(LANE_BUILD)/global_route.log,$(LANE_PNR_ENV))
+	cat $(LANE_BUILD)/global_route.timing.rpt
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.inputs
+	$(call pnr,flow/lib/route.tcl,$(LANE_BUILD)/route.log,$(LANE_PNR_ENV))
+	cat $(LANE_BUILD)/route.timing.rpt
+
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.inputs
+	$(call pnr,flow/lib/final.tcl,$(LANE_BUILD)/final.log,$(LANE_PNR_ENV))
+	cat $(LANE_BUILD)/final.timing.rpt
+
+$(LANE_BUILD)/final.def $(LANE_BUILD)/final.v: $(LANE_BUILD)/final.odb
+
+# VIEWS
+# An abstract, and per corner a Liberty view and the extracted parasitics, each corner in a
+# session of its own.
+LANE_VIEWS_DIR := $(LANE_BUILD)/views
+LANE_ROUTED_VIEWS := $(LANE_VIEWS_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS_DIR)/$(LANE)_$(corner).lib)
+
+$(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_BUILD)/views_%.inputs
+	$(call pnr,flow/lib/views.tcl,$(LANE_BUILD)/views_$*.log,$(LANE_PNR_ENV) CORNER=$* VIEWS_SDC=$(LANE_BUILD)/views.sdc)
+
+$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib
+
+# GDS AND PICTURE
+# The cells' layouts are merged under the DEF with the platform's layer map. The macro has no
+# layout of its own and stays an empty cell, which the merge must be told to allow.
+FLOW_HOME ?= /opt/orfs/flow
+LANE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+LANE_CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(LANE_BUILD)/layout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LANE_LEFS) --reference-dir $(LANE_BUILD)
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def $(LANE_BUILD)/layout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=$(LANE) -rd in_def=$< \
+		-rd in_files='$(LANE_CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(LANE_BUILD)/layout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/gds.log 2>&1
+
+$(LANE_BUILD)/layout.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \
+		DEF=$< PNG=$@ $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+
 lane-synth: $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-scan: $(LANE_BUILD)/scan_swap.odb
 lane-pdn: $(LANE_BUILD)/pdn.odb
 lane-place: $(LANE_BUILD)/placed.odb
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-groute: $(LANE_BUILD)/global_route.odb
+lane-route: $(LANE_BUILD)/route.odb
+lane-final: $(LANE_BUILD)/final.odb
+lane-views: $(LANE_ROUTED_VIEWS)
+lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/layout.png
 lane: lane-place
 
 # CHECKS
@@ -80,6 +144,16 @@ lane-equiv: $(LANE_BUILD)/placed.odb
 
 lane-early: $(LANE_BUILD)/placed.odb
 	signoff run signoff/$(LANE).toml --early $(LANE_BUILD)/placed.def
+
+# A whole run takes long and empties its folder, so the quick checks between layouts go to a
+# folder of their own.
+lane-signoff: lane-final lane-gds
+	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)_full -j $(THREADS) > $(LANE_BUILD)/signoff_full.log 2>&1; \
+		status=$$?; tail -3 $(LANE_BUILD)/signoff_full.log; exit $$status
+
+lane-signoff-quick: lane-final lane-gds
+	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)_quick --only slack,electrical,clocks -j $(THREADS) \
+		> $(LANE_BUILD)/signoff_quick.log 2>&1; status=$$?; tail -3 $(LANE_BUILD)/signoff_quick.log; exit $$status
 
 lane-ci: lane-place lane-equiv lane-early
 

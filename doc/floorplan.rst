@@ -157,12 +157,123 @@ Signal routing uses M2 to M6. M1 holds the cells' pins and the rails.
 Clock plan
 ----------
 
-``clk`` enters at the middle of the inner edge. The macros' clock pins hang behind the eight bank
-clock gates (read and write for each macro row of each bank), which sit on an early branch about
-50 ps ahead of the register tree, so the address and data registers meet the macros' 50 ps hold
-without delay cells. Synthesis adds about 1,050 clock gates of its own for the registers' enables.
-Their test enables are joined to ``scan_en`` when the flops are swapped for scan flops. The clock
-tree is not built yet, and the flow so far times the lane with ideal clocks.
+``clk`` enters at the middle of the inner edge. The registers and the roughly 1,050 clock gates
+that synthesis adds for their enables are on one tree, built by the tree builder from ``BUFx4`` to
+``BUFx12f`` cells with a ``BUFx12f`` root, at most 30 ps of skew and 60 ps of slew at the
+registers. Clock wires are estimated with M5's values (19 ohm/um, against the platform's 51).
+About 200 of the clock gates get buffers of their own below them, and the rest drive their seven
+or fewer registers directly.
+
+The macros' ``rclk`` and ``wclk`` come from the eight row gates (read and write for each macro row
+of each bank), which sit on an early branch of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - stage
+     - cell
+     - place
+   * - branch root
+     - ``BUFx16f``
+     - beside the clock pin
+   * - bank trunk
+     - ``BUFx16f``
+     - half way from the pin to the bank's macro clock pins
+   * - row gate
+     - ``ICGx1``
+     - middle of its four macros' clock pins
+   * - gate driver
+     - ``BUFx12f``
+     - beside the gate
+   * - pin buffer
+     - ``BUFx12f``
+     - at each macro clock pin, since each pin takes 25 fF
+
+That branch is about as long as the register tree, so four ``BUFx12f`` lead buffers between the
+clock pin and the tree's root delay the whole register tree instead. The macros are then clocked
+about 45 ps ahead of the registers at SS and 20 ps at FF, and the address and data registers meet
+the macros' 50 ps hold without delay cells. The row gates leave the clock net before the tree is
+built, so the tree builder neither balances the macros against the registers nor buffers behind
+the gates, and every cell of the branch is kept from repair. The test enables of all clock gates
+are joined to ``scan_en`` when the flops are swapped for scan flops, and ``scan_en`` gets a buffer
+tree in placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - placement parasitics
+     - SS (ps)
+     - FF (ps)
+   * - mean register clock arrival, four lead buffers
+     - 251
+     - 151
+   * - tree below the lead buffers
+     - 193 to 213
+     -
+   * - skew between registers
+     - 20
+     -
+
+Results
+-------
+
+The flow from the placed database reaches global routing with timing met. Detailed routing does
+not close yet, because the macros' pins lie off the M4 tracks and the wires into them break the
+end of line and corner rules against the macros' own M4 supply stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - cells
+     - area (um2)
+     - overflow
+     - DRC
+   * - placed
+     - +19.8
+     - n/a
+     - 25,402
+     - 9,480 (59%)
+     - n/a
+     - n/a
+   * - clock tree
+     - +6.5
+     - +8.0
+     - 28,327
+     - 9,791 (61%)
+     - n/a
+     - n/a
+   * - global route
+     - +17.2
+     - +8.0
+     - 29,034
+     - 9,856 (61%)
+     - 1 track
+     - n/a
+   * - detailed route
+     - not reached
+     -
+     -
+     -
+     -
+     - 3,473
+
+Cells exclude taps, fill and the 16 macros. Area counts cells and macros over the core. Hold is
+repaired to an 8 ps margin, setup to 5 ps at global route.
+
+The floorplan must change in two places before the lane routes:
+
+* The macros must sit with their pins on the M4 grid (y = 100.032 um for the top row, y = 0.840
+  um for the flipped bottom row). The global route stage now moves the M4 tracks and the M4 port
+  pins by 0.018 um onto the pins as a stopgap.
+* Port pins must be placed clear of the M6 supply straps, which run out to the die's edges. 15
+  pins lay under a strap. The global route stage moves any pin within 0.1 um of a strap to the
+  nearest free track.
 
 Port budgets
 ------------

@@ -3,8 +3,8 @@ set build $env(BUILD_DIR)
 set platform $env(PLATFORM)
 source flow/$block/setup.tcl
 
-proc load_libraries {} {
-  global platform macro_lefs macro_libs
+proc load_cells {} {
+  global platform macro_lefs
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -12,6 +12,11 @@ proc load_libraries {} {
   foreach lef $macro_lefs {
     read_lef $lef
   }
+}
+
+proc load_libraries {} {
+  global platform macro_libs
+  load_cells
   foreach vt {LVT SLVT} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
       read_liberty $lib
@@ -33,11 +38,53 @@ proc read_constraints {sdc} {
   source $::platform/setRC.tcl
 }
 
-proc open_stage {name} {
+# Corners by name (slow, typical, fast), each with its own cells and the macro's single view.
+proc load_corners {corners} {
+  global platform macro_libs
+  load_cells
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT SLVT} {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Stages behind the clock tree set ::clock_tree_built first, so that the port budgets follow the
+# tree and the clocks are propagated.
+proc open_stage {name {corners {}}} {
   global build func_sdc
-  load_libraries
+  if {$corners eq ""} {
+    load_libraries
+  } else {
+    load_corners $corners
+  }
   read_db $build/$name.odb
   read_constraints $func_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Options of the router's own for a command, kept apart from the flow.
+proc tool_options {command} {
+  if {[info exists ::env(PNR_OPTIONS_$command)]} {
+    return $::env(PNR_OPTIONS_$command)
+  }
+  return {}
+}
+
+# Optional commands of the router for a stage, kept apart from the flow.
+proc run_hook {stage} {
+  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$stage.tcl]} {
+    source $::env(PNR_HOOKS)/$stage.tcl
+  }
 }
 
 proc save_stage {name} {
@@ -50,6 +97,7 @@ proc report_stage {name} {
   utl::teeFileBegin $build/$name.timing.rpt
   report_worst_slack -max -digits 1
   report_tns -digits 1
+  report_worst_slack -min -digits 1
   report_design_area
   utl::teeFileEnd
   utl::redirectFileBegin $build/$name.paths.rpt
@@ -107,5 +155,43 @@ proc check_constrained {} {
   set text [string trim [utl::teeStringEnd]]
   if {$text ne ""} {
     utl::error FLW 5 "check_setup found gaps in the constraints"
+  }
+}
+
+# As read_constraints, with several corners loaded. An exception on library cells then also names
+# the other corners' copies, to which no instance is linked (STA-3526). That warning alone passes.
+proc read_corner_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set text [utl::teeStringEnd]
+  foreach line [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $text] {
+    if {![string match {*STA-3526*} $line]} {
+      utl::error FLW 6 "$sdc: $line"
+    }
+  }
+  source $::platform/setRC.tcl
+}
+
+# As open_stage with corners, for a block whose macros have a view for each corner, given by
+# corner_macro_libs in its setup.
+proc open_stage_by_corner {name corners} {
+  global build func_sdc platform corner_macro_libs
+  load_cells
+  define_corners {*}$corners
+  foreach corner $corners {
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT SLVT} {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
+        read_liberty -corner $corner $lib
+      }
+    }
+    foreach lib [dict get $corner_macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build/$name.odb
+  read_corner_constraints $func_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
   }
 }

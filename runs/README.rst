@@ -1,0 +1,66 @@
+Layout runs
+===========
+
+Each row is one run of the lane flow from the placed database on. Slack is in ps, setup at SS
+and hold at FF, both on estimated or global-route parasitics unless the stage says otherwise.
+Area counts standard cells and macros over the core. A run that decided something has a note of
+its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 8 8 8 10 10 18
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - placed (starting point)
+     - placed
+     - +19.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,480 (59%)
+   * - ``cts_macro_branch`` first branch
+     - cts
+     - +1.5
+     - 0
+     - -0.3
+     - n/a
+     - n/a
+     - 10,135 (63%)
+   * - ``cts_macro_branch`` with lead buffers
+     - cts
+     - +6.5
+     - 0
+     - +8.0
+     - n/a
+     - n/a
+     - 9,791 (61%)
+   * - ``route_macro_access`` global route
+     - global_route
+     - +17.2
+     - 0
+     - +8.0
+     - 1 track
+     - n/a
+     - 9,856 (61%)
+   * - ``route_macro_access`` detailed route
+     - route (failed)
+     - see note
+     - see note
+     - see note
+     - n/a
+     - 3,473
+     - 9,856 (61%)
+
+Notes:
+
+* ``cts_macro_branch.rst``: the macros' early clock branch and the lead buffers.
+* ``route_macro_access.rst``: macro pins off the M4 tracks, port pins under the M6 straps and
+  the spacing faults left at the macros' pin edges.
