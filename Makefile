@@ -1,6 +1,5 @@
 include tools/tools.mk
 -include model/model.mk
-include flow/sempach_vrf/top.mk
 
 BUILD := build
 LANE := vrf_lane
@@ -161,3 +160,7 @@ clean-lane:
 	rm -rf $(LANE_BUILD)
 
 FORCE:
+
+# OTHER LEVELS AND CHECKS
+include flow/sempach_vrf/top.mk
+include scripts/checks.mk
