@@ -61,3 +61,11 @@ equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
 	status=$$?; tail -3 eqcheck.log; exit $$status
 comma := ,
 space := $(subst ,, )
+
+# NETLIST SIMULATION
+# Four states from X, with the kit's cell models and their timing left out. A run that is to go on
+# past a model's own error messages gets keep_going as its fourth argument, and its log decides.
+SIM_TOOL := poppy
+# $(call simulate,file list,top,log[,keep_going])
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) --seed 1 \
+	$(if $(4),--error-exit 0) > $(3) 2>&1
