@@ -26,7 +26,7 @@ INPUTS_synth := $(LANE_RTL) $(LANE_FUNC_SDC) tools/synth.tcl
 SETTINGS_synth := $(DONT_USE) $(SYNTH_LIBS) $(SYNTH_CLOCK_GATE)
 INPUTS_floorplan := $(LANE_BUILD)/synth.v $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/floorplan.tcl flow/$(LANE)/floorplan.tcl
 INPUTS_scan_swap := $(LANE_BUILD)/floorplan.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/scan/swap.tcl
-INPUTS_pdn := $(LANE_BUILD)/scan_swap.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/pdn.tcl
+INPUTS_pdn := $(LANE_BUILD)/scan_swap.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/pdn.tcl flow/$(LANE)/pins.tcl
 INPUTS_global_place := $(LANE_BUILD)/pdn.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/place.tcl
 SETTINGS_global_place := $(DONT_USE)
 INPUTS_scan_stitch := $(LANE_BUILD)/global_place.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/scan/stitch.tcl
@@ -164,3 +164,4 @@ FORCE:
 # OTHER LEVELS AND CHECKS
 include flow/sempach_vrf/top.mk
 include scripts/checks.mk
+include scripts/own.mk

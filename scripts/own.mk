@@ -1,0 +1,140 @@
+OWN_BUILD := $(BUILD)/own_checks
+
+# INPUTS
+# Placed netlists with placement estimates until both levels are routed. For the routed levels give
+# OWN_LANE_NETLIST, OWN_TOP_NETLIST, OWN_LANE_SPEF, OWN_TOP_SPEF and OWN_PARASITICS=extracted.
+OWN_LANE_NETLIST ?= $(LANE_BUILD)/placed.v
+OWN_TOP_NETLIST ?= $(TOP_BUILD)/placed.v
+OWN_LANE_SPEF ?= $(OWN_BUILD)/vrf_lane_estimated.spef
+OWN_TOP_SPEF ?= $(OWN_BUILD)/sempach_vrf_estimated.spef
+OWN_PARASITICS ?= estimated
+OWN_SDC ?=
+OWN_SCRIPTS := scripts/netlist.py
+OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# The flat timing and target checks are pattern rules (check-flat-MODE, check-targets-CORNER), which
+# make does not search for phony targets.
+.PHONY: check-own check-own-damage check-scan-lane check-scan-top check-reset-lane check-reset-top
+
+# CELL MODELS
+$(OWN_BUILD)/cells.v: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) scripts/cell_models.py $(OWN_SCRIPTS)
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --platform $(PLATFORM) --output $@ $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST)
+
+# $(call sim_files,list,netlists and harness,testbench)
+sim_files = { cat $(OWN_BUILD)/cells.v.f; echo $(OWN_BUILD)/cells.v; echo model/fakeregfile_128x64.sv; \
+	for file in $(2) $(3); do echo $$file; done; } > $(1)
+
+# SCAN SHIFT
+# In shift the macros' clock gates pass every edge and their enables follow the scan data, so the
+# macro model's read-and-write messages are expected there and only counted. The testbench's own
+# lines decide.
+scan_verdict = grep -E '^(PASS|FAIL) chain|^SCAN ' $(1); \
+	echo "$$(grep -c 'read and written on one edge' $(1)) macro read-and-write messages during the shift"; \
+	[ $(2) -eq 0 ] && grep -q '^SCAN PASS' $(1) && ! grep -q '^FAIL' $(1)
+
+$(OWN_BUILD)/scan_lane.sv: $(OWN_LANE_NETLIST) scripts/scan_chains.py $(OWN_SCRIPTS)
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --platform $(PLATFORM) --lane $(OWN_LANE_NETLIST) --output $@
+
+$(OWN_BUILD)/scan_top.sv: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) scripts/scan_chains.py $(OWN_SCRIPTS)
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --platform $(PLATFORM) --lane $(OWN_LANE_NETLIST) --top $(OWN_TOP_NETLIST) --output $@
+
+check-scan-lane: $(OWN_BUILD)/scan_lane.sv $(OWN_BUILD)/cells.v scripts/scan_shift_tb.sv
+	@$(call sim_files,$(OWN_BUILD)/scan_lane.f,$(OWN_LANE_NETLIST) $<,scripts/scan_shift_tb.sv)
+	@$(call simulate,$(OWN_BUILD)/scan_lane.f,scan_shift_tb,$(OWN_BUILD)/scan_lane.log,keep_going); \
+	status=$$?; $(call scan_verdict,$(OWN_BUILD)/scan_lane.log,$$status)
+
+# The top is simulated whole, with the lane netlist in all eight places.
+check-scan-top: $(OWN_BUILD)/scan_top.sv $(OWN_BUILD)/cells.v scripts/scan_shift_tb.sv
+	@$(call sim_files,$(OWN_BUILD)/scan_top.f,$(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $<,scripts/scan_shift_tb.sv)
+	@$(call simulate,$(OWN_BUILD)/scan_top.f,scan_shift_tb,$(OWN_BUILD)/scan_top.log,keep_going); \
+	status=$$?; $(call scan_verdict,$(OWN_BUILD)/scan_top.log,$$status)
+
+# RESET FROM X
+reset_verdict = grep -E '^(PASS|FAIL) |^RESET |ERROR' $(1); [ $(2) -eq 0 ] && grep -q '^RESET PASS' $(1)
+
+$(OWN_BUILD)/reset_lane.sv: $(OWN_LANE_NETLIST) scripts/reset_harness.py $(OWN_SCRIPTS)
+	@mkdir -p $(@D)
+	python3 scripts/reset_harness.py --netlist $(OWN_LANE_NETLIST) --output $@
+
+$(OWN_BUILD)/reset_top.sv: $(OWN_TOP_NETLIST) scripts/reset_harness.py $(OWN_SCRIPTS)
+	@mkdir -p $(@D)
+	python3 scripts/reset_harness.py --netlist $(OWN_TOP_NETLIST) --output $@
+
+check-reset-lane: $(OWN_BUILD)/reset_lane.sv $(OWN_BUILD)/cells.v scripts/reset_tb.sv
+	@$(call sim_files,$(OWN_BUILD)/reset_lane.f,$(OWN_LANE_NETLIST) $<,scripts/reset_tb.sv)
+	@$(call simulate,$(OWN_BUILD)/reset_lane.f,reset_tb,$(OWN_BUILD)/reset_lane.log); \
+	status=$$?; $(call reset_verdict,$(OWN_BUILD)/reset_lane.log,$$status)
+
+check-reset-top: $(OWN_BUILD)/reset_top.sv $(OWN_BUILD)/cells.v scripts/reset_tb.sv
+	@$(call sim_files,$(OWN_BUILD)/reset_top.f,$(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $<,scripts/reset_tb.sv)
+	@$(call simulate,$(OWN_BUILD)/reset_top.f,reset_tb,$(OWN_BUILD)/reset_top.log); \
+	status=$$?; $(call reset_verdict,$(OWN_BUILD)/reset_top.log,$$status)
+
+# ESTIMATED PARASITICS
+# Each estimate follows the placed netlist written with the database. No own check depends on a
+# stage of the flow, so that none of them ever starts a layout run.
+$(OWN_BUILD)/vrf_lane_estimated.spef: $(LANE_BUILD)/placed.v scripts/estimate_spef.tcl
+	@mkdir -p $(@D)
+	$(call pnr,scripts/estimate_spef.tcl,$(OWN_BUILD)/estimate_lane.log,$(LANE_PNR_ENV) SPEF=$@)
+
+$(OWN_BUILD)/sempach_vrf_estimated.spef: $(TOP_BUILD)/placed.v scripts/estimate_spef.tcl
+	@mkdir -p $(@D)
+	$(call pnr,scripts/estimate_spef.tcl,$(OWN_BUILD)/estimate_top.log,$(TOP_PNR_ENV) SPEF=$@)
+
+# FLAT TIMING
+OWN_FLAT_ENV = PLATFORM=$(PLATFORM) LANE_NETLIST=$(OWN_LANE_NETLIST) TOP_NETLIST=$(OWN_TOP_NETLIST) \
+	LANE_SPEF=$(OWN_LANE_SPEF) TOP_SPEF=$(OWN_TOP_SPEF) PARASITICS=$(OWN_PARASITICS) $(if $(OWN_SDC),SDC=$(OWN_SDC))
+flat_verdict = sed -n '/^sempach_vrf flat/,$$p' $(1) | grep -v -E '^\[|^wrote '
+
+check-flat-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) scripts/flat_timing.tcl scripts/flat_load.tcl
+	@mkdir -p $(OWN_BUILD)
+	@$(call pnr,scripts/flat_timing.tcl,$(OWN_BUILD)/flat_$*.log,$(OWN_FLAT_ENV) MODE=$* REPORT=$(OWN_BUILD)/flat_$*.rpt); \
+	status=$$?; $(call flat_verdict,$(OWN_BUILD)/flat_$*.log); exit $$status
+
+# TARGETS
+check-targets-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) scripts/targets.tcl scripts/flat_load.tcl
+	@mkdir -p $(OWN_BUILD)
+	@$(call pnr,scripts/targets.tcl,$(OWN_BUILD)/targets_$*.log,$(OWN_FLAT_ENV) MODE=func CORNERS=$*); \
+	status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(OWN_BUILD)/targets_$*.log; exit $$status
+
+# ALL OWN CHECKS
+# Every check runs even after a failure, and the count decides the exit status.
+OWN_CHECKS := check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-func check-flat-shift \
+	check-targets-ss check-targets-ff
+
+check-own:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  begin=$$(date +%s); echo "==== $$check"; \
+	  if $(OWN_MAKE) $$check; then passed=$$((passed + 1)); verdict=passed; \
+	  else failed=$$((failed + 1)); verdict=FAILED; fi; \
+	  echo "==== $$check $$verdict in $$(($$(date +%s) - begin)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# DAMAGED INPUTS
+# Each check must fail on its damaged input, and say why in its own words.
+DAMAGE_BUILD := $(OWN_BUILD)/damage
+DAMAGE := python3 tests/cases/damage_netlist.py
+
+# $(call must_fail,make target and variables,log,expected line)
+must_fail = $(OWN_MAKE) $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -eq 0 ]; then echo "the check passed its damaged input"; exit 1; fi; \
+	grep -q -E '$(3)' $(2) || { echo "the check failed without the expected line"; exit 1; }
+
+check-own-damage: $(OWN_LANE_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) tests/cases/damage_netlist.py
+	@mkdir -p $(DAMAGE_BUILD)
+	$(DAMAGE) broken_link $(OWN_LANE_NETLIST) $(DAMAGE_BUILD)/broken_link.v
+	@$(call must_fail,check-scan-lane OWN_BUILD=$(DAMAGE_BUILD)/broken_link OWN_LANE_NETLIST=$(DAMAGE_BUILD)/broken_link.v,$(DAMAGE_BUILD)/broken_link.log,^FAIL scan chains: chain from scan_in.2. stops)
+	$(DAMAGE) scan_enable $(OWN_LANE_NETLIST) $(DAMAGE_BUILD)/scan_enable.v
+	@$(call must_fail,check-scan-lane OWN_BUILD=$(DAMAGE_BUILD)/scan_enable OWN_LANE_NETLIST=$(DAMAGE_BUILD)/scan_enable.v,$(DAMAGE_BUILD)/scan_enable.log,^FAIL chain 2:)
+	$(DAMAGE) open_output $(OWN_LANE_NETLIST) $(DAMAGE_BUILD)/open_output.v
+	@$(call must_fail,check-reset-lane OWN_BUILD=$(DAMAGE_BUILD)/open_output OWN_LANE_NETLIST=$(DAMAGE_BUILD)/open_output.v,$(DAMAGE_BUILD)/open_output.log,^FAIL fma_op_valid:)
+	$(DAMAGE) all_slvt $(OWN_LANE_NETLIST) $(DAMAGE_BUILD)/all_slvt.v
+	@$(call must_fail,check-targets-ss OWN_BUILD=$(DAMAGE_BUILD)/all_slvt OWN_LANE_NETLIST=$(DAMAGE_BUILD)/all_slvt.v OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/all_slvt.log,^FAIL slvt_share_lane:)
+	sed 's/-period 1041.667/-period 450/' constraints/sempach_vrf_func.sdc > $(DAMAGE_BUILD)/tight_clock.sdc
+	@$(call must_fail,check-flat-func OWN_BUILD=$(DAMAGE_BUILD)/tight_clock OWN_SDC=$(DAMAGE_BUILD)/tight_clock.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_clock.log,^FAIL flat timing)
+	@echo "every own check failed on its damaged input"
