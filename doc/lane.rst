@@ -103,8 +103,9 @@ collector's count plus every element of its groups in flight between request and
    * - both streams of cycle 0, 1 or 2 want different banks
      - both read
    * - both want one bank
-     - the stream with fewer elements buffered. A tie goes to the FMA stream (store loses to
-       FMA c). The other stream is marked as having lost a slot in this frame.
+     - the stream with fewer elements buffered. A tie goes to the stream whose port has the
+       lower start count (see `Read latency`_), and then to the FMA stream (store loses to FMA c).
+       The other stream is marked as having lost a slot in this frame.
    * - spare cycle 3, on each bank separately
      - among the streams that want that bank, a stream that lost a slot in this frame comes
        first, then the stream with fewest elements buffered, then the lower stream number
@@ -114,6 +115,22 @@ collector's count plus every element of its groups in flight between request and
 Any stream with room may take the spare cycle, also one that read in its own slot of the frame.
 A stream makes at most one request per cycle, so it has at most two groups in flight (a spare
 cycle read followed by its own slot).
+
+The start count decides ties because two instructions taken one cycle apart meet with empty
+collectors. With the tie going to the FMA, an ALU accepted one cycle before an FMA at frame phase 2
+loses its first ALU b group to FMA b and presents at E13.
+
+Rates under contention
+----------------------
+
+An FMA and an ALU taken one cycle apart, both starting on the even bank, keep one element per cycle
+in three of the four frame phases. In the remaining phase the later instruction spans 33 cycles
+(the ALU when the FMA comes first, the FMA otherwise). Its streams and those of the earlier
+instruction then need their even groups in the same frame. FMA a, FMA b, ALU a and ALU b each
+need the even bank within the same four cycles, but that bank can serve them only in the spare
+cycle and in slots 0 and 1, because slot 2 belongs to FMA c and the store. One of the four reads a
+cycle late and its port waits once. The depth sweep gives the same spans with these rules and
+reaches 32 only with a collector of 9 elements, which is above the allowed range.
 
 Collector fill rule
 -------------------

@@ -80,6 +80,10 @@ Register map
 Bits not listed read as 0 and ignore writes. A write to a read-only register is ignored and ends
 without an error, with the wait states of that register.
 
+The reset column applies to the register's own domain. ``CTRL``, ``ERROR`` and the four counters
+take their reset values only from ``rst_n``. A ``presetn`` pulse leaves them unchanged and the
+counters keep counting, so ``CTRL`` written to 0 still reads 0 after an APB reset.
+
 Fields
 ------
 

@@ -82,10 +82,10 @@ module vrf_core_regs
     case (request_index)
       INDEX_CTRL: read_value = {31'd0, count_enable};
       INDEX_ERROR: read_value = {4'd0, error_tag, 15'd0, error_vl};
-      INDEX_UOP_COUNT: read_value = uop_count;
-      INDEX_HOLD_COUNT: read_value = hold_count;
-      INDEX_LD_COUNT: read_value = ld_count;
-      INDEX_ST_COUNT: read_value = st_count;
+      INDEX_UOP_COUNT: read_value = uop_total;
+      INDEX_HOLD_COUNT: read_value = hold_total;
+      INDEX_LD_COUNT: read_value = ld_total;
+      INDEX_ST_COUNT: read_value = st_total;
       default: read_value = 32'd0;
     endcase
   end
@@ -118,19 +118,35 @@ module vrf_core_regs
   end
 
   // EVENT COUNTERS
+  // The events come late from the top edge and the scoreboard, so each is registered first and
+  // added one edge later. Reads add the registered event, which gives the same value as a count
+  // taken on the event's own edge.
+  logic [3:0]  event_q;                 // uop, hold, ld, st
+  logic [31:0] uop_total;
+  logic [31:0] hold_total;
+  logic [31:0] ld_total;
+  logic [31:0] st_total;
+
   always_ff @(posedge clk) begin
     if (!rst_n || count_clear) begin
+      event_q <= '0;
       uop_count <= 32'd0;
       hold_count <= 32'd0;
       ld_count <= 32'd0;
       st_count <= 32'd0;
-    end else if (count_enable) begin
-      uop_count <= uop_count + 32'(uop_taken);
-      hold_count <= hold_count + 32'(uop_held);
-      ld_count <= ld_count + 32'(ld_taken);
-      st_count <= st_count + 32'(st_taken);
+    end else begin
+      event_q <= {st_taken, ld_taken, uop_held, uop_taken} & {4{count_enable}};
+      uop_count <= uop_total;
+      hold_count <= hold_total;
+      ld_count <= ld_total;
+      st_count <= st_total;
     end
   end
+
+  assign uop_total = uop_count + 32'(event_q[0]);
+  assign hold_total = hold_count + 32'(event_q[1]);
+  assign ld_total = ld_count + 32'(event_q[2]);
+  assign st_total = st_count + 32'(event_q[3]);
 
   // STATUS
   always_ff @(posedge clk) begin

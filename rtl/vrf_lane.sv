@@ -45,6 +45,7 @@ module vrf_lane #(
   logic [2:0]   port_load;
   logic [1:0]   port_transfer;
   logic [2:0]   allow;
+  logic [2:0]   start_count [3];
   logic         store_zero;
   logic [5:0]   stream_activate;
   logic [5:0]   stream_active;
@@ -85,6 +86,7 @@ module vrf_lane #(
     .port_load               (port_load),
     .port_transfer           (port_transfer),
     .allow                   (allow),
+    .start_count             (start_count),
     .store_zero              (store_zero),
     .stream_activate         (stream_activate),
     .stream_active           (stream_active),
@@ -186,6 +188,7 @@ module vrf_lane #(
     .want            (want),
     .bank            (bank_select),
     .buffered        (buffered),
+    .start_count     (start_count),
     .word            (word),
     .request_first   (request_first),
     .request_start   (request_start),

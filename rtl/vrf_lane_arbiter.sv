@@ -8,6 +8,7 @@ module vrf_lane_arbiter #(
   input  logic [5:0] want,
   input  logic [5:0] bank,
   input  logic [4:0] buffered [6],
+  input  logic [2:0] start_count [3],   // by port, 0 once the first element may be presented
   input  logic [7:0] word [6],
   input  logic [5:0] request_first [6],
   input  logic [1:0] request_start [6],
@@ -33,13 +34,21 @@ module vrf_lane_arbiter #(
   logic [5:0] beats [6];                 // beats[s][t]: s goes before t in the spare cycle
 
   // SLOTS 0 TO 2
+  // On equal buffered counts the stream whose instruction must present its first element sooner
+  // wins, so a pair of instructions one cycle apart both present at E12. Otherwise FMA wins.
+  logic [2:0] fma_first;
+
+  assign fma_first[0] = start_count[0] <= start_count[1];
+  assign fma_first[1] = start_count[0] <= start_count[1];
+  assign fma_first[2] = start_count[0] <= start_count[2];
+
   always_comb begin
     slot_grant = '0;
     lost = '0;
     for (int pair = 0; pair < 3; pair++) begin
       if (frame == 2'(pair)) begin
         if (want[pair] && want[pair+3] && bank[pair] == bank[pair+3]) begin
-          if (buffered[pair] <= buffered[pair+3]) begin
+          if (buffered[pair] < buffered[pair+3] || (buffered[pair] == buffered[pair+3] && fma_first[pair])) begin
             slot_grant[pair] = 1'b1;
             lost[pair+3] = 1'b1;
           end else begin

@@ -12,6 +12,7 @@ module vrf_lane_seq (
   input  logic [2:0]  port_load,
   input  logic [1:0]  port_transfer,
   output logic [2:0]  allow,
+  output logic [2:0]  start_count [3],
   output logic        store_zero,
   // read streams
   output logic [5:0]  stream_activate,
@@ -343,6 +344,7 @@ module vrf_lane_seq (
   end
 
   // PORT LOAD PERMISSION
+  assign start_count = start_q;
   assign allow[0] = read_active_q[0] && start_q[0] == '0 && loaded_q[0] < read_elements_q[0];
   assign allow[1] = read_active_q[1] && start_q[1] == '0 && loaded_q[1] < read_elements_q[1];
   assign allow[2] = read_active_q[2] && start_q[2] == '0 && credits_q != '0

@@ -45,8 +45,10 @@ module vrf_load_stage
     end
   end
 
+  // Loaded whenever ready is up, so the late ld_valid does not enable 512 flops. Data taken
+  // without valid is never passed on.
   always_ff @(posedge clk) begin
-    if (ld_taken) begin
+    if (ready_q) begin
       input_data <= ld_data;
     end
   end
@@ -93,9 +95,15 @@ module vrf_load_stage
   // CREDIT COUNTERS
   // Ready takes a transfer as certain whenever ready is up, which keeps ld_valid off the ready
   // path. It costs a cycle only when a lane is down to its last credit.
+  // Both outcomes are formed from registers, and the late ld_valid only selects one of them.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_credit
-    assign credit_next[lane] = credit[lane] - CREDIT_W'(ld_taken) + CREDIT_W'(credit_top[lane]);
-    assign credit_left[lane] = (credit[lane] + CREDIT_W'(credit_top[lane])) > CREDIT_W'(ready_q);
+    logic [CREDIT_W-1:0] credit_kept;
+    logic [CREDIT_W-1:0] credit_spent;
+
+    assign credit_kept = credit[lane] + CREDIT_W'(credit_top[lane]);
+    assign credit_spent = credit_kept - CREDIT_W'(1);
+    assign credit_next[lane] = ld_taken ? credit_spent : credit_kept;
+    assign credit_left[lane] = credit_kept > CREDIT_W'(ready_q);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

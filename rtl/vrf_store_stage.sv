@@ -30,7 +30,11 @@ module vrf_store_stage
   logic [LANES-1:0][INDEX_W-1:0]        write_index;
   logic [LANES-1:0][INDEX_W-1:0]        read_index;
   logic [LANES-1:0][COUNT_W-1:0]        count;
-  logic [LANES-1:0]                     filled;
+  logic [LANES-1:0]                     filled_if_pop;
+  logic [LANES-1:0]                     filled_if_kept;
+  logic [LANES-1:0]                     filled_q;      // every lane holds an entry, one copy a lane
+  logic [LANES-1:0]                     output_held_q; // copies of output_valid
+  logic [LANES-1:0]                     lane_pop;
   logic                                 pop;
 
   logic                                 output_valid;
@@ -69,6 +73,17 @@ module vrf_store_stage
       end
     end
 
+    // The late st_ready reaches pop, so pop only selects between values formed from registers.
+    logic [INDEX_W-1:0] read_index_next;
+    logic [COUNT_W-1:0] count_kept;
+    logic [COUNT_W-1:0] count_popped;
+
+    assign read_index_next = (read_index[lane] == INDEX_W'(ST_CREDITS - 1)) ? '0 : read_index[lane] + 1'b1;
+    assign count_kept = count[lane] + COUNT_W'(top_valid[lane]);
+    assign count_popped = count_kept - COUNT_W'(1);
+    assign filled_if_pop[lane] = count_kept > COUNT_W'(1);
+    assign filled_if_kept[lane] = count_kept != '0;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_index[lane] <= '0;
@@ -79,15 +94,14 @@ module vrf_store_stage
           write_index[lane] <= (write_index[lane] == INDEX_W'(ST_CREDITS - 1)) ? '0
                                : write_index[lane] + 1'b1;
         end
-        if (pop) begin
-          read_index[lane] <= (read_index[lane] == INDEX_W'(ST_CREDITS - 1)) ? '0
-                              : read_index[lane] + 1'b1;
+        if (lane_pop[lane]) begin
+          read_index[lane] <= read_index_next;
+          count[lane] <= count_popped;
+        end else begin
+          count[lane] <= count_kept;
         end
-        count[lane] <= count[lane] + COUNT_W'(top_valid[lane]) - COUNT_W'(pop);
       end
     end
-
-    assign filled[lane] = count[lane] != '0;
 
     // Selected by compare, so the read stays in range for any ST_CREDITS.
     logic [ELEM_W-1:0] head;
@@ -102,14 +116,28 @@ module vrf_store_stage
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
+      if (lane_pop[lane]) begin
         output_data[lane] <= head;
+      end
+    end
+
+    // Each lane decides the pop from its own copies, so st_ready drives eight small loads. Every
+    // copy pops on the same edge, so one lane's pop selects the flag for all of them.
+    assign lane_pop[lane] = filled_q[lane] & (~output_held_q[lane] | st_ready);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        filled_q[lane] <= 1'b0;
+        output_held_q[lane] <= 1'b0;
+      end else begin
+        filled_q[lane] <= lane_pop[lane] ? &filled_if_pop : &filled_if_kept;
+        output_held_q[lane] <= lane_pop[lane] | (output_held_q[lane] & ~st_ready);
       end
     end
   end
 
   // OUTPUT REGISTER
-  assign pop = (&filled) & (~output_valid | st_ready);
+  assign pop = lane_pop[0];
   assign st_taken = st_valid & st_ready;
 
   always_ff @(posedge clk) begin
