@@ -99,6 +99,9 @@ and the test or run that covers it. Rows R9 to R11 came from a second reading of
        reads in the spare cycle, and at E12 the winner loses the odd bank to it, so the FMA takes
        34 cycles. A deeper collector does not help.
      - medium
-     - Any stream with room may read from a bank that is free in the spare cycle, after the streams
-       that lost a slot, and groups in flight count as buffered when arbitrating.
-     - depth sweep; bench run ``test=lone`` with the two instructions one cycle apart
+     - Every bank read port is arbitrated in every cycle. The slot owner or a stream that lost a
+       slot in this frame goes first, then the stream with fewer elements buffered (groups in
+       flight count), and a bank that no owner wants serves any stream with room. The spare-cycle
+       rule that was suggested first still gave 33 cycles in one frame phase at depth 8.
+     - depth sweep with the pair in both orders and every phase; lane cycle model; bench runs
+       ``test=lone`` and ``test=model_check`` (B4)

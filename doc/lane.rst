@@ -91,46 +91,46 @@ write port has its own cycle.
 Arbitration
 -----------
 
-Every read slot is arbitrated. Each stream has a count of elements buffered, which is the
-collector's count plus every element of its groups in flight between request and landing.
+Each bank serves one read request in every cycle. Each stream has a count of elements buffered,
+which is the collector's count plus every element of its groups in flight between request and
+landing. Among the streams that want a bank, the first in this order reads:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+#. a slot owner of the current frame cycle, or a stream that lost a slot in this frame, before
+   any other stream,
+#. fewer elements buffered,
+#. the slot owner before a stream that lost a slot,
+#. the lower start count (see `Read latency`_),
+#. the lower stream number, so FMA before ALU and store.
 
-   * - case
-     - winner
-   * - both streams of cycle 0, 1 or 2 want different banks
-     - both read
-   * - both want one bank
-     - the stream with fewer elements buffered. A tie goes to the stream whose port has the
-       lower start count (see `Read latency`_), and then to the FMA stream (store loses to FMA c).
-       The other stream is marked as having lost a slot in this frame.
-   * - spare cycle 3, on each bank separately
-     - among the streams that want that bank, a stream that lost a slot in this frame comes
-       first, then the stream with fewest elements buffered, then the lower stream number
-   * - end of cycle 3
-     - every lost-slot mark is cleared
+A slot owner that wants a bank and does not read is marked as having lost a slot. The marks are
+cleared at the end of frame cycle 3, also for a stream that has read since.
 
-Any stream with room may take the spare cycle, also one that read in its own slot of the frame.
-A stream makes at most one request per cycle, so it has at most two groups in flight (a spare
-cycle read followed by its own slot).
+The read slots of the frame table are therefore a priority and not a reservation. When neither
+owner of a cycle wants a bank, any other stream with room takes it, so a bank is never idle while a
+stream could use it. The spare cycle 3 has no owner and is shared in the same order.
+
+A stream that lost its slot goes ahead of the next owner only when it holds fewer elements. This
+covers three instructions that start together. When FMA, ALU and STORE read one register one cycle
+apart, ALU b loses a tie to FMA b, and without this rule it would wait behind the store's slot
+while the store holds five elements, so its port would wait once.
 
 The start count decides ties because two instructions taken one cycle apart meet with empty
 collectors. With the tie going to the FMA, an ALU accepted one cycle before an FMA at frame phase 2
 loses its first ALU b group to FMA b and presents at E13.
 
+A stream makes at most one request per cycle, and a group lands two edges after its request, so a
+stream has at most two groups in flight. The order is computed from registers only (lost marks,
+buffered counts, start counts and the frame counter). The requests of the cycle pass only through
+the final compare with the other requests on the same bank.
+
 Rates under contention
 ----------------------
 
 An FMA and an ALU taken one cycle apart, both starting on the even bank, keep one element per cycle
-in three of the four frame phases. In the remaining phase the later instruction spans 33 cycles
-(the ALU when the FMA comes first, the FMA otherwise). Its streams and those of the earlier
-instruction then need their even groups in the same frame. FMA a, FMA b, ALU a and ALU b each
-need the even bank within the same four cycles, but that bank can serve them only in the spare
-cycle and in slots 0 and 1, because slot 2 belongs to FMA c and the store. One of the four reads a
-cycle late and its port waits once. The depth sweep gives the same spans with these rules and
-reaches 32 only with a collector of 9 elements, which is above the allowed range.
+in both orders and every frame phase, also with a STORE of the same register behind them. Their
+six streams need six groups in every frame, and the two banks offer eight reads. With slots kept
+for their owners, the later instruction spanned 33 cycles in one frame phase, because the even bank
+stayed idle in the cycle of FMA c and the store, which both wanted the odd bank.
 
 Collector fill rule
 -------------------
@@ -175,7 +175,7 @@ Edges are counted from the micro-op's acceptance at the top edge (E0). In the la
      - lane micro-op register of each port that the micro-op uses, with its resolved chain pointers
        and a start count of 7
    * - E5 to E8
-     - bank read address register, in the stream's first slot
+     - bank read address register, in the stream's first slot or in an earlier free cycle
    * - address + 1
      - macro read access
    * - address + 2
@@ -381,6 +381,13 @@ reset. Data registers (collector entries, operand port data, write data and addr
 reset, because no control decision reads them before they are loaded. After release the lane takes a micro-op or a load entry in the first cycle, and the frame counter
 counts from the first edge.
 
+The constraints cut the paths from ``spine_rst_n`` to the outputs, at the lane and through the lane
+at the top. Within one clock that is safe only because every register behind a gated output
+already holds 0 on the edge that releases the reset. An assertion in ``vrf_lane`` checks this in
+every simulation: after each edge with ``spine_rst_n`` low, the operand and store valids, the
+result readies, the ``spine_done`` bits and the load credit are 0 before their AND with
+``spine_rst_n``.
+
 Macro clocks
 ------------
 
@@ -390,6 +397,10 @@ the bank read address register, set when that address selects the row, so the ga
 the macro read edge that follows. The write gates work the same way from the write registers. The
 test enable of every gate is ``scan_en``. A macro is clocked only when it is accessed, which keeps
 its clock power at about 1.5 mW at full load.
+
+During scan shift every gate passes every edge and the enable registers hold scan data. Each macro
+read and write enable is therefore ANDed with ``~scan_en`` in ``vrf_bank``, so shifting neither
+changes the register file nor reads and writes one word on one edge.
 
 Read and write of one word
 --------------------------
@@ -404,6 +415,9 @@ A macro word is never read on its write edge. The cases are:
   of its elements have been presented and returned by the pipe. All reads of group ``g``, a re-read
   after a drop included, happen before it is presented.
 * Groups past a writer's element count are never written by it.
+* Each bank has one read port and serves one request per cycle, so one word is never read twice
+  on one edge.
+* During scan shift the macro enables are held low.
 
 The macro model returns X and reports an error if this is broken, so every simulation checks it.
 

@@ -51,13 +51,13 @@ Two runs cover the sizes that fit in five minutes:
      - 0 to 2 (vl 1 or 4)
      - all units, FMA ``vc = vb``, ALU ``vb = va``
      - 2,116,841
-     - 61 s
+     - 79 s
    * - ``messages_p3``
      - 3
      - 0 or 1 (vl 1 or 2)
      - FMA, LOAD and STORE, FMA ``vb = vc = va``, FMA and STORE at full length
      - 3,206,350
-     - 111 s
+     - 127 s
 
 Registers are a scalarset of two. What the cuts leave out:
 
@@ -76,9 +76,9 @@ Lane model
 - Size: four registers (two groups, eight elements each), the frame counter starting at each of
   the four phases, collectors of ``COLLECTOR_DEPTH`` elements, pipes of latency 2 with four
   entries, write buffers of two groups, 12 load credits, and the E12 hold (a first element is not
-  presented before 8 cycles after the lane micro-op register).
-- Streams: FMA a and b, ALU a and store, with their slots, per-slot arbitration, the spare-cycle
-  rule, the fill rule, drop and re-read, the bypass compare and take-into-collector, chained waits
+  presented before edge E12, 8 edges after the lane micro-op register).
+- Streams: FMA a and b, ALU a and store, with their slots, the bank arbitration of every cycle
+  (see below), the fill rule, drop and re-read, the bypass compare and take-into-collector, chained waits
   on committed groups with the writer's element count, and the pointer update on writer
   completion.
 - Stalls: in each run up to two bursts of 1 or 5 cycles, each on any of FMA operand ready, ALU
@@ -101,13 +101,13 @@ Lane model
    * - ``lane_depth4``
      - 4
      - off
-     - 620,127
-     - 9 s
+     - 598,591
+     - 13 s
    * - ``lane_depth8``
      - 8
      - on
-     - 541,450
-     - 8 s
+     - 530,791
+     - 6 s
 
 It leaves out FMA c and ALU b (they add slots 1 and 2 but no new rule), store credits, more than
 two stall bursts, pipe latencies other than 2 (the depth sweep covers 2 to 19), and the timing of
@@ -138,8 +138,11 @@ The protocol left some choices open. The models use these, and the RTL must do t
   for a stream that has taken nothing means ``nw = 0``.
 - The fill rule counts as "elements the port can take" the smaller of 2 and the elements now in
   the collector.
-- A slot tie (equal elements buffered) goes to the lower stream in the order FMA a, FMA b, FMA c,
-  ALU a, ALU b, store.
+- In every cycle each bank serves one of the streams that want it. A slot owner and a stream that
+  lost a slot in this frame come before the others. Then fewer elements buffered, the owner before
+  a stream that lost a slot, the lower start count, and last the lower stream in the order FMA a,
+  FMA b, FMA c, ALU a, ALU b, store. When no owner wants a bank, any stream with room takes it.
+- A lost-slot mark stays until the end of frame cycle 3, also when the stream reads before then.
 - A write port accepts results only for its active instruction, so the queued writer waits for the
   active one's last group to be written.
 - A group leaves its write buffer at its write edge. Result ready in the slot cycle already counts
@@ -187,18 +190,60 @@ result port register counts against the room. The chain then reaches 34. Decisio
 frees its room at the write edge (see above), which brings every case of the sweep to 32 at depth 8
 with two groups. Bench case B6.
 
-**Depth 7 is one short.** At depth 7 the fill rule still skips a slot in some phases, which gives
-spans of 33 (lone ALU), 34 (lone FMA) and 35 (chain). Depth 8 is the least that gives 32
-everywhere, which leaves no margin inside the allowed 4 to 8. Bench case B5.
+**Even bank idle in a slot.** FMA then ALU at frame phase 1 (ALU then FMA likewise). FMA a,
+ALU a, FMA b and ALU b all need the even bank within four cycles. With slots kept for their owners
+the even bank could serve them only in the spare cycle and in slots 0 and 1. In slot 2 it stayed
+idle, because FMA c and the store both wanted the odd bank. ALU b read in the next spare cycle and
+its port waited once, so the ALU spanned 33 at depth 8 (9 would have been needed). Decision: a bank
+that no owner wants goes to any stream with room, in the spare cycle's order. Bench cases B4 and
+``test=lone``.
+
+**Store behind the pair.** FMA, ALU and STORE of one register, one cycle apart, at phase 1. With
+the rule above ALU b ties with FMA b in slot 1 (four elements each, both start counts 0) and loses.
+In slot 2 the store owns the even bank with five elements buffered and reads, and ALU b only reads
+in the spare cycle, after its port has run dry, so the ALU spans 33:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - frame
+     - even bank
+     - ALU b buffered
+   * - 12
+     - 1
+     - FMA b (tie with ALU b)
+     - 4, lost
+   * - 13
+     - 2
+     - store (owner, 5 buffered)
+     - 3
+   * - 14
+     - 3
+     - ALU b
+     - 2
+
+Decision: a stream that lost its slot in this frame goes ahead of the owner when it holds fewer
+elements, and the owner wins a tie. Then ALU b reads in cycle 13 and every stream spans 32.
+Putting every stream with fewer elements ahead of the owner also gives 32, but changes more
+cycles. Reserving slots for owners, or ranking lost streams first in every cycle, gives 33 or 34.
+Bench case B4 with the STORE.
+
+**Depth 7 is one short.** At depth 7 the fill rule still skips a slot for the pair, which gives
+spans of 35 (FMA first), 33 (ALU first) and 35 (with the STORE). Depth 8 is the least that gives 32
+everywhere, which leaves no margin inside the allowed 4 to 8. Bench cases B4 and B5.
 
 Collector depth
 ---------------
 
 ``model/collector_depth.py`` applies the lane model's slot, arbitration, fill, bypass and write
 rules to full-length streams (32 elements per lane) with no stalls, for each frame phase at the
-start, pipe latencies 2 to 19, and three cases: the lone ALU, the lone FMA, and the chain LOAD ->
-FMA -> ALU -> STORE with the micro-ops arriving one cycle apart. It prints the worst span over the
-four phases for depths 4 to 8 and the least depth at which every stream spans 32.
+start and pipe latencies 2 to 19. The cases are the lone ALU, the lone FMA, an FMA and an ALU of one
+register taken one cycle apart in both orders, the same FMA and ALU with a STORE of that register
+one cycle later (B4), and the chain LOAD -> FMA -> ALU -> STORE with the micro-ops arriving one
+cycle apart. It prints the worst span over the four phases for depths 4 to 8, the least depth at
+which every stream spans 32, and at depth 8 the edge at which each port with only unchained sources
+presents its first element. A case fails unless that edge is E12.
 
 .. list-table::
    :header-rows: 1
@@ -209,26 +254,56 @@ four phases for depths 4 to 8 and the least depth at which every stream spans 32
      - depth 6
      - depth 7
      - depth 8
+     - first element
    * - lone ALU, any latency
-     - 60
-     - 47
+     - 46
+     - 39
+     - 32
+     - 32
+     - 32
+     - E12
+   * - lone FMA, any latency
+     - 53
+     - 46
      - 35
+     - 32
+     - 32
+     - E12
+   * - FMA then ALU, any latency
+     - 60
+     - 51
+     - 39
+     - 35
+     - 32
+     - E12
+   * - ALU then FMA, any latency
+     - 54
+     - 47
+     - 40
      - 33
      - 32
-   * - lone FMA, any latency
-     - 60
-     - 51
-     - 38
-     - 34
+     - E12
+   * - FMA, ALU and STORE, any latency
+     - 61
+     - 52
+     - 41
+     - 35
      - 32
+     - E12
    * - chain, latency 2 to 19
-     - 60
-     - 51
-     - 40 to 44
-     - 32 to 35
+     - 55 to 60
+     - 48
+     - 32 to 37
      - 32
+     - 32
+     - chained
 
-The sweep gives ``COLLECTOR_DEPTH = 8``. It runs in about 3 s.
+The sweep gives ``COLLECTOR_DEPTH = 8``. It runs in about 7 s.
+
+The script and the lane model count the start count down from 7 in the first cycle after the lane
+micro-op register and load the port in the cycle in which it is 0, as the RTL does, so the first
+element is presented after E12. Earlier versions of both loaded it one edge later (E13), so their
+figures at depths 4 to 7 differ from these.
 
 Bench cases
 -----------

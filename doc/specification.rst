@@ -127,8 +127,8 @@ after edge E12 when no other instruction contends.
      - operand port register
 
 The worst slot gives E11, and every stream holds its first element to E12, so the latency is the
-same for every micro-op and every lane. The spare cycle leaves room for one more stage if the
-layout needs it.
+same for every micro-op and every lane. The edge between E11 and E12 leaves room for one more
+stage if the layout needs it.
 
 Clocks, resets and modes
 ------------------------

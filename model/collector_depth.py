@@ -3,7 +3,7 @@ import sys
 
 GROUP_ELEMS = 4
 LANE_ELEMS = 32
-E12_HOLD = 8
+START_COUNT = 7                       # loaded with the micro-op, the port loads at 0 (edge E12)
 WB_GROUPS = 2
 LD_CREDITS = 12
 DEPTHS = range(4, 9)
@@ -19,6 +19,13 @@ WRITE_SLOT = {"fma": 0, "alu": 1, "load": 2}
 CASES = {
     "lone ALU": [("alu", 3, {"alu_a": 1, "alu_b": 2}, 0)],
     "lone FMA": [("fma", 4, {"fma_a": 1, "fma_b": 2, "fma_c": 3}, 0)],
+    "FMA then ALU": [("fma", 1, {"fma_a": 0, "fma_b": 0, "fma_c": 0}, 0),
+                     ("alu", 2, {"alu_a": 0, "alu_b": 0}, 1)],
+    "ALU then FMA": [("alu", 2, {"alu_a": 0, "alu_b": 0}, 0),
+                     ("fma", 1, {"fma_a": 0, "fma_b": 0, "fma_c": 0}, 1)],
+    "FMA, ALU, STORE": [("fma", 1, {"fma_a": 0, "fma_b": 0, "fma_c": 0}, 0),
+                        ("alu", 2, {"alu_a": 0, "alu_b": 0}, 1),
+                        ("store", None, {"store": 0}, 2)],
     "chain": [("load", 1, {}, 0),
               ("fma", 2, {"fma_a": 1, "fma_b": 3, "fma_c": 4}, 1),
               ("alu", 5, {"alu_a": 2, "alu_b": 6}, 2),
@@ -43,6 +50,7 @@ class Stream:
         self.next_group = 0
         self.flights = []                 # [group, stage]
         self.lost = False
+        self.number = [n for n, _, _ in STREAMS].index(name)
 
     def buffered(self):
         return self.recv - self.present + sum(group_size(g, self.recv) for g, _ in self.flights)
@@ -93,24 +101,22 @@ def simulate(case, depth, latency, phase):
             take = min(2, s.recv - s.present)
             if s.buffered() + group_size(g, s.recv) <= depth + take:
                 want[s] = g % 2
+
+        # A slot owner and a stream that lost its slot in this frame go first, the one with fewer
+        # elements buffered ahead and the owner on a tie. Other streams take the bank when neither
+        # wants it.
+        def order(s):
+            owner = s.slot == frame
+            start_count = max(0, START_COUNT - (cycle - arrive[s.pipe]))
+            return (not (owner or s.lost), s.buffered(), not owner, start_count, s.number)
+
         served = set()
         for bank in (0, 1):
-            best = None
-            for s in streams:
-                if s not in want or s in served or want[s] != bank:
-                    continue
-                if frame != 3 and s.slot != frame:
-                    continue
-                if best is None:
-                    best = s
-                elif frame == 3 and s.lost != best.lost:
-                    best = s if s.lost else best
-                elif s.buffered() < best.buffered():
-                    best = s
-            if best is not None:
-                served.add(best)
+            asking = [s for s in want if want[s] == bank]
+            if asking:
+                served.add(min(asking, key=order))
         for s in want:
-            if s not in served and frame != 3 and s.slot == frame:
+            if s not in served and s.slot == frame:
                 s.lost = True
 
         # BYPASS AND OPERAND PORTS
@@ -125,7 +131,7 @@ def simulate(case, depth, latency, phase):
         load_port = {}
         for p in pipes:
             mine = [s for s in streams if s.pipe == p]
-            load_port[p] = (cycle >= arrive[p] + E12_HOLD and (op_reg[p] is None or take[p])
+            load_port[p] = (cycle >= arrive[p] + START_COUNT and (op_reg[p] is None or take[p])
                             and all(avail[s] and s.present < LANE_ELEMS for s in mine))
 
         # COLLECTORS
@@ -155,7 +161,6 @@ def simulate(case, depth, latency, phase):
             if s in served and not dropped:
                 s.flights.append([s.next_group, 0])
                 s.next_group += 1
-                s.lost = False
 
         # WRITE SLOT (committed is seen from the next cycle)
         commit = set()
@@ -226,27 +231,36 @@ def simulate(case, depth, latency, phase):
             break
 
     spans = {k: last[k] - first[k] + 1 for k in first}
-    return max(spans.values()), spans
+    # first port load edge of every port whose sources are all unchained, counted from E0
+    chained = {s.pipe for s in streams if s.writer is not None}
+    edges = {p: 5 + first[p] - arrive[p] for p in pipes if p not in chained}
+    return max(spans.values()), spans, edges
 
 
 def main():
-    print("%-9s %7s %6s %s" % ("case", "latency", "depth", "worst span by depth 4..8 (over 4 phases)"))
+    print("%-16s %7s %6s %-20s %s" % ("case", "latency", "depth", "worst span, 4..8", "first element edge"))
     overall = 0
     failures = []
     for case in CASES:
         for latency in LATENCIES:
             worst = []
+            edges = set()
             for depth in DEPTHS:
-                worst.append(max(simulate(case, depth, latency, phase)[0] for phase in range(4)))
+                runs = [simulate(case, depth, latency, phase) for phase in range(4)]
+                worst.append(max(run[0] for run in runs))
+                if depth == max(DEPTHS):
+                    edges = {edge for run in runs for edge in run[2].values()}
             least = next((d for d, w in zip(DEPTHS, worst) if w == LANE_ELEMS), None)
-            if least is None:
+            if least is None or edges - {12}:
                 failures.append((case, latency))
-            else:
+            if least is not None:
                 overall = max(overall, least)
-            print("%-9s %7d %6s %s" % (case, latency, least if least else "none",
-                                       " ".join("%3d" % w for w in worst)))
+            print("%-16s %7d %6s %-20s %s" % (case, latency, least if least else "none",
+                                              " ".join("%3d" % w for w in worst),
+                                              " ".join("E%d" % e for e in sorted(edges))))
     if failures:
-        print("no depth in 4..8 reaches span %d for: %s" % (LANE_ELEMS, failures))
+        print("no depth in 4..8 reaches span %d with the first element at E12 for: %s"
+              % (LANE_ELEMS, failures))
         return 1
     print("COLLECTOR_DEPTH %d" % overall)
     return 0

@@ -150,13 +150,13 @@ package vrf_ref_model_pkg;
 
     function new();
       accepted = 0;
-      vl_error = 0;
-      vl_error_tag = '0;
       forget();
     endfunction
 
-    // Core reset drops every instruction and leaves the registers undefined.
+    // Core reset drops every instruction, clears ERROR and leaves the registers undefined.
     function void forget();
+      vl_error = 0;
+      vl_error_tag = '0;
       for (int r = 0; r < REGS; r++) begin
         for (int e = 0; e < VLMAX; e++) begin
           value[r][e] = '0;
@@ -189,6 +189,15 @@ package vrf_ref_model_pkg;
         end
       end
       return (text == "") ? " no earlier value of this element" : text;
+    endfunction
+
+    function logic [31:0] error_register();
+      return {4'h0, vl_error_tag, 15'h0, vl_error};
+    endfunction
+
+    function void clear_error();
+      vl_error = 0;
+      vl_error_tag = '0;
     endfunction
 
     function bit idle();
@@ -228,7 +237,8 @@ package vrf_ref_model_pkg;
       vb = uop_vb(uop);
       vc = uop_vc(uop);
 
-      if (uop_vl_field(uop) > VLMAX) begin
+      // ERR_TAG keeps the first flagged tag until ERR_VL is cleared.
+      if (uop_vl_field(uop) > VLMAX && !vl_error) begin
         vl_error = 1;
         vl_error_tag = uop_tag(uop);
       end

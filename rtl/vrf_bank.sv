@@ -84,14 +84,16 @@ module vrf_bank
       .gated_clk   (write_clk[row])
     );
 
+    // Shift opens the gates and fills the enable registers with scan data, so the enables are
+    // held low while scan_en is 1 to keep the macro contents and the macro read-write check intact.
     for (genvar column = 0; column < 4; column++) begin : g_column
       vrf_sram_128x64 u_sram (
         .read_clk      (read_clk[row]),
         .write_clk     (write_clk[row]),
-        .read_enable   (row_read_q[row]),
+        .read_enable   (row_read_q[row] & ~scan_en),
         .read_address  (read_address_q),
         .read_data     (row_data[row][64*column +: 64]),
-        .write_enable  (row_write_q[row] & column_write_q[column]),
+        .write_enable  (row_write_q[row] & column_write_q[column] & ~scan_en),
         .write_address (write_address_q),
         .write_data    (write_data_q[64*column +: 64])
       );

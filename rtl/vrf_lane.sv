@@ -369,4 +369,10 @@ module vrf_lane #(
   // Chains are stitched after the floorplan.
   assign scan_out = '0;
 
+  // RESET RELEASE
+  // The false paths from spine_rst_n to the outputs hold only because every register behind a
+  // gated output is already 0 by the edge on which the reset is released.
+  assert property (@(posedge clk) !spine_rst_n |=> {u_bypass.fma_valid_q, u_bypass.alu_valid_q,
+                   u_bypass.store_valid_q, result_ready, u_seq.done_q, u_seq.credit_q} == '0);
+
 endmodule

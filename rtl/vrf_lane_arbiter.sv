@@ -28,45 +28,20 @@ module vrf_lane_arbiter #(
 
   logic [5:0] lost_q;
   logic [5:0] lost;
-  logic [5:0] slot_grant;
-  logic [5:0] spare_grant;
-  logic [5:0] key [6];
-  logic [5:0] beats [6];                 // beats[s][t]: s goes before t in the spare cycle
+  logic [5:0] owner;
+  logic [9:0] key [6];
+  logic [5:0] beats [6];                 // beats[s][t]: s goes before t on a shared bank
 
-  // SLOTS 0 TO 2
-  // On equal buffered counts the stream whose instruction must present its first element sooner
-  // wins, so a pair of instructions one cycle apart both present at E12. Otherwise FMA wins.
-  logic [2:0] fma_first;
+  // READ PORT ORDER
+  // Each bank serves one stream in every cycle. A slot owner and a stream that lost its slot in
+  // this frame come first, fewer elements buffered ahead and the owner on a tie. The key is built
+  // from registers only, so the want inputs pass through just the final compare and mask.
+  assign owner = frame == 2'd3 ? 6'b000000 : {2{3'b001 << frame}};
 
-  assign fma_first[0] = start_count[0] <= start_count[1];
-  assign fma_first[1] = start_count[0] <= start_count[1];
-  assign fma_first[2] = start_count[0] <= start_count[2];
-
-  always_comb begin
-    slot_grant = '0;
-    lost = '0;
-    for (int pair = 0; pair < 3; pair++) begin
-      if (frame == 2'(pair)) begin
-        if (want[pair] && want[pair+3] && bank[pair] == bank[pair+3]) begin
-          if (buffered[pair] < buffered[pair+3] || (buffered[pair] == buffered[pair+3] && fma_first[pair])) begin
-            slot_grant[pair] = 1'b1;
-            lost[pair+3] = 1'b1;
-          end else begin
-            slot_grant[pair+3] = 1'b1;
-            lost[pair] = 1'b1;
-          end
-        end else begin
-          slot_grant[pair] = want[pair];
-          slot_grant[pair+3] = want[pair+3];
-        end
-      end
-    end
-  end
-
-  // SPARE CYCLE
   always_comb begin
     for (int stream = 0; stream < 6; stream++) begin
-      key[stream] = {~lost_q[stream], buffered[stream]};
+      key[stream] = {~(owner[stream] | lost_q[stream]), buffered[stream], ~owner[stream],
+                     start_count[stream < 3 ? 0 : (stream < 5 ? 1 : 2)]};
     end
     for (int stream = 0; stream < 6; stream++) begin
       for (int other = 0; other < 6; other++) begin
@@ -80,16 +55,16 @@ module vrf_lane_arbiter #(
       end
     end
     for (int stream = 0; stream < 6; stream++) begin
-      spare_grant[stream] = want[stream] && frame == 2'd3;
+      grant[stream] = want[stream];
       for (int other = 0; other < 6; other++) begin
         if (want[other] && bank[other] == bank[stream] && !beats[stream][other]) begin
-          spare_grant[stream] = 1'b0;
+          grant[stream] = 1'b0;
         end
       end
     end
   end
 
-  assign grant = slot_grant | spare_grant;
+  assign lost = owner & want & ~grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame == 2'd3) begin

@@ -9,7 +9,7 @@ const
   PIPE_ENTRIES: 4;
   WB_GROUPS: 2;                                  -- write buffer, in groups
   LD_CREDITS: 12;
-  E12_HOLD: 8;                                   -- lane micro-op register (E4) to first element (E12)
+  E12_HOLD: 7;                                   -- cycles from the lane micro-op register to the E12 port load
   UOPS: 4;
   INSTANCES: 4;
   BURSTS: 2;                                     -- stall bursts in one run
@@ -394,6 +394,30 @@ begin
   return stream[s].next_group % 2;
 end;
 
+function start_count(s: stream_t): count_t;
+var x: seq_t;
+begin
+  x := op_act[stream_pipe(s)];
+  if cycle >= issue_cycle[x] + E12_HOLD then return 0; end;
+  return issue_cycle[x] + E12_HOLD - cycle;
+end;
+
+-- A slot owner and a stream that lost its slot in this frame come first, fewer elements buffered
+-- ahead and the owner on a tie. Then the start count, and last the lower stream number.
+function goes_before(s: stream_t; t: stream_t): boolean;
+var s_owner: boolean; t_owner: boolean;
+begin
+  s_owner := frame != 3 & stream_slot(s) = frame;
+  t_owner := frame != 3 & stream_slot(t) = frame;
+  if (s_owner | stream[s].lost) != (t_owner | stream[t].lost) then
+    return s_owner | stream[s].lost;
+  end;
+  if buffered(s) != buffered(t) then return buffered(s) < buffered(t); end;
+  if s_owner != t_owner then return s_owner; end;
+  if start_count(s) != start_count(t) then return start_count(s) < start_count(t); end;
+  return s < t;
+end;
+
 procedure open_stream(var st: stream_state_t; x: seq_t; s: stream_t);
 var r: reg_t; y: seqx_t;
 begin
@@ -587,15 +611,8 @@ ruleset start: 0..5; long: boolean do
     for b: bank_t do
       best := 4;
       for s: stream_t do
-        pick := want[s] & !served[s] & want_bank(s) = b;
-        if pick & frame != 3 then pick := stream_slot(s) = frame; end;
-        if pick & best != 4 then
-          if frame = 3 & stream[s].lost != stream[best].lost then
-            pick := stream[s].lost;
-          else
-            pick := buffered(s) < buffered(best);
-          end;
-        end;
+        pick := want[s] & want_bank(s) = b;
+        if pick & best != 4 then pick := goes_before(s, best); end;
         if pick then best := s; end;
       end;
       if best != 4 then
@@ -742,7 +759,6 @@ ruleset start: 0..5; long: boolean do
             stream[s].flight[stream[s].flights].stage := 0;
             stream[s].flights := stream[s].flights + 1;
             stream[s].next_group := stream[s].next_group + 1;
-            stream[s].lost := false;
           end;
         end;
       end;
