@@ -26,6 +26,7 @@ module vrf_bank
   logic [1:0]   read_clk;
   logic [1:0]   write_clk;
   logic [255:0] row_data [2];
+  logic         macro_access;
 
   // READ REGISTERS
   always_ff @(posedge clk) begin
@@ -68,6 +69,12 @@ module vrf_bank
     end
   end
 
+  // MACRO ACCESS
+  // Shift opens the gates and fills the enable registers with scan data, and the enable registers
+  // hold any value until the first reset edge. The enables are held low in both cases, so the
+  // macro contents survive and no word is read and written on one edge.
+  assign macro_access = rst_n & ~scan_en;
+
   // MACRO ROWS
   for (genvar row = 0; row < 2; row++) begin : g_row
     vrf_clock_gate u_read_gate (
@@ -84,16 +91,14 @@ module vrf_bank
       .gated_clk   (write_clk[row])
     );
 
-    // Shift opens the gates and fills the enable registers with scan data, so the enables are
-    // held low while scan_en is 1 to keep the macro contents and the macro read-write check intact.
     for (genvar column = 0; column < 4; column++) begin : g_column
       vrf_sram_128x64 u_sram (
         .read_clk      (read_clk[row]),
         .write_clk     (write_clk[row]),
-        .read_enable   (row_read_q[row] & ~scan_en),
+        .read_enable   (row_read_q[row] & macro_access),
         .read_address  (read_address_q),
         .read_data     (row_data[row][64*column +: 64]),
-        .write_enable  (row_write_q[row] & column_write_q[column] & ~scan_en),
+        .write_enable  (row_write_q[row] & column_write_q[column] & macro_access),
         .write_address (write_address_q),
         .write_data    (write_data_q[64*column +: 64])
       );
