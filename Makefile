@@ -103,6 +103,9 @@ $(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_BUILD)/views_%.inputs
 
 $(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib
 
+# The digests of the views are kept, or every call would make the views again.
+.SECONDARY: $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views_$(corner).inputs)
+
 # GDS AND PICTURE
 # The cells' layouts are merged under the DEF with the platform's layer map. The macro has no
 # layout of its own and stays an empty cell, which the merge must be told to allow.

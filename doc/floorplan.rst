@@ -7,8 +7,9 @@ frame, x = 0 is the inner edge, which faces the spine and carries the spine pins
 is the outer edge, which carries the pipe pins. The top places the lane as it is (``R0``) on the
 right of the spine and mirrored (``MY``) on the left.
 
-The scripts are ``flow/vrf_lane/floorplan.tcl`` (outline, macros, taps, pins) and
-``flow/vrf_lane/setup.tcl`` (its sizes and the grid's straps). They find the macros by their
+The scripts are ``flow/vrf_lane/floorplan.tcl`` (outline, macros, taps),
+``flow/vrf_lane/pins.tcl`` (pins, placed in the grid stage) and ``flow/vrf_lane/setup.tcl`` (its
+sizes and the grid's straps). They find the macros by their
 master and read bank, row and column from the instance names that the RTL gives them.
 
 Outline
@@ -41,8 +42,8 @@ The plan's estimate was 25,000 cells of about 4,200 um2, and the 16 macros of 8.
      - 7.02 inner, 7.06 outer
      - routing to the band's corners, with short rows
    * - logic band
-     - 120.96 x 65.64
-     - y from 34.41 to 100.05 um
+     - 120.96 x 65.59
+     - y from 34.44 to 100.032 um
 
 The first synthesis of the lane RTL gave 23,772 cells (7,167 flops, 1,054 clock gates and the 16
 macros) with a standard-cell area of about 4,060 um2. With the macros and the tap cells the
@@ -71,15 +72,33 @@ each other across a 10 um channel and the pairs stand back to back.
      - h = 0
      - h = 1
    * - 0 (even)
-     - 100.05
+     - 100.032
      - ``MY``
      - ``R0``
    * - 1 (odd)
-     - 0.81
+     - 0.840
      - ``R180``
      - ``MX``
 
 The left edge of column ``e``, macro row ``h``, lies at x = 7.56 + 26.72 e + 18.36 h um.
+
+The router enters a macro pin only along a track of its layer. The signal pins are 24 nm squares
+on M4 whose centres lie 0.060 + 0.144 k um from the macro's lower edge, and the M4 tracks lie at
+0.012 + 0.048 n um. The top row therefore sits at the highest y below the core's top edge that is
+a multiple of 0.048 um (100.032), and the flipped bottom row at the lowest y above the core's
+bottom edge that leaves 0.024 um over such a multiple (0.840). The floorplan script reads the pin
+offsets, the track grid and the core from the database and stops if the pins do not share one
+track phase.
+
+The macros' own M4 supply stripes start 0.048 um behind the pin edge. A via dropped from M5 onto
+a pin puts its M4 landing pad within the spacing of those stripes, and the router did so wherever
+an M5 track crossed a pin column. Each macro therefore carries an M5 routing obstruction over its
+pin column, 0.1 um deep from its pin edge to where its M4 obstruction starts, so that every pin
+is entered along its M4 track.
+
+The rows are cut 0.216 um (four sites) short of each macro. The rows' M1 and M2 rails then end
+clear of the macros' M1 and M2 obstructions, which they otherwise touched wherever a macro edge
+fell between two sites.
 
 The write mask pins are all tied high, since masking uses the write enables of the macro columns.
 Each macro gets one tie cell for its 64 mask pins, and that net is kept whole. Left to repair,
@@ -99,19 +118,25 @@ Pins
    * - ``fma_*``, ``alu_*``
      - 456
      - outer (x = 122)
-     - M4 and M6, y from 35.41 to 99.05 um
+     - M4 and M6, y from 35.44 to 99.03 um
    * - ``spine_*``, ``scan_*``, ``scan_en``, ``test_mode``
      - 205
      - inner (x = 0)
-     - M4 and M6, y from 35.41 to 99.05 um
+     - M4 and M6, y from 35.44 to 99.03 um
    * - ``clk``
      - 1
      - inner (x = 0)
-     - M4, y = 67.2 um, the middle of the band
+     - M4, y = 67.26 um, the middle of the band
 
 The band edge on each side offers about 1,300 M4 and 990 M6 tracks, so neither edge is crowded.
 The pin placer orders the pins within their stretch by wire length. No pin lies beside a macro
 row, since the rows beside the macros are left for the macros' own wiring.
+
+The M6 supply straps run out to both edges, so the pins are placed in the grid stage, after the
+straps (``flow/vrf_lane/pins.tcl``). The stretch of edge under every strap of a pin layer is
+excluded, widened by 0.15 um and one pin width because the pin placer holds only a pin's centre
+to the excluded stretch. That leaves about 1.04 um of every 5.4 um without pins. The stage stops
+if any pin lies within 0.15 um of a strap.
 
 Power grid
 ----------
@@ -145,12 +170,12 @@ M7 straps land on them.
      - straps to the lane's edges, the supply pins
 
 The M5 straps must cross the band as well as the macro rows. Without them the M1 and M2 rails of
-the band would have no path to the M6 pins. The lane's share of the static drop is 0.8%, which
-the grid has not yet been checked against.
+the band would have no path to the M6 pins. The lane's share of the static drop is 0.8%, and
+sign-off reads 0.31% on each rail with the lane fed over its M6 pins.
 
 Taps are placed every 25 um along each row (``TAPCELL_ASAP7_75t_L``, also as end caps), so no
 cell is more than about 13 um from a tap against the limit of 30 um. The rows are cut around the
-macros, including the pin channels and the side strips.
+macros with the 0.216 um halo given above, including the pin channels and the side strips.
 
 Signal routing uses M2 to M6. M1 holds the cells' pins and the rails.
 
@@ -219,9 +244,10 @@ tree in placement.
 Results
 -------
 
-The flow from the placed database reaches global routing with timing met. Detailed routing does
-not close yet, because the macros' pins lie off the M4 tracks and the wires into them break the
-end of line and corner rules against the macros' own M4 supply stripes.
+The lane routes with no marker of the router's check and no wiring fault, and timing is met at
+every stage after the clock tree. The figures after routing are from extracted parasitics.
+Sign-off reads +23.5 ps of setup at SS and +6.3 ps of hold at FF, and passes the routing, DRC,
+LVS, grid and drop checks.
 
 .. list-table::
    :header-rows: 1
@@ -235,45 +261,38 @@ end of line and corner rules against the macros' own M4 supply stripes.
      - overflow
      - DRC
    * - placed
-     - +19.8
+     - +3.7
      - n/a
-     - 25,402
-     - 9,480 (59%)
+     - 26,149
+     - 9,549 (59%)
      - n/a
      - n/a
    * - clock tree
-     - +6.5
+     - +1.2
      - +8.0
-     - 28,327
-     - 9,791 (61%)
+     - 29,203
+     - 9,844 (61%)
      - n/a
      - n/a
    * - global route
-     - +17.2
+     - +10.6
      - +8.0
-     - 29,034
-     - 9,856 (61%)
-     - 1 track
+     - 29,866
+     - 9,908 (62%)
+     - none
      - n/a
    * - detailed route
-     - not reached
-     -
-     -
-     -
-     -
-     - 3,473
+     - +15.6
+     - +6.2
+     - 29,866
+     - 9,908 (62%)
+     - n/a
+     - 0
 
 Cells exclude taps, fill and the 16 macros. Area counts cells and macros over the core. Hold is
-repaired to an 8 ps margin, setup to 5 ps at global route.
-
-The floorplan must change in two places before the lane routes:
-
-* The macros must sit with their pins on the M4 grid (y = 100.032 um for the top row, y = 0.840
-  um for the flipped bottom row). The global route stage now moves the M4 tracks and the M4 port
-  pins by 0.018 um onto the pins as a stopgap.
-* Port pins must be placed clear of the M6 supply straps, which run out to the die's edges. 15
-  pins lay under a strap. The global route stage moves any pin within 0.1 um of a strap to the
-  nearest free track.
+repaired to an 8 ps margin, setup to 5 ps at global route. Every port has a buffer of its own
+from placement on. Global routing leaves about three gcell edges one track over the 25% layer
+adjustment, all with free tracks.
 
 Port budgets
 ------------

@@ -2,7 +2,9 @@ Layout runs
 ===========
 
 Each row is one run of the lane flow from the placed database on. Slack is in ps, setup at SS
-and hold at FF, both on estimated or global-route parasitics unless the stage says otherwise.
+and hold at FF, from the last stage that wrote a database, on extracted wires once a run has
+routed and on estimated or global-route parasitics before. Each row names the commit that the
+inputs came from.
 Area counts standard cells and macros over the core. A run that decided something has a note of
 its own.
 
@@ -59,8 +61,44 @@ its own.
      - 3,473
      - 9,856 (61%)
 
+   * - ``route_pin_access`` macros on the M4 tracks (c8d11da with uncommitted changes)
+     - route (failed)
+     - +12.3
+     - 0
+     - +8.0
+     - 3 edges over the adjustment
+     - 1,995
+     - 9,903 (62%)
+   * - ``route_pin_access`` M5 keep-out over the pin columns (c8d11da with uncommitted changes)
+     - final
+     - +15.2
+     - 0
+     - +7.9
+     - 2 edges over the adjustment
+     - 0
+     - 9,890 (62%)
+   * - ``route_pin_access`` port buffers (d45598a with uncommitted changes)
+     - final, views, GDS
+     - +15.6
+     - 0
+     - +6.2
+     - 3 edges over the adjustment
+     - 0
+     - 9,908 (62%)
+   * - ``route_pin_access`` sign-off of the same layout (d45598a with uncommitted changes)
+     - sign-off
+     - +23.5
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 9,908 (62%)
+
 Notes:
 
 * ``cts_macro_branch.rst``: the macros' early clock branch and the lead buffers.
 * ``route_macro_access.rst``: macro pins off the M4 tracks, port pins under the M6 straps and
   the spacing faults left at the macros' pin edges.
+* ``route_pin_access.rst``: macros placed on the M4 tracks, rows cut short of the macros, pins
+  placed after the grid, an M5 keep-out over the macro pin columns, timing on extracted wires
+  and port buffers.

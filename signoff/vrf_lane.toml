@@ -18,6 +18,11 @@ sdc = ["constraints/vrf_lane_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's clock gates take their test enable from scan_en, so test_mode only passes the interface's shift mode through to its case analysis"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

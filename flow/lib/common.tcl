@@ -159,13 +159,15 @@ proc check_constrained {} {
 }
 
 # As read_constraints, with several corners loaded. An exception on library cells then also names
-# the other corners' copies, to which no instance is linked (STA-3526). That warning alone passes.
+# the other corners' copies, to which no instance is linked (STA-3526). Behind the clock tree the
+# port budgets run the timer inside the constraints, and a block's timing model warns there the
+# first time (STA-3792). These two warnings pass.
 proc read_corner_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]
   foreach line [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $text] {
-    if {![string match {*STA-3526*} $line]} {
+    if {![regexp {STA-(3526|3792)} $line]} {
       utl::error FLW 6 "$sdc: $line"
     }
   }
@@ -194,4 +196,14 @@ proc open_stage_by_corner {name corners} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Extracted wires reach the timer through a SPEF. The constraints are read again after it, so that
+# the port budgets count from the clock arrivals over the extracted tree.
+proc load_extracted {spef sdc} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
 }

@@ -9,6 +9,6 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 # TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+load_extracted $build/final.spef $func_sdc
 report_stage final
 report_clock_skew -digits 1

@@ -30,4 +30,10 @@ foreach layers $macro_connects {
 pdngen
 check_supplies
 
+# BLOCK PINS
+# Straps that run out to the die's edges would cover pins placed before them.
+if {[file exists flow/$block/pins.tcl]} {
+  source flow/$block/pins.tcl
+}
+
 save_stage pdn

@@ -2,6 +2,10 @@ source flow/lib/common.tcl
 open_stage scan_stitch
 set_dont_use $env(DONT_USE)
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the block's pins see one known cell.
+buffer_ports
+
 # REPAIR
 # scan_en is held by case analysis in the functional mode, so its tree is built on request.
 estimate_parasitics -placement

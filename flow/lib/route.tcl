@@ -27,6 +27,6 @@ run_hook route
 save_stage route
 
 # TIMING
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+load_extracted $build/route.spef $func_sdc
 report_stage route
 report_clock_skew -digits 1

@@ -12,8 +12,7 @@ read_constraints $env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${block}_$corner.spef
+load_extracted $views/${block}_$corner.spef $env(VIEWS_SDC)
 utl::teeFileBegin $views/${block}_$corner.timing.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -24,6 +24,39 @@ set pair_width [expr {2 * $macro_width + $pair_channel}]
 set row_width [expr {4 * $pair_width}]
 set row_left [expr {$core_left + $site_width * round(($core_right - $core_left - $row_width) / 2 / $site_width)}]
 
+# Every signal pin must lie on a track of its layer, or the router finds no access to it. The
+# rows are moved off the core's edges by the least amount that puts the pins on the tracks, for
+# the plain orientation (top row) and the flipped one (bottom row).
+set pin_layer ""
+set pin_offsets {}
+foreach mterm [$macro_cell getMTerms] {
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set pin_layer [$shape getTechLayer]
+      lappend pin_offsets [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    }
+  }
+}
+if {[$pin_layer getDirection] ne "HORIZONTAL"} {
+  utl::error FLW 14 "macro pins on [$pin_layer getName] run across the rows"
+}
+lassign [[$chip findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set residues [lsort -unique [lmap offset $pin_offsets {expr {($offset - $track_origin) % $track_step}}]]
+if {[llength $residues] != 1} {
+  utl::error FLW 15 "macro pins lie on more than one track phase of [$pin_layer getName]"
+}
+set height_dbu [$macro_cell getHeight]
+set plain_residue [lindex $residues 0]
+set flipped_residue [expr {($height_dbu - [lindex $pin_offsets 0] - $track_origin) % $track_step}]
+set top_y [expr {[$core yMax] - $height_dbu}]
+set top_y [expr {$top_y - ($top_y + $plain_residue) % $track_step}]
+set bottom_y [expr {[$core yMin] + (-([$core yMin] + $flipped_residue)) % $track_step}]
+utl::info FLW 16 [format "macro rows at y = %.3f and %.3f um put their pins on the %s tracks" \
+  [expr {$bottom_y / double($dbu)}] [expr {$top_y / double($dbu)}] [$pin_layer getName]]
+
 set placed 0
 foreach inst [$chip getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
@@ -35,10 +68,10 @@ foreach inst [$chip getInsts] {
   }
   set x [expr {$row_left + $e * $pair_width + $h * ($macro_width + $pair_channel)}]
   if {$bank == 0} {
-    set y [expr {$core_top - $macro_height}]
+    set y [expr {$top_y / double($dbu)}]
     set orient [expr {$h == 0 ? "MY" : "R0"}]
   } else {
-    set y $core_bottom
+    set y [expr {$bottom_y / double($dbu)}]
     set orient [expr {$h == 0 ? "R180" : "MX"}]
   }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
@@ -47,6 +80,36 @@ foreach inst [$chip getInsts] {
 }
 if {$placed != 16} {
   utl::error FLW 11 "placed $placed macros of 16"
+}
+
+# PIN ACCESS
+# A via dropped from the layer above onto a macro pin brings its landing pad within the spacing
+# of the macro's own supply stripes, which start just behind the pins. The layer above is kept
+# out of each pin column, so that every pin is entered along its track.
+set access_layer [[$pin_layer getUpperLayer] getUpperLayer]
+set access_depth [expr {round($pin_access_depth * $dbu)}]
+foreach inst [$chip getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set left [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 0}]]
+  set right [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
+  set bottom [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+  set top [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
+  set box [$inst getBBox]
+  if {$left == [$box xMin]} {
+    set right [expr {$left + $access_depth}]
+  } else {
+    set left [expr {$right - $access_depth}]
+  }
+  odb::dbObstruction_create $chip $access_layer $left $bottom $right $top
 }
 
 # WRITE MASKS
@@ -90,25 +153,14 @@ foreach net $constants {
   }
 }
 
-set band_bottom [expr {$core_bottom + $macro_height}]
-set band_top [expr {$core_top - $macro_height}]
+set band_bottom [expr {$bottom_y / double($dbu) + $macro_height}]
+set band_top [expr {$top_y / double($dbu)}]
 utl::info FLW 12 [format "core %.2f x %.2f um, macro rows %.2f um wide, logic band %.2f to %.2f um" \
   [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $row_width $band_bottom $band_top]
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
-
-# PINS
-# Pipe ports leave on the outer edge and spine ports on the inner edge, both within the band. The
-# clock enters on the inner edge at the middle of the band.
-set band_pins [format "%.2f-%.2f" [expr {$band_bottom + 1}] [expr {$band_top - 1}]]
-set pipe_ports [lmap port [get_ports {fma_* alu_*}] {get_full_name $port}]
-set spine_ports [lmap port [get_ports {spine_* scan_* test_mode}] {get_full_name $port}]
-set_io_pin_constraint -pin_names $pipe_ports -region right:$band_pins
-set_io_pin_constraint -pin_names $spine_ports -region left:$band_pins
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {($band_bottom + $band_top) / 2}]] -force_to_die_boundary
-place_pins -hor_layers $pin_layers -ver_layers M5 -exclude top:* -exclude bottom:*
+  -halo_width_x $macro_row_halo -halo_width_y 0
 
 # UTILIZATION
 set cell_area 0

@@ -10,10 +10,15 @@ set core_area {0.54 0.81 121.5 133.65}   ;# 2240 sites of 0.054 um by 492 rows o
 set macro_master fakeregfile_128x64
 set macro_pattern {g_bank\[([01])\]\.u_bank\.g_row\[([01])\]\.g_column\[([0-3])\]}   ;# bank 0 holds the even groups
 set pair_channel 10.0
+set pin_access_depth 0.1   ;# um into a macro from its pin edge, where its M4 obstruction starts
 set tap_distance 25
+# Rows stop this far short of a macro, so that the M1 and M2 rails along them end clear of its
+# obstructions on those layers.
+set macro_row_halo 0.216   ;# um, four sites
 
 # PINS AND LAYERS
 set pin_layers {M4 M6}
+set pin_strap_clearance 0.15   ;# um
 set signal_layers M2-M6
 
 # GRID
