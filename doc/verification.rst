@@ -38,9 +38,10 @@ driven high at time 0 and fall 0.2 ns later, so that their falling edges are see
 state is fully initialized and its random numbers come from its own generators seeded by
 ``+seed``, so a run repeats exactly in both simulators.
 
-The kit holds no Verilog model of ``ICGx1_ASAP7_75t_L``, which ``vrf_clock_gate`` instantiates.
-Sign-off brings its own kit cells, so ``tb/files.f`` leaves the cell out. A run by hand adds a
-model of the cell (latch on the low phase, AND with the clock) from outside the repository.
+The RTL instantiates three kit cells: ``ICGx1_ASAP7_75t_L`` in ``vrf_clock_gate``, and
+``INVx1_ASAP7_75t_L`` and ``AO22x1_ASAP7_75t_L`` in ``vrf_reset_sync``. ``tb/files.f`` takes their
+behavioural models from ``model/cells`` for a run by hand. Sign-off brings its own models of kit
+cells and reads only the files that the design description lists.
 
 Pipe models
 ~~~~~~~~~~~
@@ -52,7 +53,12 @@ function from the operands it receives and returns the result after a fixed late
 (``+fma_latency``, default 6, ``+alu_latency``, default 4). Operand ready and result valid are
 withdrawn at random with the percentages ``+operand_stall`` and ``+result_stall``, and the runs
 can hold the operand ready of chosen lanes low for a while. A result valid, once raised, stays
-until its transfer.
+until its transfer. Any function other than 1 and 2 is an add, so a micro-op may carry any value
+in the unread function field.
+
+Every bench model offers its transfers while ``rst_n`` is low and withdraws them when the pin
+rises. In functional mode the core ignores them until the third edge anyway. In test mode the core
+leaves reset with the pin, and a stale offer would be taken on the first edge.
 
 Memory pipe models
 ~~~~~~~~~~~~~~~~~~
@@ -76,7 +82,8 @@ each micro-op when it is taken on the link (``uop_valid`` and ``uop_ready``), in
 computes its results itself. Executing at the link is enough, because the specification makes
 every instruction behave as if the micro-ops ran one at a time. From each FMA or ALU instruction
 it queues the expected operands of each lane in element order, and from each STORE the expected
-beats. A ``vl`` above 256 is taken as 256 and recorded as ``ERR_VL`` with the tag.
+beats. A ``vl`` above 256 is taken as 256 and sets ``ERR_VL``. The model keeps the tag of the
+first flagged micro-op until the bench clears the error or the core is reset, as ``ERROR`` does.
 
 After a core reset every element is unknown until written. An unknown operand is not checked, and
 a result computed from one is unknown. A register is never compared where the model does not
@@ -107,12 +114,16 @@ Checks
    * - valid rule
      - ``fma_op_valid``, ``alu_op_valid`` and ``st_valid`` stay up with unchanged data until their
        transfer
+   * - first element
+     - no FMA or ALU instruction presents its first element in any lane before E12, counted from
+       its acceptance on the link
    * - core reset
      - 10 ps after ``rst_n`` falls, and on every ``clk`` edge while it is low and on the first two
        edges after it rises, ``uop_ready``, ``ld_ready``, ``st_valid`` and every ``fma_op_valid``,
        ``alu_op_valid``, ``fma_res_ready`` and ``alu_res_ready`` are 0. On the third edge
-       ``uop_ready`` and ``ld_ready`` are 1. Every bench model keeps offering its transfers while
-       the core is in reset.
+       ``uop_ready`` and ``ld_ready`` are 1. With ``test_mode`` at 1 the synchronizer follows the
+       pin, so the outputs are 0 only while the pin is low and the two readies are 1 on the first
+       edge.
    * - APB reset
      - 10 ps after ``presetn`` falls, and on every ``pclk`` edge while it is low and on the first
        two edges after it rises, ``pready`` and ``pslverr`` are 0
@@ -124,10 +135,12 @@ Checks
        macro model
    * - watchdog
      - 3,000 cycles without a transfer while work is pending, or the run's cycle limit
-       (``+cycles``, default 200,000), ends the run with ``BENCH FAIL``
+       (``+cycles``, default 200,000), ends the run with ``BENCH FAIL``. New work given to an idle
+       bench starts the count again.
 
 A run ends with ``BENCH PASS`` only when no check failed. After 20 errors it stops with
 ``BENCH FAIL``.
+
 
 Runs
 ----
@@ -151,14 +164,18 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
      - throughput, read latency, R1, power activity
    * - ``+test=lone``
      - a lone ALU, a lone FMA and a lone STORE from the banks, each at most 32 cycles from first to
-       last element in every lane, with equal read latency of at most 12. Then an FMA and an ALU
-       taken one cycle apart, both starting on the even bank, in both orders and all four frame
-       phases, each at 32 cycles.
+       last element in every lane, the ALU and FMA with their first element at exactly E12 in
+       every lane. Then an FMA and an ALU taken one cycle apart, both starting on the even bank,
+       in both orders and all four frame phases, each at 32 cycles.
      - R1, R11
    * - ``+test=random +seed=1 +operand_stall=30 +result_stall=20 +load_gap=20 +store_stall=20``
      - 60 random micro-ops over registers v1 to v10 (random units, lengths 0 to 511, sources and
-       functions), with pipe stalls, lanes held for up to 60 cycles, load gaps and store stalls
-     - R2, ordering
+       functions, a quarter of the ALU micro-ops with a random 16-bit function field), with pipe
+       stalls, lanes held for up to 60 cycles, load gaps and store stalls. Then ``UOP_COUNT``,
+       ``LD_COUNT`` and ``ST_COUNT`` against the bench's counts from reset, ``ERROR`` against the
+       model, and a lone ALU, FMA and STORE as in ``lone``, so that a stream whose counts a drop
+       or a stall left wrong shows as lost rate.
+     - R2, ordering, drops, counters
    * - ``+test=random +seed=2 +operand_stall=50 +result_stall=40 +load_gap=40 +store_stall=40 +uop_gap=30 +fma_latency=19 +alu_latency=2 +load_early``
      - the same with heavy stalls, gaps on the link, early load data and pipe latencies of 19
        and 2
@@ -179,23 +196,17 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
      - R3
    * - ``+test=vector_lengths``
      - LOAD, FMA, ALU and STOREs chained at ``vl`` 0, 1, 7, 9, 255 and 256, back to back and one
-       at a time, then each unit alone at each length
-     - lane counts, partial groups, empty lanes
+       at a time, then each unit alone at each length on registers v40 to v63, the ALU with the
+       upper bits of its function field set
+     - lane counts, partial groups, empty lanes, upper registers
    * - ``+test=store_backpressure``
      - stores with 60% stalls, an ALU with its chained STORE held (the ALU must still take its 32
        results in 32 cycles), long store holds inside a chain, then random traffic at 80% store
        stalls
      - writers never wait for readers
    * - ``+test=reset``
-     - ``rst_n`` asserted in mid-traffic at 0.07, 0.31, 0.55 and 0.83 of a ``clk`` period after
-       an edge and released at 0.45, 0.9, 0.2 and 0.66, a LOAD and its first beat offered from the
-       release and taken on the third edge, then a chain checked. During the first core reset
-       ``STATUS.CORE_RESET`` reads 1, a core-domain access ends at once with ``pslverr``, and
-       ``CTRL`` reads its reset value after release, with ``UOP_COUNT`` counted from the release.
-       Then ``presetn`` asserted at three phases of ``pclk`` during core traffic, an access offered
-       while it is low must not end, and ``ID``, ``CTRL`` (reset value) and ``STATUS`` are read
-       with the setup phase in the first cycle after release. ``UOP_COUNT`` must include the
-       micro-ops taken while ``presetn`` was low.
+     - four core resets, two kinds of APB reset trial, core resets that cut APB accesses, and test
+       mode, as listed below
      - R4
    * - ``+test=apb``
      - every register of :doc:`registers`: ``ID`` and ``STATUS`` without wait states, unmapped
@@ -204,19 +215,52 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
        idle cycle and 4 right after another, the four counters against the bench's own counts,
        ``COUNT_EN`` at 0, ``COUNT_CLEAR``, ``HOLD_COUNT`` at 0 without hazards and above 0 after a
        write-after-write hold, ``STATUS.BUSY``, and ``ERR_VL`` with the first tag, kept by a write
-       of 0 and cleared by a write of 1
+       of 0 and cleared by a write of 1. The two captured tags (0x5A5 and 0xADE) set every tag bit
+       between them.
      - registers
    * - ``+test=chain_queue``
      - a reader chained to a writer that is queued behind the active writer of another register
        (FMA, LOAD with 50% load gaps, and ALU writers), issued 4, 24 and 44 cycles after the
        writers, with the reader's pipe held so that it loses the bypass, and a later one-group
-       writer on the same port
-     - R9
+       writer on the same port. Then, with no stall, a reader of a queued FMA writer and one of a
+       queued ALU writer, each of which must end at most 4 cycles after its writer's last result in
+       every lane. Last, for each write port, five writers in a row (one element per lane, three with
+       none, one element again to the first one's register), read by an FMA, an ALU and a STORE.
+       The fifth writer has the first one's instance number, and the first one's entry is still in
+       the result port register, where no reader may take it.
+     - R9, instance wrap
    * - ``+test=load_burst``
      - six LOADs of 232 elements back to back with data every cycle (offered before they are
        taken, and from acceptance with a chained ALU on each), then mixed lengths 232, 256, 233,
        231, 1 and 232
      - R10
+
+The reset run has these parts. ``+reset=core`` or ``+reset=apb`` runs the first or the second
+alone, and sign-off always runs all of them.
+
+- Four core resets in mid-traffic, asserted at 0.07, 0.31, 0.55 and 0.83 of a ``clk`` period after
+  an edge and released at 0.45, 0.9, 0.2 and 0.66. A LOAD and its first beat are offered from the
+  release and must be taken on the third edge, then a chain is checked. During the first one
+  ``STATUS.CORE_RESET`` reads 1, a core-domain access ends at once with ``pslverr``, and after the
+  release ``CTRL`` reads its reset value and ``UOP_COUNT`` counts from the release.
+- Three APB resets at three phases of ``pclk`` during core traffic. An access offered while
+  ``presetn`` is low must not end. ``ID``, ``CTRL`` and ``STATUS`` are read with the setup phase in
+  the first cycle after the release. In the second trial the counters are stopped before the
+  reset, so ``CTRL`` must still read 0 after it and none of the four counters may move. In the
+  others ``UOP_COUNT`` must include the micro-ops taken while ``presetn`` was low.
+- Sixteen core resets that cut a CTRL write of 0 with a read queued behind it. The reset falls
+  between 2.5 ns and 55 ns after the write's request is raised and lasts 4 or 45 cycles. Both
+  accesses must end, one that ends with ``pslverr`` must read 0, and ``CTRL`` must read 1
+  afterwards, because the reset undoes the write.
+- Test mode. With both resets low, ``test_mode`` rises and ``scan_in`` takes eight patterns while
+  ``scan_en`` pulses in the high phase of ``clk``. Both pins are released together, and a LOAD
+  offered from the release must be taken on the second edge. A chain runs in test mode. Then both
+  resets fall again, ``test_mode`` returns to 0 while they are low, and after a normal release a
+  chain runs and ``UOP_COUNT`` must read 3.
+
+``scan_en`` is kept away from every clock edge, because scan chains exist only in the netlist,
+where a shift would load the flops from ``scan_in``. In its high phase the clock gates' latches
+are closed, so the pulses change nothing in the RTL either.
 
 Figures
 -------
@@ -227,11 +271,37 @@ c), ``alu_op`` (ALU a and b), ``fma_res``, ``alu_res``, and the load and store b
 lane shares. ``read_latency_cycles`` is the number of edges from the FMA's acceptance edge (E0) to
 the edge after which ``fma_op_valid`` is first 1, so an element presented after E12 counts 12.
 
+Results
+-------
+
+All twelve runs pass in Verilator and in the four-state simulator, with the same transfer counts
+in both. Together they simulate about 43,900 ``clk`` cycles and take 2.5 s in Verilator
+(``test=reset`` is the longest at 0.47 s) and 10 s in the four-state simulator, compile included.
+``+trace`` prints every micro-op as it is taken, and a wrong operand or store beat is reported with
+the register and instruction that last wrote the value seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - figures
+   * - ``workload``
+     - ``chain_cycles`` 32, ``read_latency_cycles`` 12, ``cycles`` 379 for the eight chains
+   * - ``lone``
+     - every lone instruction and every FMA and ALU pair at 32 cycles, read latency 12
+   * - ``reset``
+     - of the sixteen cut accesses, the write ends with ``pslverr`` in four and the read behind it
+       in ten. Every read that ends normally reads 1. In test mode the LOAD is taken on the second
+       edge.
+   * - ``chain_queue``
+     - each reader of a queued writer ends 2 cycles after its writer's last result
+
 Seeing the checks fail
 ----------------------
 
-Each checker was seen to fail on a modified copy of one RTL file, built outside the repository.
-Neither change is in the repository.
+Each change below was made in a copy of the RTL outside the repository, and the twelve runs were
+repeated on it. None of the changes is in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -245,91 +315,75 @@ Neither change is in the repository.
    * - ``vrf_link``: ``uop_ready`` without the AND with the core reset
      - ``test=reset`` fails at once: ``core handshake offered while the core is in reset:
        uop_ready 1``
+   * - ``vrf_lane_seq``: bit 0 of the start count's decrement held at 0
+     - every run fails, for example ``lane 0 fma_op: instruction 3 presented its first element
+       after E9``
+   * - ``vrf_lane_stream``: a stream on a queued writer leaves the bypass at once
+     - ``test=chain_queue`` fails: ``lane 0: reader 48 of queued writer 47 ended 11 cycles after
+       it``
+   * - ``vrf_bypass``: a match without the result port register's valid
+     - seven runs fail on operands. With the change in lane 3 and FMA ``a`` alone,
+       ``test=chain_queue`` fails for each write port: ``lane 3 fma_op: instruction 57 element 3``,
+       where the FMA reader sees the first writer's element.
+   * - ``vrf_lane_arbiter``: bit 2 of the dropped count inverted for FMA ``b``
+     - both random runs, ``reset`` and ``chain_queue`` fail. With the inversion on the other
+       side, seed 1 fails on ``fma_op after random traffic: instruction 71 took up to 39 cycles``.
 
-Results
+Coverage
+--------
+
+Sign-off's coverage check over all twelve runs reaches 99.5% of the RTL's lines (775 of 779) and
+99.4% of its branches (353 of 355). What is left cannot be reached from the ports:
+
+- ``vrf_lane_seq``, the branch that queues a new read instruction in the cycle its port takes up
+  the queued one (four lines and one branch). A port's third instruction issues only after the
+  scoreboard has the first one's done pulse from every lane, and a lane sends that pulse in the
+  cycle after it retires the instruction. The queued one has then already moved up.
+- ``vrf_apb_regs``, the ``START`` state kept for a second ``pclk`` cycle. The core drops its
+  acknowledge about three ``clk`` cycles after the request falls, so at 960 MHz against 100 MHz
+  the synchronized acknowledge is always low by the second cycle of ``START``.
+
+Before these runs were extended, the bench missed the core reset during a waiting or starting
+core-domain access, the request that is still up when the core leaves reset, and every register
+from v32 up. Toggles of ``scan_in``, ``scan_en`` and ``test_mode`` were also missing.
+
+Mutants
 -------
 
-All twelve runs build and run in Verilator and in the four-state simulator, with the same
-results. Together they take 2.8 s in Verilator (``test=workload`` 0.11 s) and 6.4 s in the
-four-state simulator. Those figures are from the current RTL, on which most runs stop early, and
-must be measured again when they pass. Against a sequential stand-in of the block the twelve runs
-take about 40,000 cycles in all. The workload, the APB run and the lone run give the same results
-from random and all-ones starting states. ``+trace`` prints every micro-op as it is taken, and a
-wrong operand or store beat is reported with the register and instruction that last wrote the
-value seen.
+Sign-off's mutant check, with its default draw and all twelve runs, catches 29 of 30 mutants over
+all modules (one more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14.
+An earlier run, on the RTL of that time and on the bench before the checks on first-element
+timing, readers of queued writers, stale result port entries and rate after random traffic were
+added, gave 26 of 30 and 17 of 20 (without ``lone`` and ``model_check``, which then failed). Its
+survivors included the start count, a stream on a queued writer, the bypass valid and the dropped
+count, which the runs now catch, as the table above shows.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
+Both survivors change no output:
 
-   * - run
-     - result
-     - first failure
-   * - ``workload``
-     - pass
-     - ``chain_cycles`` 32, ``read_latency_cycles`` 12 (the eight back-to-back chains reach 36)
-   * - ``lone``
-     - fail
-     - FMA and ALU one cycle apart, in every lane: with the FMA first, the ALU takes 33 cycles at
-       one frame phase. With the ALU first, the FMA takes 33 cycles at one phase and the ALU 34 at
-       the next, with a read latency of 13. The lone ALU, FMA and STORE take 32 cycles with a
-       read latency of 12.
-   * - ``random`` (seed 1)
-     - fail
-     - watchdog: ``ld_ready`` stays 0 with a beat offered, and FMA v10 = v7 * v10 + v2 waits with
-       32 operands in every lane
-   * - ``random`` (seed 2)
-     - fail
-     - watchdog: ``ld_ready`` stays 0 with a beat offered, two ALU operands pending in lane 0
-   * - ``model_check``
-     - fail
-     - B1 with the LOAD at ``vl = 1``: the chained ALU stops after its first element in lane 0
-       (31 operands left) and nothing moves. With B1 left out (a local copy of the bench), B4 gives
-       an ALU span of 33 and a STORE span of 34, B5 a chain of 43 cycles at pipe latency 2, and
-       then ``ld_ready`` stays 0 with a LOAD's beats pending.
-   * - ``short_writer``
-     - fail
-     - watchdog: ALU v1 = v20 - v21 with ``vl = 1`` (the writer) never presents its one operand in
-       lane 0, and the chained FMA of 256 waits in every lane
-   * - ``vector_lengths``
-     - fail
-     - watchdog at ``vl = 7``: the chained ALU never presents its one element in lane 0
-   * - ``store_backpressure``
-     - fail
-     - ALU v1 = v6 - v7 (``vl = 101``), chained to LOAD v7 taken one cycle earlier, reads the old
-       v7 (as written by an earlier FMA) in lanes 1 to 7
-   * - ``reset``
-     - fail
-     - the first three core trials pass every check. The fourth fails before its reset, on an FMA
-       chained to a LOAD taken just before it that reads the old register, as in
-       ``store_backpressure``. The APB trials are not reached. Run alone (``+reset=apb``) with
-       LOADs and STOREs in place of the random program, they fail because ``CTRL`` reads 0 after
-       ``presetn`` is released, where its reset value must have been sent to the core domain.
-   * - ``apb``
-     - pass
-     -
-   * - ``chain_queue``
-     - fail
-     - watchdog: FMA v4 = v9 * v9 + v10, chained to an ALU writer that was queued at issue, has sent
-       all 32 operands of every lane but ``fma_res_ready`` never rises
-   * - ``load_burst``
-     - fail
-     - read-back of the last 232-element LOAD finds elements of lanes 0 and 7 with the previous
-       contents of the register, then the watchdog
+- ``vrf_write_buffer``, bit 5 of ``next_index`` held at 0. The bit is 1 only after element 31,
+  which closes a full group, and a full group is written whether or not it is marked last.
+- ``vrf_lane_seq``, ``queued_pointer_queued_q`` cleared on every take-up. It is read only while a
+  queued instruction waits, and a take-up either moves that instruction up or finds none. The
+  branch that loads it on a take-up is the unreachable one named under coverage.
 
 Not covered
 -----------
 
-- Scan shift and ``test_mode``. Both stay 0 in every run.
+- Scan shift. The chains are inserted in the layout, so in the RTL ``scan_out`` is 0 and
+  ``scan_in`` unused. The bench does not check ``scan_out``, which the netlist drives from the
+  chains, and never lets a clock edge see ``scan_en``.
+- In test mode, only the release of the core reset and a chain are checked. No APB access is made.
 - That no ready depends on the other side's valid in the same cycle. The models never withdraw a
   valid to probe it.
-- The exact value of ``HOLD_COUNT`` and the timing of ``STATUS.BUSY``. Only zero, non-zero and
-  the drained state are checked.
-- A core reset that falls during a core-domain APB access (the bench only reads ``STATUS`` and
-  ``CTRL`` while the core is already in reset).
-- The chain counters' wrap and the counters' 32-bit wrap.
-- Read latency is checked against 12 only where no other instruction contends (``lone``,
-  ``workload``). It is not checked to be exactly 12.
+- The exact value of ``HOLD_COUNT`` and the timing of ``STATUS.BUSY``. ``HOLD_COUNT`` is checked at
+  zero and above zero and printed after the random runs.
+- ``ERR_VL`` when a flagged micro-op issues on the edge that clears it, and the counters' 32-bit
+  wrap.
+- A core reset that falls in the setup phase of a core-domain access, before its request is
+  raised. The cuts start 2.5 ns after the request.
+- A ``presetn`` pulse that cuts a core-domain handshake, and the extra wait state that the next
+  access may then take.
+- Read latency is exactly 12 only for the lone ALU and FMA (``lone`` and after each random run).
+  Elsewhere it is checked to be at least 12. The STORE's first beat has no figure at the ports.
 - B7 and B9 are checked on data and completion only. The issue cycle of B7's second FMA and the
   lanes' load buffer occupancy in B9 cannot be seen at the ports.
-- ``+reset=core`` or ``+reset=apb`` runs one half of ``test=reset``. The runs always use both.

@@ -23,6 +23,9 @@ rtl/vrf_sync.sv
 rtl/vrf_write_buffer.sv
 rtl/vrf_write_xbar.sv
 model/fakeregfile_128x64.sv
+model/cells/AO22x1_ASAP7_75t_L.sv
+model/cells/ICGx1_ASAP7_75t_L.sv
+model/cells/INVx1_ASAP7_75t_L.sv
 model/vrf_ref_model.sv
 tb/vrf_pipe_model.sv
 tb/vrf_load_source.sv

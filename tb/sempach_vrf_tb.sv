@@ -361,6 +361,12 @@ module sempach_vrf_tb;
   endfunction
 
   // MICRO-OP DRIVER
+  // Every bench model withdraws its reset-time offers when the pin rises, for test mode, where
+  // the core can take a transfer on the first edge after the release.
+  always @(posedge rst_n) begin
+    uop_valid <= 1'b0;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -413,6 +419,14 @@ module sempach_vrf_tb;
   end
 
   // OPERAND AND RESULT CHECKS
+  // The start count holds every first element to E12, whatever the sources.
+  function automatic void check_start(int id, int lane, string name);
+    if (accept_cycle.exists(id) && cycle - 1 - accept_cycle[id] < 12) begin
+      fail($sformatf("lane %0d %s: instruction %0d presented its first element after E%0d", lane,
+                     name, id, cycle - 1 - accept_cycle[id]));
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < 8; k++) begin
@@ -422,6 +436,7 @@ module sempach_vrf_tb;
           index = key(model.fma_operands[k][0].instruction, PORT_FMA_OP, k);
           if (!first_valid.exists(index)) begin
             first_valid[index] = cycle - 1;
+            check_start(model.fma_operands[k][0].instruction, k, "fma_op");
           end
         end
         if (fma_op_valid[k] === 1'b1 && fma_op_ready[k] === 1'b1) begin
@@ -455,6 +470,7 @@ module sempach_vrf_tb;
           index = key(model.alu_operands[k][0].instruction, PORT_ALU_OP, k);
           if (!first_valid.exists(index)) begin
             first_valid[index] = cycle - 1;
+            check_start(model.alu_operands[k][0].instruction, k, "alu_op");
           end
         end
         if (alu_op_valid[k] === 1'b1 && alu_op_ready[k] === 1'b1) begin
@@ -605,13 +621,14 @@ module sempach_vrf_tb;
   end
 
   always @(posedge clk) begin
-    // The synchronizer holds the core in reset up to the second edge after the pin rises.
-    if (core_reset_seen || !rst_n || core_release_edges < 2) begin
+    // The synchronizer holds the core in reset up to the second edge after the pin rises. In test
+    // mode it is transparent, so the core leaves reset with the pin and is ready on the first edge.
+    if ((core_reset_seen && !test_mode) || !rst_n || core_release_edges < (test_mode ? 0 : 2)) begin
       if (!core_outputs_quiet()) begin
         fail({"core handshake offered while the core is in reset: ", core_outputs()});
       end
     end
-    if (rst_n && core_release_edges == 2 && core_check_ready) begin
+    if (rst_n && core_release_edges == (test_mode ? 0 : 2) && core_check_ready) begin
       if (uop_ready !== 1'b1 || ld_ready !== 1'b1) begin
         fail($sformatf("first cycle after core reset: uop_ready %b ld_ready %b, both must be 1",
                        uop_ready, ld_ready));
@@ -707,7 +724,11 @@ module sempach_vrf_tb;
   endfunction
 
   // STIMULUS
+  // New work restarts the watchdog, which may have counted a long stretch without traffic.
   function automatic void issue(logic [95:0] uop);
+    if (bench_idle()) begin
+      last_progress = cycle;
+    end
     uop_queue.push_back(uop);
   endfunction
 
@@ -919,7 +940,7 @@ module sempach_vrf_tb;
       end else if (choice < 50) begin
         fma(vd, va, vb, vc, vl);
       end else if (choice < 80) begin
-        alu(vd, va, vb, vl, 16'(pick(0, 2)));
+        alu(vd, va, vb, vl, (pick(0, 3) == 0) ? 16'(draw()) : 16'(pick(0, 2)));
       end else begin
         store(va, vl);
       end
@@ -1027,40 +1048,44 @@ module sempach_vrf_tb;
     $display("steady chains: longest stream span %0d cycles", steady_longest);
   endtask
 
-  task automatic run_lone();
+  // A lone ALU, FMA and STORE from the banks, each at full rate with its first element at E12.
+  task automatic check_lone(int base, string when);
     int id;
     int latency;
-    preload(1, 5);
 
-    // Lone ALU
     id = next_id();
-    alu(6, 1, 2, 256, ALU_XOR);
+    alu(base + 5, base, base + 1, 256, ALU_XOR);
     wait_idle();
-    check_span(id, PORT_ALU_OP, "alu_op", 32);
-    check_span(id, PORT_ALU_RES, "alu_res", 32);
+    check_span(id, PORT_ALU_OP, {"alu_op ", when}, 32);
+    check_span(id, PORT_ALU_RES, {"alu_res ", when}, 32);
     latency = read_latency(id, PORT_ALU_OP, "alu_op");
-    $display("lone ALU: span %0d cycles, read latency %0d", max_span(id, PORT_ALU_OP), latency);
-    if (latency > 12) begin
-      fail($sformatf("lone ALU read latency %0d, target at most 12", latency));
+    $display("lone ALU %s: span %0d cycles, read latency %0d", when, max_span(id, PORT_ALU_OP),
+             latency);
+    if (latency != 12) begin
+      fail($sformatf("lone ALU %s: read latency %0d, must be 12", when, latency));
     end
 
-    // Lone FMA
     id = next_id();
-    fma(7, 1, 2, 3, 256);
+    fma(base + 6, base, base + 1, base + 2, 256);
     wait_idle();
-    check_span(id, PORT_FMA_OP, "fma_op", 32);
-    check_span(id, PORT_FMA_RES, "fma_res", 32);
+    check_span(id, PORT_FMA_OP, {"fma_op ", when}, 32);
+    check_span(id, PORT_FMA_RES, {"fma_res ", when}, 32);
     latency = read_latency(id, PORT_FMA_OP, "fma_op");
-    $display("lone FMA: span %0d cycles, read latency %0d", max_span(id, PORT_FMA_OP), latency);
-    if (latency > 12) begin
-      fail($sformatf("lone FMA read latency %0d, target at most 12", latency));
+    $display("lone FMA %s: span %0d cycles, read latency %0d", when, max_span(id, PORT_FMA_OP),
+             latency);
+    if (latency != 12) begin
+      fail($sformatf("lone FMA %s: read latency %0d, must be 12", when, latency));
     end
 
-    // Lone STORE
     id = next_id();
-    store(7, 256);
+    store(base + 6, 256);
     wait_idle();
-    check_span(id, PORT_STORE, "st_data", 32);
+    check_span(id, PORT_STORE, {"st_data ", when}, 32);
+  endtask
+
+  task automatic run_lone();
+    preload(1, 5);
+    check_lone(1, "from reset");
 
     // FMA and ALU taken one cycle apart, both starting on the even bank, in every frame phase
     for (int order = 0; order < 2; order++) begin
@@ -1099,6 +1124,7 @@ module sempach_vrf_tb;
 
   task automatic run_random();
     int count;
+    logic [31:0] value;
     count = 60;
     void'($value$plusargs("count=%d", count));
     void'($value$plusargs("operand_stall=%d", operand_stall));
@@ -1119,6 +1145,17 @@ module sempach_vrf_tb;
     staller_run = 0;
     wait_cycles(130);
     reset_pipes();
+
+    // Counters and ERROR against the bench's own counts
+    apb_expect(REG_UOP_COUNT, 32'(uop_transfers), '1, 1'b0, "UOP_COUNT after random traffic");
+    apb_expect(REG_LD_COUNT, 32'(ld_transfers), '1, 1'b0, "LD_COUNT after random traffic");
+    apb_expect(REG_ST_COUNT, 32'(st_transfers), '1, 1'b0, "ST_COUNT after random traffic");
+    apb_expect(REG_ERROR, model.error_register(), '1, 1'b0, "ERROR after random traffic");
+    apb_read(REG_HOLD_COUNT, value);
+    $display("HOLD_COUNT after random traffic: %0d", value);
+
+    // A stall or a dropped group that left a stream's count wrong shows as lost rate here.
+    check_lone(1, "after random traffic");
   endtask
 
   // A chained reader of 256 elements against a shorter writer of each kind.
@@ -1170,15 +1207,17 @@ module sempach_vrf_tb;
     end
     wait_idle();
 
-    // Each unit alone at every length
+    // Each unit alone at every length, on the upper registers. The ALU's function field has its
+    // upper bits set, which the block must not read (the pipe takes it as an add).
+    preload(60, 63);
     foreach (lengths[i]) begin
-      load(13 + i, lengths[i]);
+      load(40 + i, lengths[i]);
       wait_idle();
-      alu(20 + i, 1, 2, lengths[i], ALU_ADD);
+      alu(46 + i, 60, 61, lengths[i], 16'hfffc);
       wait_idle();
-      fma(26 + i, 1, 2, 3, lengths[i]);
+      fma(52 + i, 61, 62, 63, lengths[i]);
       wait_idle();
-      store(4, lengths[i]);
+      store(60 + (i % 4), lengths[i]);
       wait_idle();
     end
   endtask
@@ -1325,10 +1364,17 @@ module sempach_vrf_tb;
       real release_phase_apb [3] = '{2.7, 6.2, 9.4};
       bit done;
       longint uops_at_clear;
+      logic [31:0] stopped [4];
 
-      // The second trial stops the counters, so that CTRL must come back with its reset value.
+      // The second trial stops the counters. CTRL is in the core domain, so it must keep the 0
+      // through the APB reset and the counters must not move.
       apb_write(REG_CTRL, (trial == 1) ? 32'h0 : 32'h3, 1'b0);
       uops_at_clear = uop_transfers;
+      if (trial == 1) begin
+        for (int i = 0; i < 4; i++) begin
+          apb_read(REG_UOP_COUNT + 12'(4 * i), stopped[i]);
+        end
+      end
       operand_stall = 15;
       preload(1, 6);
       random_program(25, 1, 8);
@@ -1350,14 +1396,130 @@ module sempach_vrf_tb;
       @(posedge pclk);
       case (trial)
         0: apb_expect(REG_ID, ID_VALUE, '1, 1'b0, "ID after APB reset");
-        1: apb_expect(REG_CTRL, 32'h1, 32'h3, 1'b0, "CTRL after APB reset");
+        1: apb_expect(REG_CTRL, 32'h0, '1, 1'b0, "CTRL after APB reset");
         default: apb_expect(REG_STATUS, 32'h0, 32'h1, 1'b0, "STATUS after APB reset");
       endcase
       wait_idle();
-      if (trial != 1) begin
+      if (trial == 1) begin
+        apb_expect(REG_UOP_COUNT, stopped[0], '1, 1'b0, "UOP_COUNT stopped across APB reset");
+        apb_expect(REG_HOLD_COUNT, stopped[1], '1, 1'b0, "HOLD_COUNT stopped across APB reset");
+        apb_expect(REG_LD_COUNT, stopped[2], '1, 1'b0, "LD_COUNT stopped across APB reset");
+        apb_expect(REG_ST_COUNT, stopped[3], '1, 1'b0, "ST_COUNT stopped across APB reset");
+      end else begin
         apb_expect(REG_UOP_COUNT, 32'(uop_transfers - uops_at_clear), '1, 1'b0,
                    "UOP_COUNT across APB reset");
       end
+    end
+    reset_pipes();
+
+    // A CTRL write of 0 and a read behind it, cut by a core reset of 4 or 45 cycles that falls at
+    // one of 16 offsets after the write's request is raised. Both accesses must end, a refused
+    // one reads 0, and the reset undoes the write.
+    for (int trial = 0; trial < 16 && which != "apb"; trial++) begin
+      bit done [2];
+      logic [31:0] data [2];
+      logic refused [2];
+      int result_waits;
+
+      u_apb.access_queue(1, REG_CTRL, 32'h0, 64);
+      u_apb.access_queue(0, REG_CTRL, 32'h0, 64);
+      #(7.5 + 3.5 * trial);
+      rst_n = 1'b0;
+      forget_core();
+      wait_cycles((trial % 2 == 0) ? 4 : 45);
+      @(posedge clk);
+      #(0.45 * period_ns);
+      rst_n = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        u_apb.wait_result(done[i], data[i], refused[i], result_waits);
+      end
+      $display("core reset at offset %0d: write pslverr %b, read pslverr %b data %h", trial,
+               refused[0], refused[1], data[1]);
+      if (!done[0] || !done[1]) begin
+        fail($sformatf("core reset at offset %0d cut an APB access that never ended", trial));
+      end
+      if ((refused[0] === 1'b1 && data[0] !== 32'h0) || (refused[1] === 1'b1 && data[1] !== 32'h0)
+          || (refused[1] === 1'b0 && data[1][31:1] !== 31'h0)) begin
+        fail($sformatf("core reset at offset %0d: write pslverr %b data %h, read pslverr %b data %h",
+                       trial, refused[0], data[0], refused[1], data[1]));
+      end
+      value = 1;
+      for (int i = 0; i < 20 && value[0] !== 1'b0; i++) begin
+        apb_access(0, REG_STATUS, 32'h0, value, error, waits);
+      end
+      apb_expect(REG_CTRL, 32'h1, '1, 1'b0, "CTRL after a core reset cut its write");
+    end
+
+    // TEST MODE
+    // test_mode changes only while both resets are low. No clock edge may see scan_en, because
+    // the chains exist only in the netlist, so it is raised in the high phase of clk while the
+    // clock gates' latches are closed.
+    if (which == "both") begin
+      int id;
+      longint first_edge;
+
+      @(posedge clk);
+      #(0.4 * period_ns);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      forget_core();
+      wait_cycles(3);
+      test_mode = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        @(posedge clk);
+        #(0.1 * period_ns);
+        scan_en = 1'b1;
+        scan_in = 37'(mix({32'(seed), 32'(i)}));
+        #(0.3 * period_ns);
+        scan_en = 1'b0;
+      end
+      scan_in = '0;
+
+      // The synchronizers are transparent, so a micro-op offered from the release is taken on
+      // the second edge.
+      @(posedge clk);
+      #(0.6 * period_ns);
+      presetn = 1'b1;
+      rst_n = 1'b1;
+      load_early = 1'b1;
+      id = next_id();
+      load(7, 256);
+      @(posedge clk);
+      @(negedge clk);
+      first_edge = cycle - 1;
+      wait_accepted(id);
+      if (accept_cycle[id] != first_edge + 1) begin
+        fail($sformatf("test mode: micro-op offered from the release taken %0d edges after it",
+                       accept_cycle[id] - first_edge + 1));
+      end
+      load_early = 1'b0;
+      load(8, 256);
+      fma(9, 7, 8, 7, 256);
+      store(9, 256);
+      wait_idle();
+
+      // Back to functional mode through a reset
+      @(posedge clk);
+      #(0.2 * period_ns);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      forget_core();
+      wait_cycles(3);
+      test_mode = 1'b0;
+      wait_cycles(3);
+      @(posedge clk);
+      #(0.5 * period_ns);
+      presetn = 1'b1;
+      rst_n = 1'b1;
+      wait_cycles(4);
+      while (apb_release_edges < 3) begin
+        @(negedge clk);
+      end
+      load(7, 256);
+      alu(9, 7, 7, 256, ALU_SUB);
+      store(9, 256);
+      wait_idle();
+      apb_expect(REG_UOP_COUNT, 32'h3, '1, 1'b0, "UOP_COUNT after leaving test mode");
     end
     reset_pipes();
   endtask
@@ -1474,11 +1636,13 @@ module sempach_vrf_tb;
     apb_write(REG_ERROR, 32'h0, 1'b0);
     apb_expect(REG_ERROR, {4'h0, 12'h5a5, 15'h0, 1'b1}, '1, 1'b0, "ERROR after writing 0");
     apb_write(REG_ERROR, 32'h1, 1'b0);
+    model.clear_error();
     apb_expect(REG_ERROR, 32'h0, '1, 1'b0, "ERROR after clear");
-    issue(make_uop(UNIT_ALU, 9, 8, 1, 0, 257, ALU_XOR, 32'h0, 12'habc));
+    issue(make_uop(UNIT_ALU, 9, 8, 1, 0, 257, ALU_XOR, 32'h0, 12'hade));
     wait_idle();
-    apb_expect(REG_ERROR, {4'h0, 12'habc, 15'h0, 1'b1}, '1, 1'b0, "ERROR after vl 257");
+    apb_expect(REG_ERROR, {4'h0, 12'hade, 15'h0, 1'b1}, '1, 1'b0, "ERROR after vl 257");
     apb_write(REG_ERROR, 32'h1, 1'b0);
+    model.clear_error();
     apb_expect(REG_ERROR, 32'h0, '1, 1'b0, "ERROR after second clear");
   endtask
 
@@ -1527,6 +1691,68 @@ module sempach_vrf_tb;
       wait_cycles(25);
       fma_hold = '0;
       wait_idle();
+    end
+
+    // With no stall, a reader of a queued writer waits on the bypass and takes every result as it
+    // comes, so it ends within a few cycles of its writer in every lane.
+    for (int unit = 0; unit < 2; unit++) begin
+      int writer_id;
+      int reader_id;
+      int result_port;
+      int operand_port;
+      if (unit == 0) begin
+        fma(1, 10, 11, 12, 256);
+        writer_id = next_id();
+        fma(2, 13, 14, 15, 256);
+        reader_id = next_id();
+        alu(3, 2, 10, 256, ALU_ADD);
+      end else begin
+        alu(1, 10, 11, 256, ALU_SUB);
+        writer_id = next_id();
+        alu(2, 13, 14, 256, ALU_XOR);
+        reader_id = next_id();
+        fma(3, 2, 10, 2, 256);
+      end
+      wait_idle();
+      result_port = (unit == 0) ? PORT_FMA_RES : PORT_ALU_RES;
+      operand_port = (unit == 0) ? PORT_ALU_OP : PORT_FMA_OP;
+      for (int k = 0; k < 8; k++) begin
+        longint behind;
+        behind = last_transfer[key(reader_id, operand_port, k)]
+                 - last_transfer[key(writer_id, result_port, k)];
+        if (k == 0) begin
+          $display("reader of a queued writer (unit %0d): last operand %0d cycles after the last result",
+                   unit, behind);
+        end
+        if (behind > 4) begin
+          fail($sformatf("lane %0d: reader %0d of queued writer %0d ended %0d cycles after it", k,
+                         reader_id, writer_id, behind));
+        end
+      end
+    end
+
+    // A result port register keeps its last entry after the result has moved on. The fifth writer
+    // on a port has the first one's instance number again, and no reader of it may take that entry.
+    // The three writers between have no element, so they leave the register alone. Load data
+    // comes 20 cycles late, so that the readers wait longer on the bypass.
+    for (int unit = 0; unit < 3; unit++) begin
+      load_delay = 20;
+      for (int writer = 0; writer < 5; writer++) begin
+        int vd;
+        int vl;
+        vd = (writer == 0 || writer == 4) ? 1 : writer + 1;
+        vl = (writer == 0 || writer == 4) ? 8 : 0;
+        case (unit)
+          0: fma(vd, 10 + writer, 11, 12, vl);
+          1: alu(vd, 10 + writer, 11, vl, ALU_SUB);
+          default: load(vd, vl);
+        endcase
+      end
+      fma(6, 1, 1, 1, 8);
+      alu(7, 1, 1, 8, ALU_XOR);
+      store(1, 8);
+      wait_idle();
+      load_delay = 0;
     end
   endtask
 

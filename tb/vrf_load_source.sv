@@ -57,6 +57,10 @@ module vrf_load_source (
 
   // Early beats are offered from the cycle the LOAD is first offered on the link, before it is
   // taken. Otherwise they start delay cycles after the LOAD is taken.
+  always @(posedge rst_n) begin
+    ld_valid <= 1'b0;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!seeded) begin

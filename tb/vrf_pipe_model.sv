@@ -61,6 +61,11 @@ module vrf_pipe_model #(
     return (draw() % 100) < percent;
   endfunction
 
+  always @(posedge rst_n) begin
+    op_ready <= 1'b0;
+    res_valid <= 1'b0;
+  end
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!seeded) begin

@@ -22,6 +22,10 @@ module vrf_store_sink (
     return int'((random_state * 64'h2545f4914f6cdd1d) >> 40);
   endfunction
 
+  always @(posedge rst_n) begin
+    st_ready <= 1'b0;
+  end
+
   always @(posedge clk) begin
     if (!seeded) begin
       random_state = mix({32'(seed), 32'h5702e}) | 64'h1;
