@@ -1,9 +1,9 @@
 CHECKS_BUILD := $(BUILD)/checks
 
-# Mutants join the bench run once the testbench passes.
-CI_MUTANTS ?= 0
+# Mutants and coverage join the bench run once the testbench passes; 0 leaves them out.
+CI_MUTANTS ?= 1
 CI_SIGNOFF_0 := lock,design,bench
-CI_SIGNOFF_1 := lock,design,bench,mutants
+CI_SIGNOFF_1 := lock,design,bench,coverage,mutants
 
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-damage ci ci-bench ci-early-lane ci-early-top ci-tool-list
 
