@@ -90,7 +90,8 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.inputs
 	$(call pnr,flow/lib/final.tcl,$(LANE_BUILD)/final.log,$(LANE_PNR_ENV))
 	cat $(LANE_BUILD)/final.timing.rpt
 
-$(LANE_BUILD)/final.def $(LANE_BUILD)/final.v: $(LANE_BUILD)/final.odb
+# The empty recipes make make look at these files again once the stage has written them.
+$(LANE_BUILD)/final.def $(LANE_BUILD)/final.v: $(LANE_BUILD)/final.odb ;
 
 # VIEWS
 # An abstract, and per corner a Liberty view and the extracted parasitics, each corner in a
@@ -101,7 +102,7 @@ LANE_ROUTED_VIEWS := $(LANE_VIEWS_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNE
 $(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_BUILD)/views_%.inputs
 	$(call pnr,flow/lib/views.tcl,$(LANE_BUILD)/views_$*.log,$(LANE_PNR_ENV) CORNER=$* VIEWS_SDC=$(LANE_BUILD)/views.sdc)
 
-$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib
+$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib ;
 
 # The digests of the views are kept, or every call would make the views again.
 .SECONDARY: $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views_$(corner).inputs)
