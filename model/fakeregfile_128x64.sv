@@ -19,6 +19,7 @@ module fakeregfile_128x64 (
   logic read_done_q;
   time read_time_q;
   logic [63:0] read_data_q;
+  logic collision;
   logic collision_q;
 
   // WRITE PORT
@@ -43,9 +44,13 @@ module fakeregfile_128x64 (
 
   // Both ports have settled by the falling edge, so a read and a write of one word on the same
   // edge are found here in any order of evaluation. The macro gives no defined data then.
+  // A simulation may start every variable at random or at all ones, and the clock can fall at
+  // time 0, so only an edge stamp that is not in the future counts.
   always @(negedge rclk) begin
-    collision_q <= read_done_q && write_done_q && read_time_q == write_time_q && read_addr_q == write_addr_q;
-    if (read_done_q && write_done_q && read_time_q == write_time_q && read_addr_q == write_addr_q) begin
+    collision = read_done_q && write_done_q && read_time_q == write_time_q
+                && read_time_q <= $time && read_addr_q == write_addr_q;
+    collision_q <= collision;
+    if (collision) begin
       $error("fakeregfile_128x64 %m: word %0d read and written on one edge", read_addr_q);
     end
   end
