@@ -73,6 +73,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[36]}]
 # In functional use the scan outputs show the last flop of each chain, which nobody samples. The
 # lanes' chains cross the die to reach the top edge, so these paths are left to the shift mode.
 set_false_path -to [get_ports scan_out*]
+# No flop takes its scan input while scan_en is 0, yet the scan input's setup is still checked.
+# The wires from the top edge to the bottom pair alone take about 430 ps at SS, so the scan inputs
+# get two cycles here and keep their hold check. The shift mode times them in full.
+set_multicycle_path -setup 2 -from [get_ports scan_in*]
+set_multicycle_path -hold 1 -from [get_ports scan_in*]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends on a two-stage synchronizer or on a
@@ -85,11 +90,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # RESET INPUTS
 # rst_n and presetn are asynchronous pins that reach only the clears of the reset synchronizers.
-# Each gets a bound and no hold check.
-set_input_delay {*}$core_outside -max 420 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside -max 420 [get_ports presetn]
-set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
+# Each gets a bound and no hold check. Their delays count from the clock edge, not from the mean
+# arrival at the registers. The bound ignores clock latency, and the tree's own (about 650 ps at
+# SS) would otherwise be charged against it through the reference pin.
+set_input_delay -clock clk -max 420 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 420 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 # Assertion passes a synchronizer's clear without a clock and forces the valids, readies and APB

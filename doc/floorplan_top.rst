@@ -8,7 +8,8 @@ pins) to the die's long edge. The spine holds the top's own logic, and the top s
 ports of the top edge with their input registers.
 
 The scripts are ``flow/sempach_vrf/floorplan.tcl`` (outline, lanes, keep-out, pins),
-``pdn.tcl`` (grid) and ``clock.tcl`` (trunk). They find the lanes by query, so no instance name is
+``pdn.tcl`` (grid), ``clock.tcl`` (trunk), ``place.tcl`` (regions), ``cts.tcl`` (trees below the
+taps), ``groute.tcl`` and ``route.tcl``. They find the lanes by query, so no instance name is
 written into them.
 
 Outline
@@ -199,15 +200,91 @@ pair 0 at SS.
      - the pair's two lane clock pins
 
 All are BUFx12f cells, fixed and kept from resizing. Each tap already drives its two lane clock
-pins. The spine's registers stay on the root net until the tree stage, which will:
+pins. The spine's registers stay on the root net until the tree stage.
 
-- give each register the tap of the pair beside it, and the top strip's registers the tap of
-  pair 0,
-- build a tree below each tap with ``clock_tree_synthesis -clk_nets`` naming the four tap nets, so
-  that the trunk is not buffered again,
-- balance each tap's registers to the lanes' own insertion delay, which the lane's timing view
-  gives, rather than to zero,
-- report the arrival at the four taps, which must agree within 10 ps at SS and at FF.
+Clock tree
+----------
+
+The tree stage (``flow/sempach_vrf/cts.tcl``) moves every sink left on the port's net to the tap
+of the nearest pair, so the top strip falls to pair 0. It then builds trees below the taps with
+``clock_tree_synthesis -clk_nets``, which leaves the trunk as placed. The lane clock pins are sinks
+with the insertion delay of the lane's timing view, so the tree balances the spine registers to
+the lane registers behind those pins and not to the pins.
+
+The nets behind the clock gates need a tree of their own, and a tree is built only on a net that
+is named. We build them first and the tap trees second. The tap trees then see the delay behind
+each gate and reach the gates early. With both kinds in one call the gated registers came about
+200 ps after the others, and the registers spread over 328 ps instead of 164 ps.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so the port budgets
+count from the mean arrival at the registers. Setup and hold are then repaired at SS and FF in one
+session, hold to 8 ps.
+
+.. list-table:: Clock arrival after the tree (routed lane views)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - taps, four pairs
+     - 297.8 to 298.0
+     - 198.0 to 198.1
+   * - tap skew (limit 10)
+     - 0.2
+     - 0.1
+   * - lane clock pins
+     - 346.2 to 352.9
+     - 229.8 to 232.2
+   * - lane insertion delay (view)
+     - 253 to 285
+     - 150 to 164
+   * - mean spine register arrival
+     - 539
+     - 341
+
+The stage writes these figures to ``build/sempach_vrf/cts.clock.rpt``, which must be read after
+every tree. The tree builder may delay the lane pins themselves, and it did so once for pairs 1
+and 2, by more than 200 ps, when the spine's registers had moved.
+
+The core reset leaves the second synchronizer stage and reaches every lane's ``spine_rst_n``
+through the buffers that repair gives it. It is timed as an ordinary one-cycle path, and the route
+stage reports its setup and hold to all eight lanes.
+
+The clock trees behind the gates are the one part where a late input costs. ``st_ready`` arrives
+570 ps after the mean and enables clock gates of the store stage, which the tree clocks up to
+230 ps before the mean.
+
+Regions
+-------
+
+The global placement (``flow/sempach_vrf/place.tcl``) fences the last stage before each pair
+(broadcast stage 2, load stage 2, the store pair registers and the credit registers at the pair)
+into a region across the spine at the pair's middle. A register belongs to pair
+``bit / (width / 4)`` of its vector, and clock gates whose registers all lie in one region join
+it. A fence keeps every other cell out, so a region is only as tall as its cells need at a
+quarter of its area (about 19 um). At the placement density of 0.55 the regions were the most
+crowded gcells of the die, because every wire to both lanes leaves them.
+
+The store staging buffer (4,096 registers) does not fit into the top strip, so the store output
+registers end up down the spine and their paths to ``st_data`` are long. Fencing the port
+registers under their pins made timing worse, as the run record ``top_edge_regions`` shows.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7, and the monitor keep-out keeps its routing blockages on
+M1 to M5. Global routing runs with a 25% adjustment on every layer. The most crowded gcells lie
+in the spine beside pair 0 and just below the top strip, where the load and store paths turn
+down the spine. The buses for pairs 2 and 3 pass the monitor without overflow.
+
+Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose
+hold slack is within 5 ps. ``SETUP_LIMIT`` widens the setup limit for a route whose misses lie in
+the RTL. After routing the rows are filled with decap and filler cells, and the make target fails
+on any signal wire on M1, M8 or M9 in the DEF.
+
+The GDS is merged by ``flow/sempach_vrf/gds.py`` in KLayout from the final DEF, the cells' GDS and
+the lane's GDS, with the platform's layer map. Only ``fakeregfile_128x64`` may be an empty cell.
 
 Scan
 ----

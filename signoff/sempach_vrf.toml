@@ -1,6 +1,14 @@
 include = "signoff/sempach_vrf.limits.toml"
 design = "designs/sempach_vrf.json"
 
+# The lane's views that the layout was made with: the top's own early views until the lane flow
+# has its routed ones (make passes those with -D).
+[vars]
+lane_lef = "build/sempach_vrf/lane_views/vrf_lane.lef"
+lane_slow = "build/sempach_vrf/lane_views/vrf_lane_ss.lib"
+lane_typical = "build/sempach_vrf/lane_views/vrf_lane_tt.lib"
+lane_fast = "build/sempach_vrf/lane_views/vrf_lane_ff.lib"
+
 [files]
 synth = "build/sempach_vrf/synth.v"
 def = "build/sempach_vrf/final.def"
@@ -20,9 +28,9 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "vrf_lane"
-lef = "build/vrf_lane/vrf_lane.lef"
+lef = "$lane_lef"
 gds = "build/vrf_lane/final.gds"
-lib = { slow = "build/vrf_lane/vrf_lane_ss.lib", typical = "build/vrf_lane/vrf_lane_tt.lib", fast = "build/vrf_lane/vrf_lane_ff.lib" }
+lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

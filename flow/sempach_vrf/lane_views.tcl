@@ -17,10 +17,23 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # LANE
+# A lane past its clock tree is timed with propagated clocks, so that the views carry its insertion
+# delay, and a routed lane with extracted wires.
+set stage [file rootname [file tail $env(LANE_DB)]]
 read_db $env(LANE_DB)
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $env(VIEWS_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage ne "placed"} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage in {route final}} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set name [string tolower $corner]

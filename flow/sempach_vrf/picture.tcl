@@ -5,10 +5,14 @@ foreach vt {L SL} {
 read_lef $env(LANE_LEF)
 read_def $env(DEF)
 
-# Lanes, placed cells and blockages are drawn. The grid and the taps would hide the plan at
-# this scale.
+# Lanes, placed cells and blockages are drawn, and the routing layers of a routed layout. The
+# grid and the taps would hide the plan at this scale.
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists env(ROUTED)]} {
+  set hidden {M1 M8 M9 V1 V7 V8}
+}
 set command [list save_image -resolution 0.2]
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend command -display_option [list Layers/$layer false]
 }
 lappend command -display_option {Instances/Physical/* false}

@@ -4,6 +4,9 @@ set func_sdc constraints/sempach_vrf_func.sdc
 set macro_lefs [list $env(LANE_LEF)]
 # The register file's Liberty is read only for the constraints that name it inside the lanes.
 set macro_libs [list $env(LANE_LIB) $platform/lib/NLDM/fakeregfile_128x64.lib]
+set corner_macro_libs [dict create \
+  slow [list $env(LANE_LIB) $platform/lib/NLDM/fakeregfile_128x64.lib] \
+  fast [list $env(LANE_LIB_FAST) $platform/lib/NLDM/fakeregfile_128x64.lib]]
 
 # OUTLINE
 set die_width 284.0

@@ -1,3 +1,10 @@
+# The Makefile sets these after it includes this file.
+.SECONDEXPANSION:
+BUILD ?= build
+LANE ?= vrf_lane
+LANE_BUILD ?= $(BUILD)/$(LANE)
+LANE_FUNC_SDC ?= constraints/$(LANE)_func.sdc
+
 TOP := sempach_vrf
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_DESIGN := designs/$(TOP).json
@@ -9,27 +16,40 @@ TOP_SETUP := flow/lib/common.tcl flow/$(TOP)/setup.tcl
 TOP_RTL = $(filter-out rtl/vrf_lane.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 
 # LANE VIEWS
-# An abstract and one Liberty file per corner, from the lane's placed database until the lane
-# flow hands over its routed views. The timing views come from constraints without the port
-# drivers, which would otherwise be counted into every arc.
-LANE_VIEW_DB ?= $(LANE_BUILD)/placed.odb
-LANE_LEF := $(LANE_BUILD)/vrf_lane.lef
-LANE_LIB_SS := $(LANE_BUILD)/vrf_lane_ss.lib
-LANE_VIEWS := $(LANE_LEF) $(LANE_LIB_SS) $(LANE_BUILD)/vrf_lane_tt.lib $(LANE_BUILD)/vrf_lane_ff.lib
-LANE_VIEWS_ENV = PLATFORM=$(PLATFORM) LANE_DB=$(LANE_VIEW_DB) VIEWS_DIR=$(LANE_BUILD) VIEWS_SDC=$(LANE_BUILD)/views.sdc
+# The top reads the routed lane's abstract and Liberty views from the lane flow once they exist.
+# Until then it makes its own, a corner a session, from an earlier lane database (LANE_VIEW_DB)
+# into a folder of its own. They are made once, and the folder is removed to take a newer
+# database. The timing views come from constraints without the port drivers, which would
+# otherwise be counted into every arc.
+LANE_VIEW_DB ?= $(firstword $(wildcard $(LANE_BUILD)/cts.odb) $(LANE_BUILD)/placed.odb)
+LANE_EARLY_DIR := $(TOP_BUILD)/lane_views
+LANE_VIEWS_ENV = PLATFORM=$(PLATFORM) LANE_DB=$(LANE_VIEW_DB) VIEWS_DIR=$(LANE_EARLY_DIR) VIEWS_SDC=$(LANE_BUILD)/views.sdc
+
+ifneq ($(wildcard $(LANE_BUILD)/views/$(LANE)_fast.lib),)
+LANE_LEF := $(LANE_BUILD)/views/$(LANE).lef
+LANE_LIBS := $(foreach corner,slow typical fast,$(LANE_BUILD)/views/$(LANE)_$(corner).lib)
+else
+LANE_LEF := $(LANE_EARLY_DIR)/$(LANE).lef
+LANE_LIBS := $(foreach corner,ss tt ff,$(LANE_EARLY_DIR)/$(LANE)_$(corner).lib)
+endif
+LANE_LIB_SS := $(word 1,$(LANE_LIBS))
+LANE_LIB_FF := $(word 3,$(LANE_LIBS))
+LANE_VIEWS := $(LANE_LEF) $(LANE_LIBS)
 
 $(LANE_BUILD)/views.sdc: $(LANE_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LANE_LEF) $(LANE_LIB_SS) &: $(LANE_VIEW_DB) $(LANE_BUILD)/views.sdc flow/$(TOP)/lane_views.tcl
-	$(call pnr,flow/$(TOP)/lane_views.tcl,$(LANE_BUILD)/views_ss.log,$(LANE_VIEWS_ENV) CORNER=SS)
+$(LANE_EARLY_DIR)/vrf_lane.lef $(LANE_EARLY_DIR)/vrf_lane_ss.lib &: $(LANE_BUILD)/views.sdc flow/$(TOP)/lane_views.tcl
+	@mkdir -p $(@D)
+	$(call pnr,flow/$(TOP)/lane_views.tcl,$(LANE_EARLY_DIR)/views_ss.log,$(LANE_VIEWS_ENV) CORNER=SS)
 
-$(LANE_BUILD)/vrf_lane_%.lib: $(LANE_VIEW_DB) $(LANE_BUILD)/views.sdc flow/$(TOP)/lane_views.tcl
-	$(call pnr,flow/$(TOP)/lane_views.tcl,$(LANE_BUILD)/views_$*.log,$(LANE_VIEWS_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
+$(LANE_EARLY_DIR)/vrf_lane_%.lib: $(LANE_BUILD)/views.sdc flow/$(TOP)/lane_views.tcl
+	@mkdir -p $(@D)
+	$(call pnr,flow/$(TOP)/lane_views.tcl,$(LANE_EARLY_DIR)/views_$*.log,$(LANE_VIEWS_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
 
 # The reset synchronizers are the top's only flops with an asynchronous clear.
-TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
+TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
 
 # STAGE INPUTS
 TOP_INPUTS_synth = $(TOP_RTL) $(TOP_FUNC_SDC) $(LANE_LIB_SS) tools/synth.tcl
@@ -38,11 +58,16 @@ TOP_INPUTS_floorplan = $(TOP_BUILD)/synth.v $(LANE_LEF) $(TOP_SETUP) $(TOP_FUNC_
 	flow/$(TOP)/floorplan.tcl flow/$(TOP)/clock.tcl
 TOP_INPUTS_scan_swap = $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/scan/swap.tcl
 TOP_INPUTS_pdn = $(TOP_BUILD)/scan_swap.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/pdn.tcl
-TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/place.tcl
+TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/place.tcl
 TOP_SETTINGS_global_place = $(TOP_DONT_USE)
 TOP_INPUTS_scan_stitch = $(TOP_BUILD)/global_place.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/stitch.tcl
 TOP_INPUTS_placed = $(TOP_BUILD)/scan_stitch.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/placed.tcl
 TOP_SETTINGS_placed = $(TOP_DONT_USE)
+TOP_INPUTS_cts = $(TOP_BUILD)/placed.odb $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/cts.tcl
+TOP_SETTINGS_cts = $(TOP_DONT_USE)
+TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/groute.tcl
+TOP_SETTINGS_global_route = $(TOP_DONT_USE)
+TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/route.tcl
 
 $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -50,7 +75,7 @@ $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_PNR_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) DONT_USE='$(TOP_DONT_USE)' \
-	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB_SS)
+	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB_SS) LANE_LIB_FAST=$(LANE_LIB_FF)
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: SYNTH_LIBS += $(LANE_LIB_SS)
@@ -70,7 +95,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.inputs
 	$(call pnr,flow/$(TOP)/pdn.tcl,$(TOP_BUILD)/pdn.log,$(TOP_PNR_ENV))
 
 $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.inputs
-	$(call pnr,flow/lib/place.tcl,$(TOP_BUILD)/global_place.log,$(TOP_PNR_ENV))
+	$(call pnr,flow/$(TOP)/place.tcl,$(TOP_BUILD)/global_place.log,$(TOP_PNR_ENV))
 
 $(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/scan_stitch.inputs
 	$(call pnr,flow/$(TOP)/stitch.tcl,$(TOP_BUILD)/scan_stitch.log,$(TOP_PNR_ENV))
@@ -79,6 +104,34 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.inputs
 	$(call pnr,flow/$(TOP)/placed.tcl,$(TOP_BUILD)/placed.log,$(TOP_PNR_ENV))
 	cat $(TOP_BUILD)/placed.timing.rpt
 
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call pnr,flow/$(TOP)/cts.tcl,$(TOP_BUILD)/cts.log,$(TOP_PNR_ENV))
+	cat $(TOP_BUILD)/cts.timing.rpt $(TOP_BUILD)/cts.clock.rpt
+
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.inputs
+	$(call pnr,flow/$(TOP)/groute.tcl,$(TOP_BUILD)/global_route.log,$(TOP_PNR_ENV))
+	cat $(TOP_BUILD)/global_route.timing.rpt
+
+# No signal wire may lie on M1 or above M7. A via from M1 up to a cell pin is one point on M1.
+TOP_WIRE_OFF_LAYERS := '(ROUTED|NEW) (M1|M8|M9)( TAPER)? \( [-0-9* ]+\) (\(|RECT)|(ROUTED|NEW) (M8|M9) '
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	$(call pnr,flow/$(TOP)/route.tcl,$(TOP_BUILD)/route.log,$(TOP_PNR_ENV))
+	cat $(TOP_BUILD)/route.timing.rpt
+	! awk '/^NETS /,/^END NETS/' $(TOP_BUILD)/final.def | grep -E $(TOP_WIRE_OFF_LAYERS)
+
+# GDS
+# The lanes' GDS holds the register file macros as empty cells, since the kit has no layout for them.
+TOP_GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(LANE_BUILD)/final.gds
+TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
+KLAYOUT ?= klayout
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(LANE_BUILD)/final.gds flow/$(TOP)/gds.py
+	env PLATFORM=$(PLATFORM) DESIGN=$(TOP) DEF=$(TOP_BUILD)/final.def GDS=$@ LEFS='$(TOP_GDS_LEFS)' \
+		CELL_GDS='$(TOP_GDS_CELLS)' ALLOW_EMPTY='^fakeregfile_128x64$$' \
+		$(KLAYOUT) -zz -r flow/$(TOP)/gds.py > $(TOP_BUILD)/gds.log 2>&1
+	tail -3 $(TOP_BUILD)/gds.log
+
 # PICTURE
 # The picture is drawn from the DEF, since the drawing tool cannot read the router's database.
 OPENROAD ?= openroad
@@ -86,7 +139,11 @@ $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/placed.def PNG=$@ \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-.PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-picture top-early clean-top
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/route.odb flow/$(TOP)/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
+		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
+
+.PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-cts top-groute top-route top-gds top-picture top-layout-picture top-early top-signoff top-slack clean-top
 top-lane-views: $(LANE_VIEWS)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -94,11 +151,34 @@ top-scan: $(TOP_BUILD)/scan_swap.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-stitch: $(TOP_BUILD)/scan_stitch.odb
 top-place: $(TOP_BUILD)/placed.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/global_route.odb
+top-route: $(TOP_BUILD)/route.odb
+top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/floorplan.png
+top-layout-picture: $(TOP_BUILD)/layout.png
 top: top-place top-picture
 
 top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/placed.def
+
+# SIGN-OFF
+# The whole run needs the lane's own whole run. Until the rest passes, SIGNOFF_ONLY names the groups
+# to run, and drc is left out (project,function,logic,layout,timing,lvs). Between layouts only slack
+# and the electrical limits are run, into a folder of their own. The lane views are the ones that
+# the layout was made with.
+TOP_SIGNOFF_VIEWS = -D lane_lef=$(LANE_LEF) -D lane_slow=$(word 1,$(LANE_LIBS)) -D lane_typical=$(word 2,$(LANE_LIBS)) \
+	-D lane_fast=$(word 3,$(LANE_LIBS))
+SIGNOFF_ONLY ?=
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) \
+		--out $(BUILD)/signoff/$(TOP)_full -j $(THREADS) > $(TOP_BUILD)/signoff_full.log 2>&1; \
+		status=$$?; tail -3 $(TOP_BUILD)/signoff_full.log; exit $$status
+
+top-slack: $(TOP_BUILD)/route.odb
+	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) --only slack,electrical --out $(BUILD)/signoff/$(TOP)_slack \
+		-j $(THREADS) > $(TOP_BUILD)/signoff_slack.log 2>&1; status=$$?; tail -3 $(TOP_BUILD)/signoff_slack.log; exit $$status
 
 clean-top:
 	rm -rf $(TOP_BUILD)

@@ -1,0 +1,49 @@
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage_by_corner cts {slow fast}
+set_dont_use $env(DONT_USE)
+
+# GLOBAL ROUTE
+# Signals and clocks stay on M2 to M7. The monitor's keep-out blocks M1 to M5 from the floorplan
+# on, so the buses for pairs 2 and 3 pass it on M7 and beside it on M3 and M5.
+set route_adjustment 0.25
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/global_route.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# REPAIR
+# Repairs are routed again incrementally, so the stage ends on routes of the final cells.
+set setup_margin 5
+set hold_margin 8
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/global_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+utl::teeFileBegin $build/global_route.corners.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -format end -endpoint_count 1 -digits 1
+  report_checks -path_delay min -scenes $corner -format end -endpoint_count 1 -digits 1
+}
+report_clock_skew -digits 1
+utl::teeFileEnd
+run_hook global_route
+
+# CHECKS
+# Detailed routing is left to a route whose timing is nearly met. A wider setup limit can be given
+# for a route whose misses are known to lie in the RTL.
+set setup_limit [expr {[info exists env(SETUP_LIMIT)] ? $env(SETUP_LIMIT) : 20}]
+set hold_limit 5
+if {[worst_slack -max] < -$setup_limit || [worst_slack -min] < -$hold_limit} {
+  utl::error FLW 60 "timing at global route is too far off for detailed routing"
+}
+check_placement
+check_supplies
+
+save_stage global_route
