@@ -128,6 +128,12 @@ $(LANE_BUILD)/layout.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \
 		DEF=$< PNG=$@ $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 
+# The README's picture, committed with this rule as its generator.
+doc/images/vrf_lane.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \
+		DEF=$< PNG=$@ RESOLUTION=0.25 $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/doc_picture.log 2>&1
+
 lane-synth: $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-scan: $(LANE_BUILD)/scan_swap.odb
@@ -139,6 +145,7 @@ lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-views: $(LANE_ROUTED_VIEWS)
 lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/layout.png
+lane-picture: doc/images/vrf_lane.png
 lane: lane-place
 
 # CHECKS

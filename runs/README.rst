@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Each row is one run of the lane flow from the placed database on. Slack is in ps, setup at SS
+Each row is one run of the lane or top flow from the placed database on. Slack is in ps, setup at SS
 and hold at FF, from the last stage that wrote a database, on extracted wires once a run has
 routed and on estimated or global-route parasitics before. Each row names the commit that the
 inputs came from.
@@ -93,6 +93,30 @@ its own.
      - n/a
      - 0
      - 9,908 (62%)
+   * - lane rebuilt from RTL at ``e421751``, whole sign-off (``build/lead/vrf_lane_full``)
+     - sign-off, all but mutants pass
+     - +19.1
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 61.8%
+   * - ``top_gated_trees``, ``top_reset_inputs``, ``top_route`` (``ed72af6``)
+     - route (1,128 violations)
+     - -124.3 at global route, -58.8 at sign-off
+     - -7,410, -1,290
+     - +6.6, -1.5
+     - 2 gcell edges
+     - 1,128
+     - 137,650 (83%)
+   * - ``top_store_edge`` (``ed72af6`` with a changed store stage, not kept)
+     - global route (failed)
+     - +13.2 placed
+     - 0 placed
+     - +8.6 placed
+     - 41,785
+     - n/a
+     - n/a
 
 Notes:
 
@@ -102,3 +126,8 @@ Notes:
 * ``route_pin_access.rst``: macros placed on the M4 tracks, rows cut short of the macros, pins
   placed after the grid, an M5 keep-out over the macro pin columns, timing on extracted wires
   and port buffers.
+* ``synthesis_count.rst``: cell counts of both levels and the choice of ``COLLECTOR_DEPTH``.
+* ``top_gated_trees.rst``, ``top_reset_inputs.rst``, ``top_edge_regions.rst``,
+  ``top_spine_density.rst`` and ``top_route.rst``: the top's clock trees, reset inputs, fences,
+  spine density and first route.
+* ``top_store_edge.rst``: the store data path at the top edge, and why the attempt was not kept.

@@ -32,6 +32,16 @@ lef = "$lane_lef"
 gds = "build/vrf_lane/final.gds"
 lib = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 
+[[allow]]
+what = "unread_input"
+names = ["uop_data[35]", "uop_data[48]", "uop_data[49]", "uop_data[50]", "uop_data[51]", "uop_data[52]", "uop_data[53]", "uop_data[54]", "uop_data[55]", "uop_data[56]", "uop_data[57]", "uop_data[58]", "uop_data[59]", "uop_data[60]", "uop_data[61]", "uop_data[62]", "uop_data[63]", "uop_data[64]", "uop_data[65]", "uop_data[66]", "uop_data[67]", "uop_data[68]", "uop_data[69]", "uop_data[70]", "uop_data[71]", "uop_data[72]", "uop_data[73]", "uop_data[74]", "uop_data[75]", "uop_data[76]", "uop_data[77]", "uop_data[78]", "uop_data[79]", "uop_data[80]", "uop_data[81]", "uop_data[82]", "uop_data[83]", "uop_data[84]", "uop_data[85]", "uop_data[86]", "uop_data[87]", "uop_data[88]", "uop_data[89]", "uop_data[90]", "uop_data[91]", "uop_data[92]", "uop_data[93]", "uop_data[94]", "uop_data[95]"]
+reason = "the micro-op's reserved bit, pipe function and scalar or address fields, which the pipes and the memory pipe take from the vector control unit themselves (interface, micro-op link)"
+
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB registers are word-aligned and at most two bits wide, and an access starts on psel alone, so the access phase is seen through pready only"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -10,4 +10,9 @@ foreach lef $env(MACRO_LEFS) {
 read_def $env(DEF)
 
 # Fill and taps would hide the cells at this scale.
-save_image -resolution 0.05 -display_option {Instances/Physical/* false} $env(PNG)
+# The documents take a coarser picture than the build folder (RESOLUTION in um per pixel).
+set resolution 0.05
+if {[info exists env(RESOLUTION)]} {
+  set resolution $env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Instances/Physical/* false} $env(PNG)
