@@ -291,7 +291,7 @@ All eight lanes and the spine leave reset on the same R2.
 Scan
 ----
 
-In functional use ``scan_en`` and ``test_mode`` are 0. With ``scan_en`` at 1, each chain shifts
+In functional use ``scan_en`` and ``test_mode`` are 0, and ``scan_out`` carries no function. With ``scan_en`` at 1, each chain shifts
 one bit per clock edge from ``scan_in`` to ``scan_out``. ``test_mode`` at 1 makes the reset
 synchronizers transparent to ``rst_n`` and ``presetn`` and lets scan control every clock gate.
 

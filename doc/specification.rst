@@ -166,6 +166,34 @@ reset. The core synchronizer's output reaches every lane as ``spine_rst_n`` thro
 timed as a one-cycle path, so every lane leaves reset on the same edge and the frame counters
 agree.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in the constraints has its reason beside it. Those inside one clock rest on the
+checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - exception
+     - reason
+     - shown by
+   * - false path from ``spine_rst_n`` to the lane's outputs (lane), and through the lanes'
+       ``spine_rst_n`` pins to the top's outputs
+     - the reset forces the gated valids and readies low without a clock, and at its release
+       every register behind those gates already holds 0
+     - an assertion in ``vrf_lane`` (after any edge with the reset low, every such register is 0),
+       run in every bench run
+   * - false path to ``scan_out`` in ``func``
+     - ``scan_out`` carries no function while ``scan_en`` is 0, and the shift mode times it
+     - the scan shift simulation of every chain, which also shows that only the chains' last
+       flops drive ``scan_out``
+   * - two-cycle setup from ``scan_in`` in ``func``, hold kept
+     - ``scan_in`` reaches only the scan inputs of flops whose scan enable is 0 in ``func``, and
+       the shift mode times it in full
+     - the floorplan check's chain walk from each ``scan_in`` through scan inputs alone
+
 Clock gates are instantiated through ``vrf_clock_gate`` or inferred by synthesis, all with the
 test enable on ``scan_en``. The lane has four scan chains. The top brings the 32 lane chains, four
 spine chains and one ``pclk`` chain to its own ports. Scan flip-flops are swapped in after the
