@@ -182,6 +182,7 @@ proc walk_chains {chains} {
     }
     set net [$start getNet]
     set length 0
+    set block_segments_at_start $block_segments
     while 1 {
       set next {}
       foreach load [loads $net] {
@@ -199,6 +200,11 @@ proc walk_chains {chains} {
       if {[llength $next] != 1} {
         lappend faults "chain $chain has [llength $next] scan loads after $length flops"
         break
+      }
+      # A scan input feeds its chain and nothing else, which the functional mode's multicycle
+      # path on scan_in relies on.
+      if {$length == 0 && $block_segments_at_start == $block_segments && [llength [loads $net]] != 1} {
+        lappend faults "scan_in\[$chain\] drives [llength [loads $net]] loads"
       }
       lassign [lindex $next 0] kind object
       if {$kind eq "port"} {

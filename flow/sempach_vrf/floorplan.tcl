@@ -170,9 +170,10 @@ foreach bterm [$chip getBTerms] {
 utl::info FLW 45 "$pipe_pins pipe pins placed level with their lane pins"
 
 # TOP-EDGE PINS
-# The clock enters above the middle of the spine. Load data comes in over the left half and store
+# The clock enters above the middle of the spine, its pin centered half its depth inside the edge. Load data comes in over the left half and store
 # data leaves over the right half. The link, APB, resets and scan share the middle.
-place_pin -pin_name clk -layer M7 -location [list [snap $spine_center 0.064] $die_height] -pin_size [list 0.064 $pin_depth]
+place_pin -pin_name clk -layer M7 -location [list [snap $spine_center 0.064] [expr {$die_height - $pin_depth / 2.0}]] \
+  -pin_size [list 0.064 $pin_depth]
 set_io_pin_constraint -region top:0-[expr {$spine_left - 10}] -pin_names [get_ports {ld_*}]
 set_io_pin_constraint -region top:[expr {$spine_right + 10}]-$die_width -pin_names [get_ports {st_*}]
 set_io_pin_constraint -region top:[expr {$spine_left - 60}]-[expr {$spine_right + 60}] \
