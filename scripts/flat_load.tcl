@@ -46,9 +46,12 @@ set sdc constraints/sempach_vrf_$mode.sdc
 if {[info exists env(SDC)]} {
   set sdc $env(SDC)
 }
-read_sdc $sdc
-# Placed netlists have no clock tree yet, so their clocks stay ideal.
+# Placed netlists have no clock tree yet, so their clocks stay ideal. Behind a tree the port
+# budgets count from the registers' mean clock arrival, which the constraints take only when
+# they are told that the tree is built.
 set clock_tree [expr {$env(PARASITICS) eq "extracted"}]
+set ::clock_tree_built $clock_tree
+read_sdc $sdc
 if {$clock_tree} {
   set_propagated_clock [all_clocks]
 }
