@@ -130,6 +130,12 @@ Checks
    * - unknown controls
      - after the first reset no core handshake output and neither ``pready`` nor ``pslverr`` is X
        (four-state simulator)
+   * - lanes in step
+     - ``fma_op_valid``, ``alu_op_valid``, ``fma_res_ready`` and ``alu_res_ready`` are each 0 in
+       every lane or 1 in every lane. The lanes are identical and have no lane index, so with equal
+       element counts and equal handshakes they must move together. The check is suspended by a
+       stall of some lanes only, by random pipe stalls, by test mode and by a micro-op whose
+       ``vl`` is not a multiple of 8, and it resumes after 40 idle cycles.
    * - macro
      - a read and a write of one macro word on one edge stops the run with ``$error`` in the
        macro model
@@ -234,6 +240,12 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
        taken, and from acceptance with a chained ALU on each), then mixed lengths 232, 256, 233,
        231, 1 and 232
      - R10
+
+A run without ``+test`` goes through ``workload``, ``lone``, ``model_check``, ``short_writer``,
+``vector_lengths``, ``chain_queue``, ``load_burst``, ``store_backpressure`` and both random runs
+in one run, with a core reset before each part and the stalls, gaps and latencies of the list
+above (the second random part reseeds the bench's generator with 2). The lane partition is signed
+off with this single run, and it takes 2.9 s in Verilator (23,700 cycles).
 
 The reset run has these parts. ``+reset=core`` or ``+reset=apb`` runs the first or the second
 alone, and sign-off always runs all of them.
@@ -350,8 +362,50 @@ from v32 up. Toggles of ``scan_in``, ``scan_en`` and ``test_mode`` were also mis
 Mutants
 -------
 
-Sign-off's mutant check, with its default draw and all twelve runs, catches 29 of 30 mutants over
-all modules (one more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14.
+The lane partition has its own draw, taken in the lane's modules and caught by the top-level
+bench through its run without ``+test``. With only the workload in that run it caught 20 of 30
+over all modules and 12 of 20 in control logic, against bars of 26 and 14. Most survivors changed
+arbitration order, collector fill or chaining, which the workload leaves at full rate. With the
+whole sequence in that run, ``signoff run signoff/vrf_lane.toml --only mutants`` (273 s at 4 jobs)
+gives these figures. A mutant is placed in every lane at once, so the lanes-in-step check adds no
+catch here. The sequence catches them on spans, data and the watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - workload alone
+     - sequence
+     - bar
+   * - all modules
+     - 20 of 30
+     - 26 of 30 (one more equivalent)
+     - 26
+   * - control logic
+     - 12 of 20
+     - 20 of 20 (one more equivalent)
+     - 14
+
+Four survivors are left:
+
+- ``vrf_clock_gate`` of bank 1 row 0, read enable held at 1. The macros of that row are clocked in
+  every cycle, but their read enable still comes from ``row_read_q``, so nothing but power
+  changes.
+- ``vrf_collector`` of ALU ``b``, entry 6, bit 3 of ``distance`` inverted. With a depth of 8 the
+  offset is taken modulo 16 and adding 8 on either branch gives the same offset, so the change is
+  equivalent.
+- ``vrf_write_buffer`` of the FMA result, bit 0 of ``result_index_q`` held at 1 in the column
+  compare of ``group_data_q``. An even element is also copied into the odd column above it, which
+  the odd element overwrites before the group is written. In a last partial group that column is
+  masked off in ``write_columns`` and the macro is not written.
+- ``vrf_lane_arbiter``, no slot owner in any frame cycle. Every cycle is then shared as the spare
+  one, fewest elements buffered first. The cases with fixed rates (lone instructions, B4 and B5)
+  still span 32. A case that tells the two orders apart needs an owner holding more elements than
+  its rival after a stall, and there the specification fixes no span that the bench could check.
+
+For the top level, ``signoff run signoff/sempach_vrf.toml --only mutants`` (643 s at 8 jobs), with
+its default draw, all twelve runs and the lanes-in-step check, catches 29 of 30 mutants over all
+modules (one more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14.
 An earlier run, on the RTL of that time and on the bench before the checks on first-element
 timing, readers of queued writers, stale result port entries and rate after random traffic were
 added, gave 26 of 30 and 17 of 20 (without ``lone`` and ``model_check``, which then failed). Its
@@ -385,5 +439,7 @@ Not covered
   access may then take.
 - Read latency is exactly 12 only for the lone ALU and FMA (``lone`` and after each random run).
   Elsewhere it is checked to be at least 12. The STORE's first beat has no figure at the ports.
+- The arbitration order is not checked cycle by cycle. It shows only through the spans and the
+  first-element edge of the cases with fixed rates, and through the lanes-in-step check.
 - B7 and B9 are checked on data and completion only. The issue cycle of B7's second FMA and the
   lanes' load buffer occupancy in B9 cannot be seen at the ports.

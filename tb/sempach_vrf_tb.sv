@@ -26,7 +26,7 @@ module sempach_vrf_tb;
   localparam logic [31:0] ID_VALUE = 32'h5652_4601;
 
   // RUN OPTIONS
-  string test = "workload";
+  string test = "sequence";
   real period_ns = 1.041667;
   int seed = 1;
   int fma_latency = 6;
@@ -255,6 +255,8 @@ module sempach_vrf_tb;
 
   load_track_t load_track [$];
   int unassigned_beats = 0;
+  bit lanes_apart = 1;
+  int lanes_quiet = 0;
 
   longint refused_results = 0;
   longint uop_transfers = 0;
@@ -383,6 +385,9 @@ module sempach_vrf_tb;
         id = model.accept(uop_data);
         accept_cycle[id] = cycle;
         vl_of[id] = uop_vl(uop_data);
+        if (vl_of[id] % 8 != 0) begin
+          lanes_apart = 1;
+        end
         uop_transfers++;
         if (trace) begin
           $display("%0t cycle %0d: took %0d unit %0d vd %0d va %0d vb %0d vc %0d vl %0d fn %0d", $realtime,
@@ -683,6 +688,36 @@ module sempach_vrf_tb;
     apb_reset_seen = !presetn;
     if (presetn && apb_release_edges == 3) begin
       apb_initial_reset_done = 1;
+    end
+  end
+
+  // LANE LOCKSTEP
+  // The lanes are identical and have no lane index, so lanes with equal element counts and equal
+  // handshakes must raise their operand valids and result readys in the same cycles. A stall of
+  // some lanes only or a vl that is not a multiple of 8 suspends the check until the bench has
+  // been idle for 40 cycles.
+  function automatic bit uniform(logic [7:0] value);
+    return value === 8'h00 || value === 8'hff;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || test_mode || operand_stall != 0 || result_stall != 0 || !uniform(fma_hold) ||
+        !uniform(alu_hold)) begin
+      lanes_apart = 1;
+      lanes_quiet = 0;
+    end else if (bench_idle()) begin
+      lanes_quiet++;
+      if (lanes_quiet >= 40) begin
+        lanes_apart = 0;
+      end
+    end else begin
+      lanes_quiet = 0;
+    end
+    if (!lanes_apart && rst_n && (!uniform(fma_op_valid) || !uniform(alu_op_valid) ||
+                                  !uniform(fma_res_ready) || !uniform(alu_res_ready))) begin
+      fail($sformatf({"lanes out of step: fma_op_valid %b alu_op_valid %b fma_res_ready %b ",
+                      "alu_res_ready %b"}, fma_op_valid, alu_op_valid, fma_res_ready,
+                     alu_res_ready));
     end
   end
 
@@ -1945,6 +1980,62 @@ module sempach_vrf_tb;
     wait_idle();
   endtask
 
+  // LANE SEQUENCE
+  // A run without a test name goes through the lane's cases in one run, with a core reset before
+  // each, because the lane partition is signed off with that single run.
+  task automatic restart_core();
+    wait_idle();
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    forget_core();
+    reset_pipes();
+    fma_latency = 6;
+    alu_latency = 4;
+    wait_cycles(6);
+    rst_n = 1'b1;
+    uop_transfers = 0;
+    ld_transfers = 0;
+    st_transfers = 0;
+    wait_cycles(8);
+  endtask
+
+  task automatic run_sequence();
+    run_workload();
+    restart_core();
+    run_lone();
+    restart_core();
+    run_model_check();
+    restart_core();
+    run_short_writer();
+    restart_core();
+    run_vector_lengths();
+    restart_core();
+    run_chain_queue();
+    restart_core();
+    run_load_burst();
+    restart_core();
+    run_store_backpressure();
+    restart_core();
+    operand_stall = 30;
+    result_stall = 20;
+    load_gap = 20;
+    store_stall = 20;
+    run_random();
+    restart_core();
+    seed = 2;
+    random_state = mix({32'(seed), 32'h7b}) | 64'h1;
+    operand_stall = 50;
+    result_stall = 40;
+    load_gap = 40;
+    store_stall = 40;
+    uop_gap = 30;
+    fma_latency = 19;
+    alu_latency = 2;
+    load_early = 1'b1;
+    run_random();
+  endtask
+
   // RUN
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1983,6 +2074,7 @@ module sempach_vrf_tb;
       "chain_queue": run_chain_queue();
       "load_burst": run_load_burst();
       "model_check": run_model_check();
+      "sequence": run_sequence();
       default: fail({"unknown test ", test});
     endcase
 
