@@ -36,7 +36,8 @@ EQ_WALL := 1800
 equivalence = rm -rf $(4) && mkdir -p $(4)/in && \
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
 		--findings $(4)/in/ref.findings -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1 && \
-	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[[0-9:]*\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' $(3) > $(4)/in/net.v && \
+	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[[0-9:]*\] scan_out;$$/d' -e '/^ *assign scan_out\[/d' \
+		-e 's/(scan_out\[[0-9]*\])/()/' $(3) > $(4)/in/net.v && \
 	cp -r $(5) $(4)/in/hints && \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
