@@ -55,7 +55,8 @@ and the test or run that covers it. Rows R9 to R11 came from a second reading of
      - Each row of four macros gets its ``rclk`` and ``wclk`` through a clock gate enabled by the
        next cycle's access. The drop is split 2.2% top and 0.8% lane, and the top grid uses wide
        M8 and M9 straps fed over each bump.
-     - sign-off power and ir at both levels on the sustained workload (not yet run)
+     - sign-off power and ir at both levels on the sustained workload: lane 45.4 mW and 0.33% drop,
+       top 1.96% drop with each lane at its own run's power
    * - R6
      - A trunk with taps 140 um apart puts pair 4 about 125 ps after pair 1 at SS, which breaks
        one lane budget and misses hold at FF.
@@ -63,12 +64,14 @@ and the test or run that covers it. Rows R9 to R11 came from a second reading of
      - The trunk runs to a point beside the monitor and matched branches reach the four taps
        within 10 ps. The lane pipe budget includes the strip, the residual skew and a negative
        minimum.
-     - flat timing across both levels at SS and FF, and the tap skew report (not yet run)
+     - flat timing across both levels at SS and FF, where every path through a lane port meets
+       (worst +6.8 ps), and the tap report: 0.2 ps at the tree stage but 10.2 ps at SS on
+       extracted wires, still open
    * - R7
      - M5 straps only over the macros leave the logic band's rails without a path to a supply pin.
      - medium
      - M5 straps across the whole lane, denser over the macro rows.
-     - sign-off grid and ir at the lane level (not yet run)
+     - sign-off grid and ir at the lane level, both passed
    * - R8
      - The locked size was read as a limit above sign-off's factor of 1.5.
      - none

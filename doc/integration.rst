@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, about 284 by 584 um,
-with its GDS, LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF and the SDC of each mode.
+with its GDS, LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF and the SDC of each mode,
+once its route is clean.
 The eight ``vrf_lane`` instances inside it are one partition database placed eight times, and
 need no separate handling at the chip level.
 
@@ -16,16 +17,15 @@ Hand-off views
    * - view
      - made by
    * - GDS
-     - ``make handoff``, merged from the top and the lane layouts
-   * - LEF
-     - ``make handoff``, abstract of the top's outline, pins and obstructions
-   * - Liberty
-     - ``make handoff``, one timing model per corner, each written in a session with that corner
-       alone, from an SDC without driving cells
-   * - netlist and SPEF
-     - ``make handoff``, the routed netlists of both levels and their extracted parasitics
+     - ``make top-gds``, merged from the top and the lane layouts
+   * - LEF, Liberty, netlist and SPEF of the lane
+     - ``make lane-views``, one Liberty view per corner, each written in a session with that
+       corner alone, from constraints without driving cells
    * - SDC
      - ``constraints/sempach_vrf_func.sdc`` and ``constraints/sempach_vrf_shift.sdc``
+
+The top's own LEF abstract and Liberty views, and one target that builds every view, are not yet
+written. They wait for a clean route of the top.
 
 Placement and pins
 ------------------
