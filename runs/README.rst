@@ -101,6 +101,14 @@ its own.
      - n/a
      - 0
      - 61.8%
+   * - the same layout, whole sign-off with every bench case in the lane's run (``187e1bd``, ``build/lead/vrf_lane_full2``)
+     - SIGNOFF PASS
+     - +19.1
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 61.8%
    * - ``top_gated_trees``, ``top_reset_inputs``, ``top_route`` (``ed72af6``)
      - route (1,128 violations)
      - -124.3 at global route, -58.8 at sign-off

@@ -11,7 +11,7 @@ vrf_lane,excepted_endpoints,24
 vrf_lane,exceptions,4
 vrf_lane,hold_slack_ns,0.006839
 vrf_lane,period_ns,1.04167
-vrf_lane,power_mw,45.3513
+vrf_lane,power_mw,43.6426
 vrf_lane,setup_slack_ns,0.01911
 vrf_lane,synth_cells,23752
 vrf_lane,timed_endpoints,34102
