@@ -11,7 +11,12 @@ set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
 if {[info exists env(ROUTED)]} {
   set hidden {M1 M8 M9 V1 V7 V8}
 }
-set command [list save_image -resolution 0.2]
+# The documents take a coarser picture than the build folder (RESOLUTION in um per pixel).
+set resolution 0.2
+if {[info exists env(RESOLUTION)]} {
+  set resolution $env(RESOLUTION)
+}
+set command [list save_image -resolution $resolution]
 foreach layer $hidden {
   lappend command -display_option [list Layers/$layer false]
 }

@@ -143,6 +143,12 @@ $(TOP_BUILD)/layout.png: $(TOP_BUILD)/route.odb flow/$(TOP)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
 
+# The README's picture, committed with this rule as its generator.
+doc/images/sempach_vrf.png: $(TOP_BUILD)/final.def flow/$(TOP)/picture.tcl
+	mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$< PNG=$@ ROUTED=1 RESOLUTION=1.0 \
+		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/doc_picture.log 2>&1
+
 .PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-cts top-groute top-route top-gds top-picture top-layout-picture top-early top-signoff top-slack clean-top
 top-lane-views: $(LANE_VIEWS)
 top-synth: $(TOP_BUILD)/synth.v
@@ -156,7 +162,7 @@ top-groute: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/floorplan.png
-top-layout-picture: $(TOP_BUILD)/layout.png
+top-layout-picture: $(TOP_BUILD)/layout.png doc/images/sempach_vrf.png
 top: top-place top-picture
 
 top-early: $(TOP_BUILD)/placed.odb
