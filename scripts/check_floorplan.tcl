@@ -24,27 +24,7 @@ set edge_tolerance 1.0             ;# um, macro rows to the die edge
 set level_tolerance 0.01           ;# um, top pipe pin to its lane pin
 
 # RESULTS
-set passed 0
-set failed 0
-
-proc result {name ok figure} {
-  if {$ok} {
-    puts "PASS $name: $figure"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $figure"
-    incr ::failed
-  }
-}
-
-# A check whose figure can't be read fails with the error in place of the figure.
-proc check {name body} {
-  if {[catch {uplevel #0 $body} answer]} {
-    result $name 0 "can't be read ([lindex [split $answer \n] 0])"
-  } else {
-    result $name {*}$answer
-  }
-}
+source [file join [file dirname [info script]] results.tcl]
 
 proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}

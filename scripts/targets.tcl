@@ -10,27 +10,7 @@ set period 1041.667          ;# ps, clk
 set port_skew_max [expr {max(0.05 * $period, 30.0)}]
 
 # RESULTS
-set passed 0
-set failed 0
-
-proc result {name ok figure} {
-  if {$ok} {
-    puts "PASS $name: $figure"
-    incr ::passed
-  } else {
-    puts "FAIL $name: $figure"
-    incr ::failed
-  }
-}
-
-# A check whose figure can't be read fails with the reason in place of the figure.
-proc check {name body} {
-  if {[catch {uplevel #0 $body} answer]} {
-    result $name 0 "can't be read ([lindex [split $answer \n] 0])"
-  } else {
-    result $name {*}$answer
-  }
-}
+source [file join [file dirname [info script]] results.tcl]
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
