@@ -27,7 +27,7 @@ credits for both, holds the APB registers, and synchronizes both resets.
      - load input register, two stages per pair, load credits
    * - ``vrf_store_stage``
      - ``u_store_stage``
-     - two stages per pair, store buffers, output register, store credits
+     - pair stage, store buffers with head registers, output and skid registers, store credits
    * - ``vrf_core_regs``
      - ``u_core_regs``
      - ``CTRL``, ``ERROR`` and the event counters, in the ``clk`` domain
@@ -237,23 +237,30 @@ Store data
 ----------
 
 Each lane sends its store entries with ``spine_st_valid`` from a register on edge C. They pass a
-register beside the pair (C + 1) and one near the top (C + 2), and are written into that lane's
-store buffer on C + 3. There are eight store buffers of ``ST_CREDITS`` entries, one per lane.
+register beside the pair (C + 1) and are written into that lane's store buffer on C + 2. There
+are eight store buffers of ``ST_CREDITS`` entries, one per lane, and each sits beside its pair.
 A buffer must hold every credit of its lane, because all entries in flight collect there while
-``st_ready`` is low.
+``st_ready`` is low. Each buffer keeps a copy of its head entry in a head register, so that the
+path up the spine starts from a flop.
 
-When every buffer holds an entry and the output register is empty or being taken, one entry of
-each buffer moves into the output register, which drives ``st_valid`` and ``st_data``. Each such
-move sends a credit to every lane on ``spine_st_credit``, from a register loaded on the same edge
-and then through two registers per pair, placed as the micro-op stages. ``st_valid`` is ANDed with
-the core reset.
+When every buffer holds an entry and the skid register is empty, one entry of each buffer pops.
+The eight head registers climb the spine in that cycle into the output stage under the ``st_*``
+pins, which is an output register and a skid register. The output register drives ``st_valid``
+and ``st_data`` and loads whenever it is empty or being taken, from the skid register if that
+holds a beat and otherwise from the heads. A popped beat that finds the output register held
+waits in the skid register, and the buffers pop no more until it has moved on. ``st_ready``
+therefore reaches only the output stage, and the pop is decided from registers alone.
+``st_valid`` is ANDed with the core reset.
 
-With ``st_ready`` at 1, an entry sent on edge C is written into the buffer on C + 3 and moves to
-the output register on C + 4, where its credit register is loaded too. The credit passes the two
-pair registers on C + 5 and C + 6 and is counted by the lane on C + 7, which can send against it on
-C + 8. The round trip is therefore eight edges, and ``ST_CREDITS`` of 8 gives one entry per cycle
-with no edge to spare. A register added on either path needs one more credit and one more buffer
-entry per lane. The output register holds one beat outside the credit count.
+Each pop sends a credit to every lane on ``spine_st_credit``, from a register loaded on the same
+edge and then through two registers per pair, placed as the micro-op stages.
+
+With ``st_ready`` at 1, an entry sent on edge C is written into the buffer on C + 2, pops in the
+next cycle and reaches the output register on C + 3, where its credit register is loaded too.
+The credit passes the two pair registers on C + 4 and C + 5 and is counted by the lane on C + 6,
+which can send against it on C + 7. The round trip is therefore seven edges, and ``ST_CREDITS``
+of 8 gives one entry per cycle with one edge to spare. The output and skid registers hold two
+beats outside the credit count.
 
 APB registers
 -------------
