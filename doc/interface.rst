@@ -277,6 +277,10 @@ All eight lanes and the spine leave reset on the same R2.
        two or three ``pclk`` edges after ``rst_n`` falls until two or three ``pclk`` edges after
        R2. A core-domain access is refused with ``pslverr = 1`` and read data 0 as given in
        :doc:`registers`, and a write has no effect.
+   * - ``rst_n`` falls in the setup phase of a core-domain access, before its request starts
+     - the access either ends normally, having been performed after the core left reset, or ends
+       with ``pslverr = 1`` and read data 0. A write therefore takes effect only when it ends
+       normally, and a read that ends normally returns the value after the reset.
    * - ``presetn`` falls
      - at once, without a clock edge: ``pready``, ``pslverr`` and ``prdata`` are 0, so no APB
        transfer completes. An access in progress is abandoned. If it was a core-domain write, it

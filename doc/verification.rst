@@ -211,8 +211,8 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
        stalls
      - writers never wait for readers
    * - ``+test=reset``
-     - four core resets, two kinds of APB reset trial, core resets that cut APB accesses, and test
-       mode, as listed below
+     - four core resets, two kinds of APB reset trial, core resets that cut APB accesses in their
+       setup and access phases, and test mode, as listed below
      - R4
    * - ``+test=apb``
      - every register of :doc:`registers`: ``ID`` and ``STATUS`` without wait states, unmapped
@@ -264,6 +264,16 @@ alone, and sign-off always runs all of them.
   between 2.5 ns and 55 ns after the write's request is raised and lasts 4 or 45 cycles. Both
   accesses must end, one that ends with ``pslverr`` must read 0, and ``CTRL`` must read 1
   afterwards, because the reset undoes the write.
+- Forty core resets around the setup phase of a ``CTRL`` access, twenty on a write of 0 with
+  ``CTRL`` at 1 and twenty on a read with ``CTRL`` at 0. The reset falls 0.6, 3.9 or 7.2 ns into
+  the setup phase, or 0.3 or 0.9 ns after it ends, before the core can have seen the request. It
+  is released 0.45 of a ``clk`` period after edge -4, -2, -1, 0, 3 or 40, where edge 0 is the last
+  rising edge of ``clk`` before the setup phase ends, and at least one period after the fall. With
+  edge -1 the core synchronizer releases on the first edge after the request is raised. After a
+  fall in the setup phase, an access that ends normally must have been performed after the reset,
+  so ``CTRL`` reads 0 after the write and the read returns 1. One that ends with ``pslverr`` must
+  return 0 and leave ``CTRL`` at 1. After a fall past the setup phase the access must end with
+  ``pslverr``.
 - Test mode. With both resets low, ``test_mode`` rises and ``scan_in`` takes eight patterns while
   ``scan_en`` pulses in the high phase of ``clk``. Both pins are released together, and a LOAD
   offered from the release must be taken on the second edge. A chain runs in test mode. Then both
@@ -286,9 +296,10 @@ the edge after which ``fma_op_valid`` is first 1, so an element presented after 
 Results
 -------
 
-All twelve runs pass in Verilator and in the four-state simulator, with the same transfer counts
-in both. Together they simulate about 43,900 ``clk`` cycles and take 2.5 s in Verilator
-(``test=reset`` is the longest at 0.47 s) and 10 s in the four-state simulator, compile included.
+Eleven of the twelve runs pass in Verilator and in the four-state simulator, with the same
+transfer counts in both. ``test=reset`` fails in both on three setup phase cuts, as described
+below. Together the runs simulate about 54,700 ``clk`` cycles and take 3.6 s in Verilator
+(``test=reset`` is the longest at 1.2 s) and 19 s in the four-state simulator, compile included.
 ``+trace`` prints every micro-op as it is taken, and a wrong operand or store beat is reported with
 the register and instruction that last wrote the value seen.
 
@@ -304,10 +315,25 @@ the register and instruction that last wrote the value seen.
      - every lone instruction and every FMA and ALU pair at 32 cycles, read latency 12
    * - ``reset``
      - of the sixteen cut accesses, the write ends with ``pslverr`` in four and the read behind it
-       in ten. Every read that ends normally reads 1. In test mode the LOAD is taken on the second
-       edge.
+       in ten. Every read that ends normally reads 1. Of the forty setup phase cuts, the accesses
+       released after edge -4 or -2 end normally and the others with ``pslverr`` (16 writes and 16
+       reads). In test mode the LOAD is taken on the second edge.
    * - ``chain_queue``
      - each reader of a queued writer ends 2 cycles after its writer's last result
+
+The three failing cuts are the ``CTRL`` writes whose reset falls 0.6, 3.9 and 7.2 ns into the
+setup phase and is released after edge -1. The first one reports::
+
+    CTRL write with core reset at 10655.914 ns to 10663.776 ns, setup phase 10655.314 ns to
+    10665.314 ns: ended with pslverr 1, then CTRL read 00000000 pslverr 0, expected 00000001
+
+The request is raised at 10665.314 ns, and the core synchronizer releases on the next ``clk``
+edge, at 10665.391 ns. The core's request synchronizer still shows the request low on the edge
+after, so the core counts it as raised after its reset and performs the write at 10667.475 ns
+without an error. The APB side had sampled the core reset as still low at 10665.314 ns, so
+``STATUS.CORE_RESET`` is 1 for one ``pclk`` cycle. The waiting access is abandoned on it and ends
+with ``pslverr = 1`` at 10695.314 ns, while ``CTRL`` keeps the 0 that was written. The other two
+cuts fail the same way.
 
 Seeing the checks fail
 ----------------------
@@ -340,6 +366,12 @@ repeated on it. None of the changes is in the repository.
    * - ``vrf_lane_arbiter``: bit 2 of the dropped count inverted for FMA ``b``
      - both random runs, ``reset`` and ``chain_queue`` fail. With the inversion on the other
        side, seed 1 fails on ``fma_op after random traffic: instruction 71 took up to 39 cycles``.
+   * - ``vrf_core_regs``: ``acknowledge_error`` held at 0
+     - ``test=reset`` fails on the four setup phase cuts that fall after the setup phase and are
+       released after edge 3, for example ``CTRL read with core reset at 20265.614 ns to
+       20267.890 ns, setup phase 20255.314 ns to 20265.314 ns: ended without pslverr, data
+       00000000, before the core saw the request``, besides the three failures of the RTL itself.
+       The sixteen cuts after the request pass.
 
 Coverage
 --------
@@ -420,6 +452,10 @@ Both survivors change no output:
   queued instruction waits, and a take-up either moves that instruction up or finds none. The
   branch that loads it on a take-up is the unreachable one named under coverage.
 
+These figures predate the setup phase cuts. With the cuts in ``test=reset`` the mutant check stops
+before its draw, because every run must pass with no mutant on, so it gives no figures until the
+RTL passes them.
+
 Not covered
 -----------
 
@@ -433,8 +469,10 @@ Not covered
   zero and above zero and printed after the random runs.
 - ``ERR_VL`` when a flagged micro-op issues on the edge that clears it, and the counters' 32-bit
   wrap.
-- A core reset that falls in the setup phase of a core-domain access, before its request is
-  raised. The cuts start 2.5 ns after the request.
+- A core reset in the setup phase of a core-domain access that the core leaves on the first
+  ``clk`` edge after the request is raised. The setup phase cuts of ``test=reset`` check it and
+  fail on the RTL, because the write takes effect although the access ends with ``pslverr`` (see
+  Results).
 - A ``presetn`` pulse that cuts a core-domain handshake, and the extra wait state that the next
   access may then take.
 - Read latency is exactly 12 only for the lone ALU and FMA (``lone`` and after each random run).

@@ -280,6 +280,15 @@ module sempach_vrf_tb;
     end
   end
 
+  // Rising edges of clk, for placing a reset against an APB access
+  realtime clk_rise_time = 0.0;
+  realtime clk_rise_period = 1.041667;
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
   // pclk starts at a fraction of the core period that no edge of clk shares.
   initial begin
     #(0.3137);
@@ -1304,6 +1313,81 @@ module sempach_vrf_tb;
     store_stall = 0;
   endtask
 
+  // A CTRL write of 0 over CTRL at 1, or a read of CTRL at 0, with its setup phase from E0 to E1.
+  // The core reset falls fall_offset ns after E0 and is released 0.45 clk periods after edge
+  // release_edge, where edge 0 is the last rising edge of clk before E1. A reset that falls after
+  // E1 but within two clk periods of it comes before the core can have seen the request, so the
+  // access must then end with pslverr.
+  task automatic setup_phase_cut(bit write, real fall_offset, int release_edge,
+                                 output logic refused);
+    realtime setup_start;
+    realtime edge_zero;
+    realtime fall_time;
+    realtime release_time;
+    bit in_setup;
+    bit unseen;
+    bit done;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic error;
+    int waits;
+    string name;
+
+    apb_write(REG_CTRL, write ? 32'h1 : 32'h0, 1'b0);
+    // The access is queued on a falling edge of pclk and starts on the next rising one.
+    u_apb.access_queue(write, REG_CTRL, 32'h0, 64);
+    setup_start = $realtime + 5.0;
+    edge_zero = clk_rise_time + $floor((setup_start + 10.0 - clk_rise_time) / clk_rise_period) *
+                clk_rise_period;
+    fall_time = setup_start + fall_offset;
+    release_time = edge_zero + (real'(release_edge) + 0.45) * clk_rise_period;
+    in_setup = fall_offset < 10.0;
+    unseen = !in_setup && fall_offset < 10.0 + 2.0 * clk_rise_period;
+    name = $sformatf("%s with core reset at %0.3f ns to %0.3f ns, setup phase %0.3f ns to %0.3f ns",
+                     write ? "CTRL write" : "CTRL read", fall_time, release_time, setup_start,
+                     setup_start + 10.0);
+
+    // Reset
+    #(fall_time - $realtime);
+    if (psel !== 1'b1 || penable !== (in_setup ? 1'b0 : 1'b1)) begin
+      fail($sformatf("%s: psel %b penable %b when the reset fell, bench out of step", name, psel,
+                     penable));
+    end
+    rst_n = 1'b0;
+    forget_core();
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+
+    // Outcome of the cut access
+    u_apb.wait_result(done, data, refused, waits);
+    if (!done) begin
+      fail($sformatf("%s: the access never ended", name));
+    end else if (refused === 1'b1 && data !== 32'h0) begin
+      fail($sformatf("%s: pslverr with read data %h", name, data));
+    end else if (unseen && refused !== 1'b1) begin
+      fail($sformatf("%s: ended without pslverr, data %h, before the core saw the request", name,
+                     data));
+    end else if (!write && refused === 1'b0 && data !== (in_setup ? 32'h1 : 32'h0)) begin
+      fail($sformatf("%s: read %h without pslverr, expected %h", name, data,
+                     in_setup ? 32'h1 : 32'h0));
+    end
+
+    // A write took effect only if it ended without pslverr after a reset in its setup phase.
+    u_apb.idle(4);
+    value = 1;
+    for (int i = 0; i < 20 && value[0] !== 1'b0; i++) begin
+      apb_access(0, REG_STATUS, 32'h0, value, error, waits);
+    end
+    expected = (write && in_setup && refused === 1'b0) ? 32'h0 : 32'h1;
+    apb_access(0, REG_CTRL, 32'h0, value, error, waits);
+    $display("%s: pslverr %b data %h, CTRL %h after", name, refused, data, value);
+    if (error !== 1'b0 || value !== expected) begin
+      fail($sformatf("%s: ended with pslverr %b, then CTRL read %h pslverr %b, expected %h", name,
+                     refused, value, error, expected));
+    end
+  endtask
+
   // Core reset at four phases of clk, then APB reset at three phases of pclk.
   task automatic run_reset();
     real assert_phase [4] = '{0.07, 0.31, 0.55, 0.83};
@@ -1483,6 +1567,34 @@ module sempach_vrf_tb;
         apb_access(0, REG_STATUS, 32'h0, value, error, waits);
       end
       apb_expect(REG_CTRL, 32'h1, '1, 1'b0, "CTRL after a core reset cut its write");
+    end
+
+    // SETUP PHASE CUTS
+    // A fall is paired only with the release edges that come at least a clk period after it when
+    // edge 0 lies a whole period before the end of the setup phase, so every pair holds at any
+    // phase of clk.
+    if (which != "apb") begin
+      real fall_offsets [5] = '{0.6, 3.9, 7.2, 10.3, 10.9};
+      int release_edges [6] = '{-4, -2, -1, 0, 3, 40};
+      int trials [2] = '{0, 0};
+      int refusals [2] = '{0, 0};
+
+      for (int kind = 0; kind < 2; kind++) begin
+        foreach (fall_offsets[f]) begin
+          foreach (release_edges[r]) begin
+            real earliest_release;
+            logic refused;
+            earliest_release = 10.0 + (real'(release_edges[r]) - 0.55) * period_ns;
+            if (earliest_release >= fall_offsets[f] + period_ns) begin
+              setup_phase_cut(kind == 0, fall_offsets[f], release_edges[r], refused);
+              trials[kind]++;
+              refusals[kind] += (refused === 1'b1) ? 1 : 0;
+            end
+          end
+        end
+      end
+      $display("setup phase cuts: %0d of %0d writes and %0d of %0d reads ended with pslverr",
+               refusals[0], trials[0], refusals[1], trials[1]);
     end
 
     // TEST MODE
