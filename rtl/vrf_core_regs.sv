@@ -33,6 +33,7 @@ module vrf_core_regs
   localparam logic [2:0] INDEX_ST_COUNT = 3'd7;
 
   logic                 request_seen;
+  logic                 request_low;   // request_seen low on the edge before
   logic                 armed;
   logic                 access;
   logic                 write_access;
@@ -55,19 +56,24 @@ module vrf_core_regs
   );
 
   // A request that is already up when the core leaves reset began before the reset. It is answered
-  // with an error and not performed, so the slave neither hangs nor writes after the reset.
+  // with an error and not performed, so the slave neither hangs nor writes after the reset. The
+  // request needs two edges through its synchronizer, so the core arms only once it has seen the
+  // request low on two edges in a row. Armed on the first, it performed a request raised just
+  // before the release, which the slave had already answered with an error.
   assign access = request_seen & ~acknowledge & armed;
   assign write_access = access & request_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_low <= 1'b0;
       armed <= 1'b0;
       acknowledge <= 1'b0;
       acknowledge_error <= 1'b0;
       acknowledge_rdata <= 32'd0;
     end else begin
+      request_low <= ~request_seen;
       if (!request_seen) begin
-        armed <= 1'b1;
+        armed <= armed | request_low;
         acknowledge <= 1'b0;
       end else if (!acknowledge) begin
         acknowledge <= 1'b1;
