@@ -3,7 +3,8 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, working concrete
 cases through it. Each row gives the failing case, its severity, the fix or the reason for none,
-and the test or run that covers it. Rows R9 to R11 came from a second reading of the plan.
+and the test or run that covers it. Rows R9 to R11 came from a second reading of the plan, and
+row R12 from the bench.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,13 @@ and the test or run that covers it. Rows R9 to R11 came from a second reading of
        rule that was suggested first still gave 33 cycles in one frame phase at depth 8.
      - depth sweep with the pair in both orders and every phase; lane cycle model; bench runs
        ``test=lone`` and ``test=model_check`` (B4)
+   * - R12
+     - A core reset falls in the setup phase of a ``CTRL`` write and the core leaves reset on the
+       first ``clk`` edge after the request is raised. The core sees the request low on its next
+       edge, arms, and performs the write, while the APB side has seen the core reset and ends the
+       access with ``pslverr``. The write takes effect although the access failed.
+     - medium
+     - The core side arms only once it has seen the request low on two edges in a row after its
+       reset, so a request raised before the release is answered with an error and not performed.
+       The outcome of a reset in the setup phase is given in the interface's reset table.
+     - bench run ``test=reset`` (forty setup phase cuts)

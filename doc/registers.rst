@@ -152,10 +152,14 @@ Core reset
      - ends with no wait states, ``pslverr = 1`` and read data 0. A write has no effect.
    * - ``CORE_RESET`` rises while a core-domain access waits
      - ends in the next cycle with ``pslverr = 1`` and read data 0
-   * - ``rst_n`` falls during a core-domain access
+   * - ``rst_n`` falls during a core-domain access, after its request has started
      - ends either normally, when the core side answered before its reset, or with ``pslverr = 1``
        and read data 0. Either way a write is undone, because the reset sets every core-domain
        register to its reset value.
+   * - ``rst_n`` falls in the setup phase, before the request starts
+     - see the reset table of :doc:`interface`. The core side performs a request only once it has
+       seen the request low on two edges after its reset, so a request raised before the core
+       left reset is answered with an error and not performed.
    * - core-domain access while ``rst_n`` is high and ``CORE_RESET`` has not yet fallen
      - refused as above. ``CORE_RESET`` falls two or three ``pclk`` edges after the core leaves
        reset.

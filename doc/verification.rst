@@ -296,9 +296,8 @@ the edge after which ``fma_op_valid`` is first 1, so an element presented after 
 Results
 -------
 
-Eleven of the twelve runs pass in Verilator and in the four-state simulator, with the same
-transfer counts in both. ``test=reset`` fails in both on three setup phase cuts, as described
-below. Together the runs simulate about 54,700 ``clk`` cycles and take 3.6 s in Verilator
+All twelve runs pass in Verilator and in the four-state simulator, with the same transfer counts
+in both. Together the runs simulate about 54,700 ``clk`` cycles and take 3.6 s in Verilator
 (``test=reset`` is the longest at 1.2 s) and 19 s in the four-state simulator, compile included.
 ``+trace`` prints every micro-op as it is taken, and a wrong operand or store beat is reported with
 the register and instruction that last wrote the value seen.
@@ -310,7 +309,7 @@ the register and instruction that last wrote the value seen.
    * - run
      - figures
    * - ``workload``
-     - ``chain_cycles`` 32, ``read_latency_cycles`` 12, ``cycles`` 379 for the eight chains
+     - ``chain_cycles`` 32, ``read_latency_cycles`` 12, ``cycles`` 376 for the eight chains
    * - ``lone``
      - every lone instruction and every FMA and ALU pair at 32 cycles, read latency 12
    * - ``reset``
@@ -321,19 +320,18 @@ the register and instruction that last wrote the value seen.
    * - ``chain_queue``
      - each reader of a queued writer ends 2 cycles after its writer's last result
 
-The three failing cuts are the ``CTRL`` writes whose reset falls 0.6, 3.9 and 7.2 ns into the
-setup phase and is released after edge -1. The first one reports::
+The setup phase cuts first failed on three ``CTRL`` writes whose reset fell 0.6, 3.9 and 7.2 ns
+into the setup phase and was released after edge -1::
 
     CTRL write with core reset at 10655.914 ns to 10663.776 ns, setup phase 10655.314 ns to
     10665.314 ns: ended with pslverr 1, then CTRL read 00000000 pslverr 0, expected 00000001
 
-The request is raised at 10665.314 ns, and the core synchronizer releases on the next ``clk``
-edge, at 10665.391 ns. The core's request synchronizer still shows the request low on the edge
-after, so the core counts it as raised after its reset and performs the write at 10667.475 ns
-without an error. The APB side had sampled the core reset as still low at 10665.314 ns, so
-``STATUS.CORE_RESET`` is 1 for one ``pclk`` cycle. The waiting access is abandoned on it and ends
-with ``pslverr = 1`` at 10695.314 ns, while ``CTRL`` keeps the 0 that was written. The other two
-cuts fail the same way.
+The request was raised at 10665.314 ns, and the core synchronizer released on the next ``clk``
+edge, at 10665.391 ns. The core's request synchronizer still showed the request low on the edge
+after, so the core counted it as raised after its reset and performed the write. The APB side had
+sampled the core reset as still low, so the waiting access was abandoned and ended with
+``pslverr = 1`` while ``CTRL`` kept the 0 written. The core side now arms only once it has seen the
+request low on two edges in a row after its reset, and all forty cuts pass.
 
 Seeing the checks fail
 ----------------------
@@ -370,8 +368,9 @@ repeated on it. None of the changes is in the repository.
      - ``test=reset`` fails on the four setup phase cuts that fall after the setup phase and are
        released after edge 3, for example ``CTRL read with core reset at 20265.614 ns to
        20267.890 ns, setup phase 20255.314 ns to 20265.314 ns: ended without pslverr, data
-       00000000, before the core saw the request``, besides the three failures of the RTL itself.
-       The sixteen cuts after the request pass.
+       00000000, before the core saw the request``. The sixteen cuts after the request pass.
+   * - ``vrf_core_regs``: armed on the first edge with the request low after reset
+     - ``test=reset`` fails on the three setup phase cuts given under Results.
 
 Coverage
 --------
@@ -452,9 +451,7 @@ Both survivors change no output:
   queued instruction waits, and a take-up either moves that instruction up or finds none. The
   branch that loads it on a take-up is the unreachable one named under coverage.
 
-These figures predate the setup phase cuts. With the cuts in ``test=reset`` the mutant check stops
-before its draw, because every run must pass with no mutant on, so it gives no figures until the
-RTL passes them.
+These figures predate the setup phase cuts.
 
 Not covered
 -----------
@@ -469,10 +466,6 @@ Not covered
   zero and above zero and printed after the random runs.
 - ``ERR_VL`` when a flagged micro-op issues on the edge that clears it, and the counters' 32-bit
   wrap.
-- A core reset in the setup phase of a core-domain access that the core leaves on the first
-  ``clk`` edge after the request is raised. The setup phase cuts of ``test=reset`` check it and
-  fail on the RTL, because the write takes effect although the access ends with ``pslverr`` (see
-  Results).
 - A ``presetn`` pulse that cuts a core-domain handshake, and the extra wait state that the next
   access may then take.
 - Read latency is exactly 12 only for the lone ALU and FMA (``lone`` and after each random run).
