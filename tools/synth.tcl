@@ -19,7 +19,11 @@ read_rtl -top $top {*}$env(SYNTH_RTL)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $env(SYNTH_CLOCK_GATE)
+set gating [list -cells $env(SYNTH_CLOCK_GATE)]
+if {$env(SYNTH_UNGATED) ne ""} {
+  lappend gating -except $env(SYNTH_UNGATED)
+}
+set_clock_gating {*}$gating
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)

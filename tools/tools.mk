@@ -10,10 +10,10 @@ SYNTH_LIB_GROUPS := SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMP
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(SYNTH_LIB_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)))) $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
 
-# $(call synthesize,top,rtl files,sdc,out dir,dont use)
+# $(call synthesize,top,rtl files,sdc,out dir,dont use[,registers kept without clock gates])
 # A constraint that synthesis can't apply is only a warning there (SDC-002), so the step fails on it.
 synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
-	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(5)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(5)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_UNGATED='$(6)' \
 	SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1 && \
 	! grep 'SDC-0' $(4)/synth.log
 
