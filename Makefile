@@ -176,3 +176,66 @@ FORCE:
 include flow/sempach_vrf/top.mk
 include scripts/checks.mk
 include scripts/own.mk
+
+# HAND-OFF
+include flow/handoff.mk
+
+# SIGN-OFF OF BOTH LEVELS
+# Both levels from RTL to GDS, the whole sign-off run of each, and the own checks on the routed
+# netlists. Each step is a make of its own, so that the top reads the lane views that the lane step
+# has just written. Every step runs even after a failure, and the count decides the exit status.
+SIGNOFF_STEPS := lane-layout signoff-lane top-gds signoff-top check-own-routed
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
+LANE_RUN := $(BUILD)/signoff/$(LANE)
+TOP_RUN := $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff lane-layout signoff-lane signoff-top check-own-routed
+
+lane-layout: lane-gds lane-views
+
+# The top is laid out only after the lane step has passed, since otherwise it would be built on the
+# early lane views.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; lane=passed; \
+	echo "step logs in $(SIGNOFF_LOGS)"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  begin=$$(date +%s); log=$(SIGNOFF_LOGS)/$$step.log; \
+	  if [ $$step = top-gds ] && [ $$lane != passed ]; then \
+	    echo "not run, since the lane step failed" > $$log; verdict=FAILED; \
+	  elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then verdict=passed; \
+	  else verdict=FAILED; fi; \
+	  if [ $$step = lane-layout ]; then lane=$$verdict; fi; \
+	  if [ $$verdict = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  summary=$$(grep -h -E '^SIGNOFF [A-Z]+ |^[0-9]+ passed, [0-9]+ failed$$|^not run' $$log | tail -1 | sed -E 's/^(SIGNOFF [A-Z]+ [^ ]+).*/\1/'); \
+	  [ -n "$$summary" ] || summary=$$(grep -h -o '\*\*\* .*' $$log | tail -1); \
+	  printf '%-18s %-7s %4d min  %s\n' $$step $$verdict $$((($$(date +%s) - begin) / 60)) "$$summary"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# The sign-off configurations name the layouts under build/, and the top's levels check reads the
+# lane's run from build/signoff, so these runs stand only for that folder.
+signoff_build_check = [ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] || \
+	{ echo "not run, since the sign-off configurations read build/ and not $(BUILD)"; exit 1; }
+
+# A run judges the layout as it stands and builds nothing. OPEN ends with status 0 while items of
+# the pending list still fail, so only PASS passes here.
+# $(call signoff_whole,configuration and variables,out folder)
+signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1; \
+	tail -3 $(2).log; tail -1 $(2).log | grep -q '^SIGNOFF PASS'
+
+signoff-lane:
+	@$(signoff_build_check)
+	$(call signoff_whole,signoff/$(LANE).toml,$(LANE_RUN))
+
+signoff-top:
+	@$(signoff_build_check)
+	$(call signoff_whole,signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS),$(TOP_RUN))
+
+# Netlists and parasitics as the sign-off runs wrote them. The timing scripts take the FF parasitics
+# from LANE_SPEF_FF and TOP_SPEF_FF.
+check-own-routed:
+	env LANE_SPEF_SS=$(LANE_RUN)/parasitics/SS.spef LANE_SPEF_FF=$(LANE_RUN)/parasitics/FF.spef \
+		TOP_SPEF_SS=$(TOP_RUN)/parasitics/SS.spef TOP_SPEF_FF=$(TOP_RUN)/parasitics/FF.spef \
+		$(OWN_MAKE) check-own OWN_BUILD=$(BUILD)/own_routed OWN_PARASITICS=extracted \
+		OWN_LANE_NETLIST=$(LANE_RUN)/layout/final.v OWN_TOP_NETLIST=$(TOP_RUN)/layout/final.v \
+		OWN_LANE_SPEF=$(LANE_RUN)/parasitics/SS.spef OWN_TOP_SPEF=$(TOP_RUN)/parasitics/SS.spef

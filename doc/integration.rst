@@ -10,22 +10,51 @@ need no separate handling at the chip level.
 Hand-off views
 --------------
 
+``make handoff`` copies the views of both levels into ``build/handoff/``, with one folder for
+``sempach_vrf`` and one for ``vrf_lane``. It follows ``make signoff``, which builds both levels
+from RTL, and stops at once if the lane has no routed views yet, since the top would otherwise be
+laid out again on the early ones. Each Liberty view and SPEF is written in a session with that
+corner alone, from the functional constraints without the driving cell on the inputs, because the
+timing model would otherwise count that cell into every arc. The top is read from its routed DEF,
+with the lane's Liberty view of the same corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 60
 
-   * - view
-     - made by
-   * - GDS
-     - ``make top-gds``, merged from the top and the lane layouts
-   * - LEF, Liberty, netlist and SPEF of the lane
-     - ``make lane-views``, one Liberty view per corner, each written in a session with that
-       corner alone, from constraints without driving cells
-   * - SDC
-     - ``constraints/sempach_vrf_func.sdc`` and ``constraints/sempach_vrf_shift.sdc``
+   * - file, in each level's folder
+     - what it is for
+   * - ``NAME.gds``
+     - the layout. The top's contains the lane layout, and the register file macros stay empty
+       cells in both, because the kit has no layout for them.
+   * - ``NAME.lef``
+     - the abstract for floorplanning and routing at the next level up
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing at SS, TT and FF, with the clock tree propagated and the wires extracted
+   * - ``NAME.v``
+     - the gate netlist as routed, fill and tap cells included
+   * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
+     - the extracted parasitics of the level's own wires
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the constraints of the functional and scan shift modes that the level was closed against
+   * - ``vrf_lane.odb``
+     - the lane's partition database in the router's format, for changes to the lane in this
+       flow. The lane's two SDC files beside it are its constraints.
 
-The top's own LEF abstract and Liberty views, and one target that builds every view, are not yet
-written. They wait for a clean route of the top.
+The kit has one set of extraction rules, so the three SPEF files of a level differ only in
+rounding. The top's netlist and SPEF stop at the eight lane instances. Flat timing or a netlist
+simulation of the block therefore reads the lane's netlist as well, and the lane's SPEF once for
+each instance.
+
+Note that the Liberty views leave out the exceptions given with ``-to`` or ``-through`` (the false
+paths to ``scan_out`` and from the lanes' ``spine_rst_n`` to the outputs, and the maximum delays
+between ``clk`` and ``pclk``). Those paths are timed there as ordinary ones, which is pessimistic.
+The SDC files take their port budgets from ``at_mean_arrival``, a procedure that comes with the
+sign-off command, so they can only be read where that is installed.
+
+Until the top routes clean, ``make handoff`` ends with an error at the top, and only the lane's
+folder is complete. On the present route, extraction counts the shorts as 474 layout faults and
+keeps no parasitics, so the top's LEF, Liberty and SPEF cannot be made from it.
 
 Placement and pins
 ------------------
