@@ -17,6 +17,7 @@ mirrored pairs around a vertical spine.
    spine
    floorplan
    floorplan_top
+   budgets
    model_check
    verification
    design_review
@@ -245,7 +246,7 @@ Budgets
      - 4.0 ns
    * - lane port budgets
      - set at RTL freeze from the placed top and rebudgeted once from flat timing, see
-       :doc:`floorplan`
+       :doc:`floorplan` and, for every context and the rebudget, :doc:`budgets`
    * - power estimate
      - 128 macros at about 3.5 mW (1.5 mW from Liberty with gated clocks plus 2.0 mW) and about
        40 mW of logic per lane, about 0.8 W or 5 W/mm2 over the die

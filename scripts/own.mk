@@ -100,10 +100,20 @@ check-targets-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_T
 	@$(call pnr,scripts/targets.tcl,$(OWN_BUILD)/targets_$*.log,$(OWN_FLAT_ENV) MODE=func CORNERS=$*); \
 	status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(OWN_BUILD)/targets_$*.log; exit $$status
 
+# LANE BUDGETS
+OWN_LANE_SDC ?= constraints/vrf_lane_func.sdc
+
+check-budgets-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) $(OWN_LANE_SDC) scripts/budgets.tcl scripts/flat_load.tcl
+	@mkdir -p $(OWN_BUILD)
+	@$(call pnr,scripts/budgets.tcl,$(OWN_BUILD)/budgets_$*.log,$(OWN_FLAT_ENV) MODE=func CORNERS=$* LANE_SDC=$(OWN_LANE_SDC) REPORT=$(OWN_BUILD)/budgets_$*.rpt); \
+	status=$$?; sed -n '/^instance/,$$p' $(OWN_BUILD)/budgets_$*.log | grep -v -E '^\[|^wrote '; \
+	grep -q -E '^(PASS|FAIL) lane budgets' $(OWN_BUILD)/budgets_$*.log || { tail -5 $(OWN_BUILD)/budgets_$*.log; exit 1; }; \
+	exit $$status
+
 # ALL OWN CHECKS
 # Every check runs even after a failure, and the count decides the exit status.
 OWN_CHECKS := check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-func check-flat-shift \
-	check-targets-ss check-targets-ff
+	check-targets-ss check-targets-ff check-budgets-ss check-budgets-ff
 
 check-own:
 	@passed=0; failed=0; \
@@ -138,3 +148,13 @@ check-own-damage: $(OWN_LANE_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) tests/cas
 	sed 's/-period 1041.667/-period 450/' constraints/sempach_vrf_func.sdc > $(DAMAGE_BUILD)/tight_clock.sdc
 	@$(call must_fail,check-flat-func OWN_BUILD=$(DAMAGE_BUILD)/tight_clock OWN_SDC=$(DAMAGE_BUILD)/tight_clock.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_clock.log,^FAIL flat timing)
 	@echo "every own check failed on its damaged input"
+
+# The spine outputs' budget is cut far below what the flat design spends outside them, so their
+# rows must come out over budget.
+.PHONY: check-budgets-damage
+check-budgets-damage: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) $(OWN_LANE_SDC)
+	@mkdir -p $(DAMAGE_BUILD)
+	sed 's/-max 625 \$$spine_outputs/-max 100 $$spine_outputs/' $(OWN_LANE_SDC) > $(DAMAGE_BUILD)/tight_budget.sdc
+	grep -q -e '-max 100 [$$]spine_outputs' $(DAMAGE_BUILD)/tight_budget.sdc
+	@$(call must_fail,check-budgets-ss OWN_BUILD=$(DAMAGE_BUILD)/tight_budget OWN_LANE_SDC=$(DAMAGE_BUILD)/tight_budget.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_budget.log,^u_lane_[0-7] +spine +output +max +ss .*OVER)
+	@echo "the budget check failed on its damaged budget"
