@@ -15,7 +15,7 @@ written into them.
 Outline
 -------
 
-The die is 284 by 584 um, about 2.06 to 1. We built it up from the lane outline (122 by 134 um):
+The die is 294 by 590 um, about 2.01 to 1. We built it up from the lane outline (122 by 134 um):
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The die is 284 by 584 um, about 2.06 to 1. We built it up from the lane outline 
      - 122
      - lanes of one pair
    * - spine
-     - 30
+     - 40
      - top's own logic, clock trunk, monitor
 
 .. list-table::
@@ -42,7 +42,7 @@ The die is 284 by 584 um, about 2.06 to 1. We built it up from the lane outline 
      - um
      - use
    * - top strip
-     - 24
+     - 30
      - top-edge ports, their buffers, link, load and store input registers
    * - pair, four times
      - 134
@@ -54,9 +54,17 @@ The die is 284 by 584 um, about 2.06 to 1. We built it up from the lane outline 
      - 6
      - rows under the last pair
 
-This gives 2 x 5 + 2 x 122 + 30 = 284 um and 24 + 4 x 134 + 3 x 6 + 6 = 584 um. The lanes take
-130,784 of the 165,856 um2, so the lanes alone fill 79% of the die. The channels stay at 6 um, half
+This gives 2 x 5 + 2 x 122 + 40 = 294 um and 30 + 4 x 134 + 3 x 6 + 6 = 590 um. The lanes take
+130,784 of the 173,460 um2, so the lanes alone fill 75% of the die. The channels stay at 6 um, half
 of the 12 um allowed, because the lanes exchange nothing with each other across them.
+
+The first outline had a 30 um spine and a 24 um top strip (284 by 584 um). Every bus to pairs 1
+to 3 passes the spine beside pair 0, where pair 0's own registers and store buffer also stand, and
+the lanes block M1 to M6 on both sides, so the only other way down is M7 over the lanes, reached
+through the top strip and the channels. On that outline the first global route of the present
+RTL overflowed by 13,558 over the 25% adjustment, most of it in the spine beside pair 0 and in the
+store and load regions of the top strip, and the route after repair failed. With 10 um more spine
+and 6 um more top strip the same netlist overflowed by 499 (``runs/top_store_skid.rst``).
 
 The rows fill the die except one row height (0.27 um) along the bottom edge, where the lowest rail
 would lie half outside the die and lose its vias. Lane origins are rounded to 0.192 um, the common
@@ -66,7 +74,7 @@ every lane.
 Spine and strips
 ----------------
 
-The spine is 30.064 um wide once the lanes are rounded (126.992 to 157.056 um). The top's logic
+The spine is 40.048 um wide once the lanes are rounded (126.992 to 167.040 um). The top's logic
 may use the spine, the top strip, the side strips and the bottom strip. The rows that cross a
 channel are cut back to the side strips and the spine, so no cell can stand beside a lane between
 two pairs. The side strips hold one
@@ -82,8 +90,7 @@ cuts its M1 and M2 rails there, so the placement blockage reaches two rows (0.54
 down, or cells next to it would lose one supply.
 
 The broadcast, load and store buses for pairs 2 and 3 pass the monitor on M7 across the whole
-spine width and on M3 and M5 in the 10 um to its right. That is about 690 wires against about 950
-tracks.
+spine width and on M3 and M5 in the 20 um to its right.
 
 Pins
 ----
@@ -109,10 +116,10 @@ The other 1,287 ports are on the top edge, on M5 and M7:
      - 0 to 117
    * - ``st_*``
      - 514
-     - 167 to 284
+     - 177 to 294
    * - ``uop_*``, APB, ``pclk``, resets, scan, ``test_mode``
      - 258
-     - 67 to 217
+     - 67 to 227
 
 Power grid
 ----------
@@ -251,9 +258,12 @@ The core reset leaves the second synchronizer stage and reaches every lane's ``s
 through the buffers that repair gives it. It is timed as an ordinary one-cycle path, and the route
 stage reports its setup and hold to all eight lanes.
 
-The clock trees behind the gates are the one part where a late input costs. ``st_ready`` arrives
-570 ps after the mean and enables clock gates of the store stage, which the tree clocks up to
-230 ps before the mean.
+The clock trees behind the gates are the one part where a late input costs: a gated register's
+tree starts late and its gate's enable is due early. The registers that the top edge's late inputs
+reach (the load input registers, the micro-op link and the store output and skid registers) are
+therefore synthesized with their enables as multiplexers, on the free branches. Behind gates the
+load input registers needed 100 ps of hold buffers after the tree, and ``st_ready`` missed the
+store output gates' enables by 59 ps at sign-off.
 
 Regions
 -------
@@ -266,17 +276,34 @@ it. A fence keeps every other cell out, so a region is only as tall as its cells
 quarter of its area (about 19 um). At the placement density of 0.55 the regions were the most
 crowded gcells of the die, because every wire to both lanes leaves them.
 
-The store staging buffer (4,096 registers) does not fit into the top strip, so the store output
-registers end up down the spine and their paths to ``st_data`` are long. Fencing the port
-registers under their pins made timing worse, as the run record ``top_edge_regions`` shows.
+The store buffers sit beside their pairs, since each is written from its pair register. Three
+more fences hold the registers that the top edge's late signals meet, a few rows below the top
+edge and filled to a quarter like the pair regions:
+
+* the store output and skid registers, under the ``st_*`` pins from 10 um right of the spine
+  (about 13 um tall), so that ``st_ready`` and ``st_data`` stay in the top strip and only the eight
+  head registers' 512 wires climb the spine,
+* the load input, credit and ready registers, under the ``ld_*`` pins up to 10 um left of the
+  spine (about 7 um tall),
+* the two stages of the core reset synchronizer, across the top of the spine. Its release reaches
+  the readies and valids of the top edge within the cycle, and placed freely it sat at the middle
+  of its fanout, 115 ps too far from them.
+
+The multiplexers in front of the edge registers stand around their fences. Fenced with their
+registers at twice the density, they made the store region the most crowded gcells of the die.
+
+The scan chains are walked one clock gate at a time (``flow/sempach_vrf/stitch.tcl``), because a
+chain that changes between gated and free branches at every flop needs a hold buffer at most
+changes. The hold buffers ``HB1xp67`` to ``HB4xp67`` are allowed at the top for the same repair.
 
 Routing
 -------
 
 Signals and clocks route on M2 to M7, and the monitor keep-out keeps its routing blockages on
 M1 to M5. Global routing runs with a 25% adjustment on every layer. The most crowded gcells lie
-in the spine beside pair 0 and just below the top strip, where the load and store paths turn
-down the spine. The buses for pairs 2 and 3 pass the monitor without overflow.
+in the spine beside pair 0 and in the top strip around the store and load regions, where the load
+and store paths turn down the spine. The buses for pairs 2 and 3 pass the monitor without
+overflow.
 
 Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose
 hold slack is within 5 ps. ``SETUP_LIMIT`` widens the setup limit for a route whose misses lie in

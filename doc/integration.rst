@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, about 284 by 584 um,
+Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, about 294 by 590 um,
 with its GDS, LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF and the SDC of each mode,
 once its route is clean.
 The eight ``vrf_lane`` instances inside it are one partition database placed eight times, and

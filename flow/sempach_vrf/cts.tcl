@@ -130,7 +130,7 @@ report_clock_skew -include_internal_latency -digits 1
 # Hold is padded to 8 ps at both corners to cover the step from estimated to extracted wires.
 set setup_margin 10
 set hold_margin 8
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,7 +18,7 @@ report_stage global_route_before_repair
 set setup_margin 5
 set hold_margin 8
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -36,10 +36,10 @@ utl::teeFileEnd
 run_hook global_route
 
 # CHECKS
-# Detailed routing is left to a route whose timing is nearly met. A wider setup limit can be given
-# for a route whose misses are known to lie in the RTL.
+# Detailed routing is left to a route whose timing is nearly met. Wider limits can be given for a
+# route whose misses are known to lie in the RTL or in the lane's port budgets.
 set setup_limit [expr {[info exists env(SETUP_LIMIT)] ? $env(SETUP_LIMIT) : 20}]
-set hold_limit 5
+set hold_limit [expr {[info exists env(HOLD_LIMIT)] ? $env(HOLD_LIMIT) : 5}]
 if {[worst_slack -max] < -$setup_limit || [worst_slack -min] < -$hold_limit} {
   utl::error FLW 60 "timing at global route is too far off for detailed routing"
 }

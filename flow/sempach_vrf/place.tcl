@@ -47,6 +47,27 @@ foreach inst [$chip getInsts] {
     dict lappend vector_bits $vector [list $inst $bit]
   }
 }
+# The registers that the late top-edge inputs reach are held under their pins: the store stage's
+# output and skid registers under st_*, and the load input, credit and ready registers under ld_*.
+# Placed freely, both sets were pulled down the spine after the buffers and stages they feed. The
+# core reset synchronizer stays at the top of the spine, because its release reaches the readies
+# and valids of the top edge in one cycle, and placed freely it sat at the middle of its fanout.
+set edge_vectors {
+  store_output {u_store_stage.output_data u_store_stage.skid_data u_store_stage.output_valid u_store_stage.skid_valid}
+  load_input {u_load_stage.input_data u_load_stage.input_valid u_load_stage.credit u_load_stage.ready_q}
+  reset_sync {u_core_reset_sync.stage_1 u_core_reset_sync.stage_2}
+}
+foreach inst [$chip getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {group vectors} $edge_vectors {
+    foreach vector $vectors {
+      if {[string match "$vector\\\[*" $name] || [string match "$vector\$*" $name]} {
+        dict set group_of $inst $group
+      }
+    }
+  }
+}
+
 dict for {vector bits} $vector_bits {
   set per_pair [expr {[llength $bits] / 4}]
   foreach entry $bits {
@@ -98,10 +119,22 @@ foreach pair {0 1 2 3} {
     [expr {($top + [dict get $pair_spans $top]) / 2}]]
 }
 
+# The edge regions run under their pins, beside the spine and a few rows below the top edge to
+# leave room for the port buffers. They are filled to a quarter like the pair regions, because the
+# multiplexers of their registers stand around them and every register has a wire to a pin.
+set edge_top [expr {[$core yMax] - 4 * $row_step}]
+set edge_gap [expr {round(10 * $dbu)}]
+dict set spans store_output [list [expr {$spine_right + $edge_gap}] [expr {[$core xMax] - $halo}] {}]
+dict set spans load_input [list [expr {[$core xMin] + $halo}] [expr {$spine_left - $edge_gap}] {}]
+dict set spans reset_sync [list [expr {$spine_left + $halo}] [expr {$spine_right - $halo}] {}]
+
 dict for {group span} $spans {
   lassign $span left right middle
   set height [expr {[dict get $areas $group] / $region_density / ($right - $left)}]
   set height [expr {int(ceil($height / $row_step)) * $row_step}]
+  if {$middle eq ""} {
+    set middle [expr {$edge_top - $height / 2}]
+  }
   set bottom [expr {$middle - $height / 2}]
   set bottom [expr {$bottom - ($bottom - [$core yMin]) % $row_step}]
   set region [odb::dbRegion_create $chip $group]

@@ -4,9 +4,18 @@ set_dont_use $env(DONT_USE)
 
 # PORT BUFFERS AND REPAIR
 # Every switching port gets a buffer. Those of the pipe ports land in the side strips, between
-# the die edge and the lane pin.
+# the die edge and the lane pin. They are kept from later repairs, which once took ld_valid's away
+# to gain setup slack.
 estimate_parasitics -placement
+foreach inst [[ord::get_db_block] getInsts] {
+  set before([$inst getName]) 1
+}
 buffer_ports -inputs -outputs
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![info exists before([$inst getName])]} {
+    $inst setDoNotTouch 1
+  }
+}
 repair_design -case_ports
 detailed_placement
 global_connect

@@ -9,10 +9,10 @@ set corner_macro_libs [dict create \
   fast [list $env(LANE_LIB_FAST) $platform/lib/NLDM/fakeregfile_128x64.lib]]
 
 # OUTLINE
-set die_width 284.0
-set die_height 584.0
+set die_width 294.0                    ;# spine of 40 um between the lane columns
+set die_height 590.0
 set side_strip 5.0                     ;# pipe port buffers along each long edge
-set top_strip 24.0                     ;# top-edge ports, their buffers and input registers
+set top_strip 30.0                     ;# top-edge ports, their buffers and input registers
 set channel 6.0                        ;# between pairs
 set lane_step 0.192                    ;# common step of the M4 to M7 tracks
 set row_halo 1.0                       ;# rows kept back from the lanes

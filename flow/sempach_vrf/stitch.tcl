@@ -50,7 +50,7 @@ foreach inst [$chip getInsts] {
 # chain 36 takes the pclk flops. Each stretch is walked in bands of 4 um, left to right and back.
 # The second stage of a synchronizer follows its first at once, so that the first stage feeds
 # nothing but the second and no chain ends on it.
-proc walk {flops} {
+proc walk_bands {flops} {
   set band [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set keyed {}
   foreach flop $flops {
@@ -62,6 +62,30 @@ proc walk {flops} {
   set order {}
   foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
     lappend order [lindex $flop 0]
+  }
+  return $order
+}
+
+# Flops behind one clock gate are walked together, and the gates' groups follow each other from
+# the top down. Walked by place alone, the chains changed between gated and free branches at
+# almost every flop, and each change was a hold path across two branches of the tree.
+proc walk {flops} {
+  set groups {}
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    dict lappend groups [[$inst findITerm CLK] getNet] $flop
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum 0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex $flop 2]}]
+    }
+    lappend keyed [list $members [expr {-$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach group [lsort -integer -index 1 $keyed] {
+    lappend order {*}[walk_bands [lindex $group 0]]
   }
   set result {}
   set seconds {}

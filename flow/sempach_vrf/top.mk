@@ -48,12 +48,21 @@ $(LANE_EARLY_DIR)/vrf_lane_%.lib: $(LANE_BUILD)/views.sdc flow/$(TOP)/lane_views
 	@mkdir -p $(@D)
 	$(call pnr,flow/$(TOP)/lane_views.tcl,$(LANE_EARLY_DIR)/views_$*.log,$(LANE_VIEWS_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
 
-# The reset synchronizers are the top's only flops with an asynchronous clear.
-TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
+# The reset synchronizers are the top's only flops with an asynchronous clear. The hold buffers
+# (HB1xp67 to HB4xp67) are freed from the platform's bar on the xp sizes, since hold repair along
+# the scan chains and the input registers took over 10,000 plain buffers and left the spine without
+# room for detailed placement.
+TOP_DONT_USE = $(filter-out DFFASRHQN* *xp*_ASAP7*,$(DONT_USE)) A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \
+	M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+
+# The registers that the top edge's late inputs reach keep their enables as multiplexers. Behind
+# clock gates their tree started late and their enables early, which cost both the input hold and
+# the st_ready setup.
+TOP_UNGATED := u_load_stage.input_data* u_link.* u_store_stage.output_data* u_store_stage.skid_data*
 
 # STAGE INPUTS
 TOP_INPUTS_synth = $(TOP_RTL) $(TOP_FUNC_SDC) $(LANE_LIB_SS) tools/synth.tcl
-TOP_SETTINGS_synth = $(TOP_DONT_USE) $(SYNTH_LIBS) $(SYNTH_CLOCK_GATE)
+TOP_SETTINGS_synth = $(TOP_DONT_USE) $(SYNTH_LIBS) $(SYNTH_CLOCK_GATE) $(TOP_UNGATED)
 TOP_INPUTS_floorplan = $(TOP_BUILD)/synth.v $(LANE_LEF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/floorplan.tcl \
 	flow/$(TOP)/floorplan.tcl flow/$(TOP)/clock.tcl
 TOP_INPUTS_scan_swap = $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/scan/swap.tcl
@@ -81,7 +90,7 @@ TOP_PNR_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) DONT_USE=
 $(TOP_BUILD)/synth.v: SYNTH_LIBS += $(LANE_LIB_SS)
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	rm -rf $(TOP_BUILD)/synth_stages $(TOP_BUILD)/synth_hints
-	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_FUNC_SDC),$(TOP_BUILD),$(TOP_DONT_USE))
+	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_FUNC_SDC),$(TOP_BUILD),$(TOP_DONT_USE),$(TOP_UNGATED))
 	grep -E 'FLOW-040|^cells|^registers|^area' $(TOP_BUILD)/synth.log
 
 # LAYOUT
@@ -188,3 +197,28 @@ top-slack: $(TOP_BUILD)/route.odb
 
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# VIEWS
+# The top's abstract, and per corner a Liberty view and the extracted parasitics, each corner in a
+# session of its own with the routed lane's view of that corner.
+TOP_CORNERS := slow typical fast
+TOP_VIEWS_DIR := $(TOP_BUILD)/views
+TOP_ROUTED_VIEWS := $(TOP_VIEWS_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(corner).lib)
+TOP_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(corner).spef)
+TOP_VIEWS_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) LANE_LEF=$(LANE_BUILD)/views/$(LANE).lef \
+	LANE_LIB_FAST=$(LANE_BUILD)/views/$(LANE)_fast.lib VIEWS_SDC=$(TOP_BUILD)/views.sdc
+
+$(TOP_BUILD)/views.sdc: $(TOP_FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_BUILD)/route.odb $(TOP_BUILD)/views.sdc $(LANE_BUILD)/views/$(LANE)_%.lib \
+		$(TOP_SETUP) flow/$(TOP)/views.tcl
+	$(call pnr,flow/$(TOP)/views.tcl,$(TOP_BUILD)/views_$*.log,$(TOP_VIEWS_ENV) CORNER=$* LANE_LIB=$(LANE_BUILD)/views/$(LANE)_$*.lib)
+	cat $(TOP_VIEWS_DIR)/$(TOP)_$*.timing.rpt
+
+$(TOP_VIEWS_DIR)/$(TOP).lef: $(TOP_VIEWS_DIR)/$(TOP)_slow.lib ;
+$(TOP_SPEFS): %.spef: %.lib ;
+
+.PHONY: top-views
+top-views: $(TOP_ROUTED_VIEWS)
