@@ -23,21 +23,27 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Pipe ports on the outer edge: 420 ps outside the top, 40 ps of strip buffer and 10 ps of tap skew.
+# Pipe ports on the outer edge: 420 ps outside the top, the strip buffer (47 ps out, about 40 in)
+# and the offset of the top's reference register from the lanes' mean. Inputs may come 50 ps
+# before the mean, which is the top's reference arriving ahead of it at SS (see the budget notes).
 set pipe_inputs [get_ports {fma_op_ready alu_op_ready fma_res_valid fma_res_data* alu_res_valid alu_res_data*}]
 set pipe_outputs [get_ports {fma_op_valid fma_op_a* fma_op_b* fma_op_c* alu_op_valid alu_op_a* alu_op_b* fma_res_ready alu_res_ready}]
-set_input_delay {*}$outside -max 470 $pipe_inputs
-set_input_delay {*}$outside -min -20 $pipe_inputs
-set_output_delay {*}$outside -max 470 $pipe_outputs
+set_input_delay {*}$outside -max 500 $pipe_inputs
+set_input_delay {*}$outside -min -50 $pipe_inputs
+set_output_delay {*}$outside -max 525 $pipe_outputs
 set_output_delay {*}$outside -min -20 $pipe_outputs
 
-# Spine ports on the inner edge: 60% of the period outside.
-set spine_inputs [get_ports {spine_rst_n spine_uop_valid spine_uop_data* spine_ld_valid spine_ld_data* spine_st_credit}]
+# Spine ports on the inner edge. The data inputs come from pair registers beside the lane, which
+# are clocked ahead of the lane's mean. The controls pass the reset gating on the way.
+set spine_data [get_ports {spine_uop_data* spine_ld_data*}]
+set spine_controls [get_ports {spine_rst_n spine_uop_valid spine_ld_valid spine_st_credit}]
 set spine_outputs [get_ports {spine_done* spine_ld_credit spine_st_valid spine_st_data*}]
-set_input_delay {*}$outside -max 625 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -max 300 $spine_data
+set_input_delay {*}$outside -min -45 $spine_data
+set_input_delay {*}$outside -max 625 $spine_controls
+set_input_delay {*}$outside -min -30 $spine_controls
 set_output_delay {*}$outside -max 625 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min -5 $spine_outputs
 
 # Scan ports pass through the spine like its other ports.
 set_input_delay {*}$outside -max 625 [get_ports {scan_in* test_mode}]

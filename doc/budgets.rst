@@ -430,9 +430,10 @@ yet, a reference register that may move in the next top, and the lane timer's co
 on outputs, which the mean does not see. A budget far from its figure is kept, so the top keeps its
 room, unless the lane needs the time.
 
-These values are proposed and not yet in ``constraints/vrf_lane_func.sdc``. The last column gives
-the lane's own worst slack on those ports today (the final lane netlist timed alone with its
-extracted parasitics and its present constraints) and what it becomes with the new value.
+These values stand in ``constraints/vrf_lane_func.sdc``, except the pipe input maximum, which is
+500 ps and not the 560 ps that the rule gives. The last column gives the lane's own worst slack on
+those ports under the first budgets (the final lane netlist timed alone with its extracted
+parasitics) and what it becomes with the new value.
 
 .. list-table::
    :header-rows: 1
@@ -446,10 +447,14 @@ extracted parasitics and its present constraints) and what it becomes with the n
      - lane slack, today and new (ps)
    * - pipe inputs, max
      - 470
-     - 560
+     - 500
      - 537.3, ``u_lane_2`` ``fma_op_ready``
-     - the rule left out the top reference's late offset (45 ps at SS) and the top's hold buffers
-     - ``alu_op_ready`` 62.1 to -27.9, ``fma_op_ready`` 79.8 to -10.2, others 55 or more
+     - the rule left out the top reference's late offset (45 ps at SS). About 70 ps of the
+       measured figure are the hold buffers that the top put on these inputs because the lane took
+       them no earlier than 20 ps before its mean. With the new minimum the lane pads that hold
+       itself, so the top's buffers and most of the figure go. 560 ps would have cost the lane
+       28 ps on ``alu_op_ready``.
+     - ``alu_op_ready`` 62.1 to 32.1, ``fma_op_ready`` 79.8 to 49.8, others 55 or more
    * - pipe inputs, min
      - -20
      - -50
@@ -521,13 +526,15 @@ extracted parasitics and its present constraints) and what it becomes with the n
      - the top cuts ``scan_out`` in ``func``
      - unchanged
 
-With these values the check passes on the same data at SS (96 rows, worst margin +10.1 ps on the
-pipe input minimum of ``u_lane_3``) and at FF (48 rows, +10.4 ps on the spine output minimum of
-``u_lane_1``). In the constraint file the change reads:
+With the rule's values the check passed on the same data at SS (96 rows, worst margin +10.1 ps
+on the pipe input minimum of ``u_lane_3``) and at FF (48 rows, +10.4 ps on the spine output minimum
+of ``u_lane_1``). On that data the pipe input maximum of 500 ps is over in the contexts whose
+inputs carry the top's hold buffers, so the check is run again on a top built with the new lane.
+In the constraint file the change reads:
 
 .. code-block:: tcl
 
-   set_input_delay {*}$outside -max 560 $pipe_inputs
+   set_input_delay {*}$outside -max 500 $pipe_inputs
    set_input_delay {*}$outside -min -50 $pipe_inputs
    set_output_delay {*}$outside -max 525 $pipe_outputs
    set_output_delay {*}$outside -min -20 $pipe_outputs
