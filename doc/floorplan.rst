@@ -297,25 +297,43 @@ adjustment, all with free tracks.
 Port budgets
 ------------
 
-The first lane budgets follow the top's port delays, counted from the mean clock arrival at the
-lane's registers. They will be set again once from flat timing of both levels.
+The lane budgets are counted from the mean clock arrival at the lane's registers. The first set
+followed the top's port delays by rule. The present set comes from flat timing of both levels
+over all eight lane contexts, and :doc:`budgets` gives the derivation and the reason for each
+value.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 15 15 30
 
    * - ports (``func``)
      - max (ps)
      - min (ps)
-     - reason
-   * - ``fma_*``, ``alu_*``
-     - 470
+     - first set (max, min)
+   * - ``fma_*``, ``alu_*`` inputs
+     - 500
+     - -50
+     - 470, -20
+   * - ``fma_*``, ``alu_*`` outputs
+     - 525
      - -20
-     - 420 ps outside the top, about 40 ps of strip buffer and 10 ps of tap skew
-   * - ``spine_*``, scan ports
+     - 470, -20
+   * - ``spine_uop_data``, ``spine_ld_data``
+     - 300
+     - -45
+     - 625, 0
+   * - ``spine_rst_n``, ``spine_uop_valid``, ``spine_ld_valid``, ``spine_st_credit``
+     - 625
+     - -30
+     - 625, 0
+   * - spine outputs
+     - 625
+     - -5
+     - 625, 0
+   * - scan ports
      - 625
      - 0
-     - 60% of the period outside the lane
+     - 625, 0
 
 In ``shift`` every port has 4,000 ps on a 10 ns clock.
 

@@ -4,11 +4,13 @@ proc snap {value step} { expr {round($value / $step) * $step} }
 
 # DIE AND ROWS
 # Rows fill the die but for one row height at the bottom edge, where the lowest rail would lie
-# half outside the die and lose its vias. Lanes, channels and the keep-out take their share later.
+# half outside the die and lose its vias, and a band along the top edge that the top-edge pins
+# keep to themselves. The grid's M5 and M7 straps end at the rows, so no strap reaches a pin.
+# Lanes, channels and the keep-out take their share later.
 set row_height 0.270
 set site_width 0.054
 set core_width [expr {floor($die_width / $site_width) * $site_width}]
-set core_top [expr {floor($die_height / $row_height) * $row_height}]
+set core_top [expr {floor(($die_height - $pin_band) / $row_height) * $row_height}]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $core_width $core_top]
 source $platform/openRoad/make_tracks.tcl
@@ -170,15 +172,24 @@ foreach bterm [$chip getBTerms] {
 utl::info FLW 45 "$pipe_pins pipe pins placed level with their lane pins"
 
 # TOP-EDGE PINS
-# The clock enters above the middle of the spine, its pin centered half its depth inside the edge. Load data comes in over the left half and store
-# data leaves over the right half. The link, APB, resets and scan share the middle.
-place_pin -pin_name clk -layer M7 -location [list [snap $spine_center 0.064] [expr {$die_height - $pin_depth / 2.0}]] \
-  -pin_size [list 0.064 $pin_depth]
+# The clock enters above the middle of the spine, on an M7 track and at the layer's width, its
+# pin centered half its depth inside the edge. Load data comes in over the left part and store
+# data leaves over the right part. The link, APB, resets and scan take the middle, above the spine.
+# The three ranges do not overlap, so the 1,287 pins stand evenly at about 4.4 per um, on M3, M5
+# and M7. On M5 and M7 alone, with the middle group overlapping the others, the router left 825
+# faults along the top edge. Each layer's pins also keep 0.5 um apart, since the placer otherwise
+# packed them at two tracks toward the spine, where the router then left most of its faults.
+set clock_layer [[ord::get_db_tech] findLayer M7]
+lassign [[$chip findTrackGrid $clock_layer] getGridPatternX 0] track_origin track_count track_step
+set clock_x [expr {([um $track_origin] + [snap [expr {$spine_center - [um $track_origin]}] [um $track_step]])}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - $pin_depth / 2.0}]] \
+  -pin_size [list [um [$clock_layer getWidth]] $pin_depth]
 set_io_pin_constraint -region top:0-[expr {$spine_left - 10}] -pin_names [get_ports {ld_*}]
 set_io_pin_constraint -region top:[expr {$spine_right + 10}]-$die_width -pin_names [get_ports {st_*}]
-set_io_pin_constraint -region top:[expr {$spine_left - 60}]-[expr {$spine_right + 60}] \
+set_io_pin_constraint -region top:[expr {$spine_left - 10}]-[expr {$spine_right + 10}] \
   -pin_names [get_ports {uop_* psel penable pwrite paddr* pwdata* prdata* pready pslverr pclk rst_n presetn scan_* test_mode}]
-place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude left:* -exclude right:* -exclude bottom:*
+place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance 0.5 -exclude left:* -exclude right:* \
+  -exclude bottom:*
 
 # CLOCK TRUNK
 source flow/sempach_vrf/clock.tcl

@@ -9,11 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CELL GRID
 # Rails on M1 and M2 with M5 and M6 straps feed the cells of the spine, the strips and the
-# channels. These layers stop at the lanes and at the monitor keep-out.
+# channels. These layers stop at the lanes and at the monitor keep-out. The vertical straps of
+# the pin layers (M5, M7) end at the rows, below the top edge's pin band, where the router left
+# over 200 shorts and spacing faults between pins and straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -extend_to_boundary
 
 # UPPER GRID
@@ -21,7 +23,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -off
 # sideways from the bumps. Each rail has a strap every 10 um on M7 to M9, the two rails 5 um
 # apart, and VSS first, so that VDD's M8 and M9 straps run through x, y = 17 + 50n um and VSS's
 # through 42 + 50n um, where the bumps of each rail sit.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.728 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 2.728
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.2 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.2 -extend_to_boundary
 

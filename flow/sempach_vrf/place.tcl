@@ -119,10 +119,10 @@ foreach pair {0 1 2 3} {
     [expr {($top + [dict get $pair_spans $top]) / 2}]]
 }
 
-# The edge regions run under their pins, beside the spine and a few rows below the top edge to
-# leave room for the port buffers. They are filled to a quarter like the pair regions, because the
+# The edge regions run under their pins, beside the spine and 4 um below the top edge, which
+# leaves the port buffers and the wires from the pins room to spread. They are filled to a quarter like the pair regions, because the
 # multiplexers of their registers stand around them and every register has a wire to a pin.
-set edge_top [expr {[$core yMax] - 4 * $row_step}]
+set edge_top [expr {[$core yMax] - round(4 * $dbu)}]
 set edge_gap [expr {round(10 * $dbu)}]
 dict set spans store_output [list [expr {$spine_right + $edge_gap}] [expr {[$core xMax] - $halo}] {}]
 dict set spans load_input [list [expr {[$core xMin] + $halo}] [expr {$spine_left - $edge_gap}] {}]
