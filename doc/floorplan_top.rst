@@ -9,8 +9,8 @@ ports of the top edge with their input registers.
 
 The scripts are ``flow/sempach_vrf/floorplan.tcl`` (outline, lanes, keep-out, pins),
 ``pdn.tcl`` (grid), ``clock.tcl`` (trunk), ``place.tcl`` (regions), ``cts.tcl`` (trees below the
-taps), ``groute.tcl`` and ``route.tcl``. They find the lanes by query, so no instance name is
-written into them.
+taps), ``groute.tcl``, ``route.tcl`` and ``eco.tcl``. They find the lanes by query, so no
+instance name is written into them.
 
 Outline
 -------
@@ -307,8 +307,16 @@ overflow.
 
 Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose
 hold slack is within 5 ps. ``SETUP_LIMIT`` widens the setup limit for a route whose misses lie in
-the RTL. After routing the rows are filled with decap and filler cells, and the make target fails
-on any signal wire on M1, M8 or M9 in the DEF.
+the RTL. After routing the rows are filled with decap and filler cells.
+
+An ECO stage follows the route and writes the final DEF and netlist, from which the GDS, the views
+and sign-off are made. It extracts the routed wires, times both corners on them and repairs setup
+to a 2 ps margin and hold to an 8 ps margin. Hold repair keeps the setup margin and takes no setup
+slack that sign-off needs. Cells that kept their master and place are locked while the new and
+resized cells are legalized, and every net whose pins changed or moved is routed again on the
+route stage's layers. Extraction refuses a route with shorts, and the ECO stage then fails rather
+than repair on estimated wires. The make target fails on any signal wire on M1, M8 or M9 in the
+final DEF.
 
 The GDS is merged by ``flow/sempach_vrf/gds.py`` in KLayout from the final DEF, the cells' GDS and
 the lane's GDS, with the platform's layer map. Only ``fakeregfile_128x64`` may be an empty cell.

@@ -50,8 +50,8 @@ $(HANDOFF_TOP_SDC): $(HANDOFF_TOP)/%: constraints/%
 $(HANDOFF_TOP)/$(TOP).gds: $(TOP_BUILD)/final.gds
 	$(handoff_copy)
 
-# The route stage writes the netlist beside its database.
-$(HANDOFF_TOP)/$(TOP).v: $(TOP_BUILD)/route.odb
+# The ECO stage writes the final netlist beside its database.
+$(HANDOFF_TOP)/$(TOP).v: $(TOP_BUILD)/eco.odb
 	mkdir -p $(@D) && cp $(TOP_BUILD)/final.v $@
 
 .PHONY: handoff handoff-lane handoff-top

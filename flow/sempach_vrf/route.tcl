@@ -22,8 +22,8 @@ global_connect
 # The database and the DEF are written before extraction, which drops the router's patches, and
 # before the checks, so that a failing route can still be looked at.
 save_stage route
-write_def $build/final.def
-write_verilog $build/final.v
+write_def $build/route.def
+write_verilog $build/route.v
 
 # TIMING
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -77,6 +77,8 @@ TOP_SETTINGS_cts = $(TOP_DONT_USE)
 TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/groute.tcl
 TOP_SETTINGS_global_route = $(TOP_DONT_USE)
 TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/route.tcl
+TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/eco.tcl
+TOP_SETTINGS_eco = $(TOP_DONT_USE)
 
 $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -121,11 +123,17 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.inputs
 	$(call pnr,flow/$(TOP)/groute.tcl,$(TOP_BUILD)/global_route.log,$(TOP_PNR_ENV))
 	cat $(TOP_BUILD)/global_route.timing.rpt
 
-# No signal wire may lie on M1 or above M7. A via from M1 up to a cell pin is one point on M1.
-TOP_WIRE_OFF_LAYERS := '(ROUTED|NEW) (M1|M8|M9)( TAPER)? \( [-0-9* ]+\) (\(|RECT)|(ROUTED|NEW) (M8|M9) '
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	$(call pnr,flow/$(TOP)/route.tcl,$(TOP_BUILD)/route.log,$(TOP_PNR_ENV))
 	cat $(TOP_BUILD)/route.timing.rpt
+
+# ECO
+# No signal wire may lie on M1 or above M7. A via from M1 up to a cell pin is one point on M1.
+TOP_WIRE_OFF_LAYERS := '(ROUTED|NEW) (M1|M8|M9)( TAPER)? \( [-0-9* ]+\) (\(|RECT)|(ROUTED|NEW) (M8|M9) '
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
+	$(call pnr,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/eco.log,$(TOP_PNR_ENV))
+	cat $(TOP_BUILD)/eco.timing.rpt
+	test -s $(TOP_BUILD)/final.def
 	! awk '/^NETS /,/^END NETS/' $(TOP_BUILD)/final.def | grep -E $(TOP_WIRE_OFF_LAYERS)
 
 # GDS
@@ -135,7 +143,7 @@ TOP_GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asa
 TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
 KLAYOUT ?= klayout
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/route.odb $(LANE_BUILD)/final.gds flow/$(TOP)/gds.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(LANE_BUILD)/final.gds flow/$(TOP)/gds.py
 	env PLATFORM=$(PLATFORM) DESIGN=$(TOP) DEF=$(TOP_BUILD)/final.def GDS=$@ LEFS='$(TOP_GDS_LEFS)' \
 		CELL_GDS='$(TOP_GDS_CELLS)' ALLOW_EMPTY='^fakeregfile_128x64$$' \
 		$(KLAYOUT) -zz -r flow/$(TOP)/gds.py > $(TOP_BUILD)/gds.log 2>&1
@@ -148,17 +156,17 @@ $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/placed.def PNG=$@ \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/layout.png: $(TOP_BUILD)/route.odb flow/$(TOP)/picture.tcl
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/eco.odb flow/$(TOP)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
 
 # The README's picture, committed with this rule as its generator.
-doc/images/sempach_vrf.png: $(TOP_BUILD)/final.def flow/$(TOP)/picture.tcl
+doc/images/sempach_vrf.png: $(TOP_BUILD)/eco.odb flow/$(TOP)/picture.tcl
 	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$< PNG=$@ ROUTED=1 RESOLUTION=1.0 \
+	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 RESOLUTION=1.0 \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/doc_picture.log 2>&1
 
-.PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-cts top-groute top-route top-gds top-picture top-layout-picture top-early top-signoff top-slack clean-top
+.PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-cts top-groute top-route top-eco top-gds top-picture top-layout-picture top-early top-signoff top-slack clean-top
 top-lane-views: $(LANE_VIEWS)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -169,6 +177,7 @@ top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/floorplan.png
 top-layout-picture: $(TOP_BUILD)/layout.png doc/images/sempach_vrf.png
@@ -191,7 +200,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 		--out $(BUILD)/signoff/$(TOP)_full -j $(THREADS) > $(TOP_BUILD)/signoff_full.log 2>&1; \
 		status=$$?; tail -3 $(TOP_BUILD)/signoff_full.log; exit $$status
 
-top-slack: $(TOP_BUILD)/route.odb
+top-slack: $(TOP_BUILD)/eco.odb
 	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) --only slack,electrical --out $(BUILD)/signoff/$(TOP)_slack \
 		-j $(THREADS) > $(TOP_BUILD)/signoff_slack.log 2>&1; status=$$?; tail -3 $(TOP_BUILD)/signoff_slack.log; exit $$status
 
@@ -212,7 +221,7 @@ $(TOP_BUILD)/views.sdc: $(TOP_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_BUILD)/route.odb $(TOP_BUILD)/views.sdc $(LANE_BUILD)/views/$(LANE)_%.lib \
+$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/views.sdc $(LANE_BUILD)/views/$(LANE)_%.lib \
 		$(TOP_SETUP) flow/$(TOP)/views.tcl
 	$(call pnr,flow/$(TOP)/views.tcl,$(TOP_BUILD)/views_$*.log,$(TOP_VIEWS_ENV) CORNER=$* LANE_LIB=$(LANE_BUILD)/views/$(LANE)_$*.lib)
 	cat $(TOP_VIEWS_DIR)/$(TOP)_$*.timing.rpt

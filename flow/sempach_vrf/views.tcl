@@ -3,8 +3,8 @@ set corner $env(CORNER)
 set views $build/views
 file mkdir $views
 
-# The top is read from its DEF, from which the GDS and sign-off are made as well. The route stage
-# writes it ahead of its checks and keeps no database when they fail.
+# The top is read from its final DEF, which the ECO stage writes and from which the GDS and
+# sign-off are made as well.
 set ::clock_tree_built 1
 load_corners [list $corner]
 read_def $build/final.def
