@@ -99,7 +99,12 @@ Every ``fma_*`` and ``alu_*`` port sits on the die's long edge at the height and
 (M4 or M6) of the lane pin that it serves, so its wire runs straight across the side strip. The
 456 pipe pins of a lane therefore lie within that lane's logic band, 3,648 in all.
 
-The other 1,287 ports are on the top edge, on M5 and M7:
+The other 1,287 ports are on the top edge, on M3, M5 and M7, in three ranges that do not
+overlap, so they stand at about 4.4 per um. Each layer's pins keep 0.5 um apart, because the pin
+placer otherwise packs them at two tracks toward the spine. A band of 1.5 um along the top edge has
+no rows, and the M5 and M7 straps end below it, so no strap reaches a pin. The clock pin sits on an
+M7 track at the layer's width. On M5 and M7 alone, with the middle range overlapping the others
+and the straps running to the edge, the router left 825 and then 261 faults along the top edge.
 
 .. list-table::
    :header-rows: 1
@@ -114,12 +119,12 @@ The other 1,287 ports are on the top edge, on M5 and M7:
    * - ``ld_*``
      - 514
      - 0 to 117
+   * - ``uop_*``, APB, ``pclk``, resets, scan, ``test_mode``
+     - 258
+     - 117 to 177
    * - ``st_*``
      - 514
      - 177 to 294
-   * - ``uop_*``, APB, ``pclk``, resets, scan, ``test_mode``
-     - 258
-     - 67 to 227
 
 Power grid
 ----------
