@@ -172,8 +172,10 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
      - a lone ALU, a lone FMA and a lone STORE from the banks, each at most 32 cycles from first to
        last element in every lane, the ALU and FMA with their first element at exactly E12 in
        every lane. Then an FMA and an ALU taken one cycle apart, both starting on the even bank,
-       in both orders and all four frame phases, each at 32 cycles.
-     - R1, R11
+       in both orders and all four frame phases, each at 32 cycles. Last, an FMA, a STORE taken 2
+       or 10 cycles after it and an ALU taken 10 cycles after the STORE, all from the banks, in
+       all four frame phases, each at 32 cycles.
+     - R1, R11, slot owners
    * - ``+test=random +seed=1 +operand_stall=30 +result_stall=20 +load_gap=20 +store_stall=20``
      - 60 random micro-ops over registers v1 to v10 (random units, lengths 0 to 511, sources and
        functions, a quarter of the ALU micro-ops with a random 16-bit function field), with pipe
@@ -198,8 +200,12 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
    * - ``+test=short_writer``
      - writers of 0, 1, 3, 8 and 33 elements (LOAD with data 20 cycles late, ALU, FMA) on v1, each
        followed at once by a chained reader of 256 elements and a STORE of v1 at 256. Elements
-       past the writer's length must keep their earlier values.
-     - R3
+       past the writer's length must keep their earlier values. Then an FMA and a LOAD of 160 and
+       of 72 elements on v1, whose results and beats come about one in three cycles, with an ALU
+       of 256 elements reading v1 as both sources, taken after the writer's first result. The
+       ALU starts on the banks and may read each group only once it is committed, the writer's
+       last group (4 of 20 elements per lane, 2 of 9) included.
+     - R3, chained bank reads
    * - ``+test=vector_lengths``
      - LOAD, FMA, ALU and STOREs chained at ``vl`` 0, 1, 7, 9, 255 and 256, back to back and one
        at a time, then each unit alone at each length on registers v40 to v63, the ALU with the
@@ -245,7 +251,7 @@ A run without ``+test`` goes through ``workload``, ``lone``, ``model_check``, ``
 ``vector_lengths``, ``chain_queue``, ``load_burst``, ``store_backpressure`` and both random runs
 in one run, with a core reset before each part and the stalls, gaps and latencies of the list
 above (the second random part reseeds the bench's generator with 2). The lane partition is signed
-off with this single run, and it takes 2.9 s in Verilator (23,700 cycles).
+off with this single run, and it takes 1.3 s in Verilator (25,900 cycles).
 
 The reset run has these parts. ``+reset=core`` or ``+reset=apb`` runs the first or the second
 alone, and sign-off always runs all of them.
@@ -297,8 +303,8 @@ Results
 -------
 
 All twelve runs pass in Verilator and in the four-state simulator, with the same transfer counts
-in both. Together the runs simulate about 54,700 ``clk`` cycles and take 3.6 s in Verilator
-(``test=reset`` is the longest at 1.2 s) and 19 s in the four-state simulator, compile included.
+in both. Together the runs simulate about 56,600 ``clk`` cycles and take 2.9 s in Verilator
+(``test=reset`` is the longest at 0.9 s) and 14 s in the four-state simulator, compile included.
 ``+trace`` prints every micro-op as it is taken, and a wrong operand or store beat is reported with
 the register and instruction that last wrote the value seen.
 
@@ -311,7 +317,11 @@ the register and instruction that last wrote the value seen.
    * - ``workload``
      - ``chain_cycles`` 32, ``read_latency_cycles`` 12, ``cycles`` 376 for the eight chains
    * - ``lone``
-     - every lone instruction and every FMA and ALU pair at 32 cycles, read latency 12
+     - every lone instruction and every FMA and ALU pair at 32 cycles, read latency 12. Every
+       stream of the FMA, STORE and ALU trials at 32 cycles.
+   * - ``short_writer``
+     - the ALU that starts after its writer's first result spans 64 and 60 cycles behind the
+       160-element FMA and LOAD, and 40 and 44 behind the 72-element ones
    * - ``reset``
      - of the sixteen cut accesses, the write ends with ``pslverr`` in four and the read behind it
        in ten. Every read that ends normally reads 1. Of the forty setup phase cuts, the accesses
@@ -371,6 +381,17 @@ repeated on it. None of the changes is in the repository.
        00000000, before the core saw the request``. The sixteen cuts after the request pass.
    * - ``vrf_core_regs``: armed on the first edge with the request low after reset
      - ``test=reset`` fails on the three setup phase cuts given under Results.
+   * - ``vrf_lane_arbiter``: no slot owner in any frame cycle (lane mutant 23)
+     - ``test=lone`` fails in all eight FMA, STORE and ALU trials, for example ``fma_op beside a
+       later ALU: instruction 24 took up to 33 cycles, limit 32, in lanes 0 1 2 3 4 5 6 7``. The
+       other eleven runs pass.
+   * - ``vrf_lane_stream`` of ALU ``b``: bit 0 of the group held at 1 in the compare with the
+       writer's group count (lane mutant 30)
+     - ``test=short_writer`` fails on the 160-element writers: ``lane 0 alu_op: instruction 66
+       element 128 expected a d6b9829ed7c3dd90 b d6b9829ed7c3dd90, seen a d6b9829ed7c3dd90 b
+       f79e003bb887dff1``, where the seen ``b`` is v1 as the LOAD before the writer left it. The
+       72-element writers stop the run in the macro model, with word 5 read and written on one
+       edge. ``test=reset`` fails too, on a read and write of one word in its random traffic.
 
 Coverage
 --------
@@ -398,7 +419,7 @@ bench through its run without ``+test``. With only the workload in that run it c
 over all modules and 12 of 20 in control logic, against bars of 26 and 14. Most survivors changed
 arbitration order, collector fill or chaining, which the workload leaves at full rate. With the
 whole sequence in that run, ``signoff run signoff/vrf_lane.toml --only mutants`` (273 s at 4 jobs)
-gives these figures. A mutant is placed in every lane at once, so the lanes-in-step check adds no
+gave these figures. A mutant is placed in every lane at once, so the lanes-in-step check adds no
 catch here. The sequence catches them on spans, data and the watchdog.
 
 .. list-table::
@@ -407,32 +428,76 @@ catch here. The sequence catches them on spans, data and the watchdog.
    * - draw
      - workload alone
      - sequence
+     - last whole sign-off run
      - bar
    * - all modules
      - 20 of 30
      - 26 of 30 (one more equivalent)
+     - 25 of 30 (one more equivalent)
      - 26
    * - control logic
      - 12 of 20
      - 20 of 20 (one more equivalent)
+     - 20 of 20 (one more equivalent)
      - 14
 
-Four survivors are left:
+The last whole sign-off run of the lane failed the bar with five survivors. Two are now caught by
+new cases in ``lone`` and ``short_writer``. We ran the sign-off's own mutated lane netlist in the
+lane's single run, with mutant 23 and with mutant 30 switched on, and both failed as under
+`Seeing the checks fail`_, while the run passed with no mutant on. The other three change nothing
+that the ports show:
 
-- ``vrf_clock_gate`` of bank 1 row 0, read enable held at 1. The macros of that row are clocked in
-  every cycle, but their read enable still comes from ``row_read_q``, so nothing but power
-  changes.
-- ``vrf_collector`` of ALU ``b``, entry 6, bit 3 of ``distance`` inverted. With a depth of 8 the
-  offset is taken modulo 16 and adding 8 on either branch gives the same offset, so the change is
-  equivalent.
-- ``vrf_write_buffer`` of the FMA result, bit 0 of ``result_index_q`` held at 1 in the column
-  compare of ``group_data_q``. An even element is also copied into the odd column above it, which
-  the odd element overwrites before the group is written. In a last partial group that column is
-  masked off in ``write_columns`` and the macro is not written.
-- ``vrf_lane_arbiter``, no slot owner in any frame cycle. Every cycle is then shared as the spare
-  one, fewest elements buffered first. The cases with fixed rates (lone instructions, B4 and B5)
-  still span 32. A case that tells the two orders apart needs an owner holding more elements than
-  its rival after a stall, and there the specification fixes no span that the bench could check.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - status
+   * - 11
+     - ``vrf_clock_gate`` of bank 1 row 0, read gate enable held at 1
+     - not visible. The row's macros are clocked in every cycle, but their read enable still comes
+       from ``row_read_q`` and their output holds when it is 0, so only clock power changes.
+   * - 23
+     - ``vrf_lane_arbiter``, no slot owner in any frame cycle
+     - caught by ``test=lone``, see below
+   * - 25
+     - ``vrf_collector`` of ALU ``b``, entry 6, bit 3 of ``distance`` inverted
+     - equivalent. With a depth of 8 the offset is taken modulo 16, and adding 8 on either branch
+       gives the same offset.
+   * - 26
+     - ``vrf_write_buffer`` of the FMA result, bit 0 of ``result_index_q`` held at 1 in the
+       compare for group buffer 1, column 3
+     - equivalent over any sequence of results, although sign-off's proof did not settle it in
+       time. Element ``4g+2`` of an odd group ``g`` is also copied into column 3, and element
+       ``4g+3`` overwrites it before the group is ready. When ``4g+2`` is the last element (7, 15,
+       23 or 31 elements in the lane), column 3 is masked off in ``write_columns`` and the macro
+       is not written.
+   * - 30
+     - ``vrf_lane_stream`` of ALU ``b``, bit 0 of the group held at 1 in
+       ``{1'b0, group} >= writer_groups``
+     - caught by ``test=short_writer``, see below
+
+Mutant 30 lets ALU ``b`` read the writer's last group early when the writer has an odd number of
+groups in the lane. A reader taken together with its writer stays on the bypass, and past the
+writer's length it reads only elements that the writer does not write, so the earlier runs saw the
+right data. In the new case the ALU is taken after the writer's first result, so it starts on the
+banks, and the writer gives about one result in three cycles, so the early read returns the old
+v1.
+
+Mutant 23 shares every frame cycle as the spare one, fewest elements buffered first. The cases
+with fixed rates (lone instructions, the pairs, B4 and B5) still span 32 under it, because their
+streams start together with empty collectors. It shows when an instruction starts beside one that
+is already streaming. The FMA's streams then hold five or six elements against the ALU's none,
+and only the owner's priority keeps the FMA in its slots. The rules of :doc:`lane` (Arbitration),
+applied cycle by cycle as in the depth sweep of :doc:`model_check`, give 32 for every stream of
+the new case in all four frame phases, and 33 for the FMA with the slots shared. Applied to FMA,
+ALU and STORE pairs and triples at offsets of 2 to 20 cycles, the same rules reproduced every span
+that the RTL gives (1,320 cases), so the expected 32 rests on the specification. Other offsets
+give spans of up to 35 under the specification's own order, and the bench checks none of them.
+
+The whole mutant check of the lane has not been run on the new bench. With mutants 23 and 30
+caught it would give 27 of 30.
 
 For the top level, ``signoff run signoff/sempach_vrf.toml --only mutants`` (643 s at 8 jobs), with
 its default draw, all twelve runs and the lanes-in-step check, catches 29 of 30 mutants over all
@@ -471,6 +536,9 @@ Not covered
 - Read latency is exactly 12 only for the lone ALU and FMA (``lone`` and after each random run).
   Elsewhere it is checked to be at least 12. The STORE's first beat has no figure at the ports.
 - The arbitration order is not checked cycle by cycle. It shows only through the spans and the
-  first-element edge of the cases with fixed rates, and through the lanes-in-step check.
+  first-element edge of the cases with fixed rates, the FMA, STORE and ALU trials of ``lone``, and
+  the lanes-in-step check.
+- Clock gating of the macros. A gate that passes every edge changes only power, which no run
+  measures against the specification.
 - B7 and B9 are checked on data and completion only. The issue cycle of B7's second FMA and the
   lanes' load buffer occupancy in B9 cannot be seen at the ports.

@@ -1164,6 +1164,43 @@ module sempach_vrf_tb;
                  read_latency(alu_id, PORT_ALU_OP, "alu_op"));
       end
     end
+
+    // ALU starting beside a running FMA and STORE
+    // The FMA's streams hold five or six elements when the ALU's streams start empty. Slot owners
+    // go first, so the FMA keeps its slots and every stream spans 32 in every frame phase. An order
+    // by buffered count alone would give the ALU both banks in FMA b's slot and the odd bank in
+    // FMA c's, and FMA c would run dry once.
+    for (int store_offset = 2; store_offset <= 10; store_offset += 8) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        int fma_id;
+        int store_id;
+        int alu_id;
+        wait_phase(phase);
+        fma_id = next_id();
+        fma(16, 1, 2, 3, 256);
+        wait_accepted(fma_id);
+        wait_cycles(store_offset - 2);
+        store_id = next_id();
+        store(4, 256);
+        wait_accepted(store_id);
+        wait_cycles(8);
+        alu_id = next_id();
+        alu(17, 5, 1, 256, ALU_SUB);
+        wait_idle();
+        if (accept_cycle[store_id] - accept_cycle[fma_id] != store_offset ||
+            accept_cycle[alu_id] - accept_cycle[store_id] != 10) begin
+          fail($sformatf("FMA, STORE and ALU taken %0d and %0d cycles apart, bench out of step",
+                         accept_cycle[store_id] - accept_cycle[fma_id],
+                         accept_cycle[alu_id] - accept_cycle[store_id]));
+        end
+        check_span(fma_id, PORT_FMA_OP, "fma_op beside a later ALU", 32);
+        check_span(store_id, PORT_STORE, "st_data beside a later ALU", 32);
+        check_span(alu_id, PORT_ALU_OP, "alu_op beside a running FMA", 32);
+        $display("FMA, STORE %0d later, ALU 10 after it, phase %0d: spans %0d %0d %0d",
+                 store_offset, phase, max_span(fma_id, PORT_FMA_OP),
+                 max_span(store_id, PORT_STORE), max_span(alu_id, PORT_ALU_OP));
+      end
+    end
   endtask
 
   task automatic run_random();
@@ -1205,6 +1242,7 @@ module sempach_vrf_tb;
   // A chained reader of 256 elements against a shorter writer of each kind.
   task automatic run_short_writer();
     int lengths [5] = '{0, 1, 3, 8, 33};
+    int late_lengths [2] = '{160, 72};
     preload(20, 23);
     foreach (lengths[i]) begin
       for (int writer = 0; writer < 3; writer++) begin
@@ -1228,6 +1266,41 @@ module sempach_vrf_tb;
         load_delay = 0;
         $display("writer %0d of %0d elements: reader span %0d", writer, lengths[i],
                  max_span(reader_id, writer == 1 ? PORT_FMA_OP : PORT_ALU_OP));
+      end
+    end
+
+    // Reader that arrives after its writer's first result
+    // The writer has produced when the reader arrives, so the reader starts on the banks and
+    // takes each group only once it is committed. Results and load beats come about one in three
+    // cycles, so the reader waits at every group up to the writer's last one (20 and 9 elements
+    // per lane, groups 4 and 2).
+    foreach (late_lengths[i]) begin
+      for (int writer = 0; writer < 2; writer++) begin
+        int writer_id;
+        int reader_id;
+        load(1, 256);
+        wait_idle();
+        writer_id = next_id();
+        if (writer == 0) begin
+          fma(1, 20, 21, 22, late_lengths[i]);
+        end else begin
+          load_gap = 67;
+          load(1, late_lengths[i]);
+        end
+        wait_first_transfer(writer_id, writer == 0 ? PORT_FMA_RES : PORT_LOAD);
+        reader_id = next_id();
+        alu(2, 1, 1, 256, ALU_ADD);
+        while (!bench_idle()) begin
+          fma_result_hold = 1'b1;
+          wait_cycles(2);
+          fma_result_hold = 1'b0;
+          wait_cycles(1);
+        end
+        load_gap = 0;
+        store(1, 256);
+        wait_idle();
+        $display("reader started after the first result of writer %0d of %0d elements: span %0d",
+                 writer, late_lengths[i], max_span(reader_id, PORT_ALU_OP));
       end
     end
   endtask
