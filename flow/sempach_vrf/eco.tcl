@@ -20,7 +20,7 @@ proc load_extracted_corners {spef} {
 load_extracted_corners $build/route.spef
 report_stage eco_before_repair
 
-# REPAIR
+# CHANGED NETS
 # Each signal net's pins, with the cell, place and orientation behind each pin.
 proc net_pins {} {
   set pins [dict create]
@@ -38,13 +38,14 @@ proc net_pins {} {
   }
   return $pins
 }
+set pins_before [net_pins]
 
+# REPAIR
 # Hold repair keeps the setup margin, so it takes no setup slack that sign-off needs.
 set setup_margin 2
 set hold_margin 8
 set_routing_layers -signal $signal_layers -clock $signal_layers
 remove_fillers
-set pins_before [net_pins]
 set chip [ord::get_db_block]
 set placed_cells [dict create]
 foreach inst [$chip getInsts] {
@@ -54,6 +55,48 @@ foreach inst [$chip getInsts] {
 }
 
 global_route -start_incremental
+
+# TRUNK BALANCE
+# The four taps are matched by geometry, yet on extracted wires the lower branch's taps came 10 ps
+# ahead of the upper ones at SS. Each branch buffer is tried at the trunk's sizes, and the size that
+# gives the least spread of the taps over both corners stays.
+proc tap_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    utl::error FLW 94 "no clock arrival at $pin"
+  }
+  return $late
+}
+
+proc tap_spread {} {
+  set spread 0
+  foreach corner {slow fast} {
+    set arrivals [lmap pair {0 1 2 3} {tap_arrival clock_tap_$pair/Y $corner}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+  }
+  return $spread
+}
+
+set trunk_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+utl::info FLW 95 [format "taps %.1f ps apart before balancing" [tap_spread]]
+foreach branch {clock_lower_branch clock_upper_branch} {
+  set inst [[ord::get_db_block] findInst $branch]
+  $inst setDoNotTouch 0
+  set best [[$inst getMaster] getName]
+  set best_spread [tap_spread]
+  foreach size $trunk_sizes {
+    replace_cell [get_cells $branch] $size
+    set spread [tap_spread]
+    if {$spread < $best_spread - 0.5} {
+      set best $size
+      set best_spread $spread
+    }
+  }
+  replace_cell [get_cells $branch] $best
+  $inst setDoNotTouch 1
+  utl::info FLW 96 [format "%s as %s, taps %.1f ps apart" $branch $best $best_spread]
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
