@@ -125,6 +125,46 @@ its own.
      - 41,785
      - n/a
      - n/a
+   * - ``top_store_skid`` store buffers at the pairs, head registers (``ea4f1a5``)
+     - global route
+     - -37.0
+     - n/a
+     - +8.0
+     - 12,107 before repair
+     - n/a
+     - 138,718 (84%)
+   * - ``top_store_skid`` edge registers without clock gates, regions at a quarter (``ce2bbee`` with uncommitted flow)
+     - global route (failed)
+     - -115.6
+     - -305
+     - +8.2
+     - 13,558 before repair, failed after
+     - n/a
+     - 138,025 (83%)
+   * - ``lane_rebudget`` lane on the new budgets (``49bb080``)
+     - final, views, GDS
+     - +15.1
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 10,021 (62%)
+   * - ``top_outline_route`` 40 um spine, M5 and M7 pins (``d4cf3df`` with uncommitted pins)
+     - route (825 markers)
+     - n/a
+     - n/a
+     - n/a
+     - 499 before repair
+     - 825
+     - 137,861 (80%)
+   * - ``top_outline_route`` pin band, three pin layers, rebudgeted lane, ECO (``8a3b15c``)
+     - ECO, GDS
+     - +29.3
+     - 0
+     - +9.6
+     - 92 before repair, 2 edges after
+     - 0
+     - 137,828 (80%)
 
 Notes:
 
@@ -139,3 +179,7 @@ Notes:
   ``top_spine_density.rst`` and ``top_route.rst``: the top's clock trees, reset inputs, fences,
   spine density and first route.
 * ``top_store_edge.rst``: the store data path at the top edge, and why the attempt was not kept.
+* ``top_store_skid.rst``: the store buffers at the pairs with head, output and skid registers, the
+  top edge's registers without clock gates and in fences, and the scan chains walked by clock gate.
+* ``lane_rebudget.rst``: the lane's port budgets set again from flat timing, and the lane rebuilt.
+* ``top_outline_route.rst``: the 40 um spine, the top-edge pins and the first clean route.
