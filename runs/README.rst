@@ -165,6 +165,22 @@ its own.
      - 92 before repair, 2 edges after
      - 0
      - 137,828 (80%)
+   * - lane on the new budgets, whole sign-off (``b02475d``, ``build/signoff/vrf_lane_run1``)
+     - sign-off, all but ``sdc`` pass
+     - +18.0
+     - 0
+     - +6.1
+     - n/a
+     - pass
+     - 33.7%
+   * - top of ``8a3b15c``, whole sign-off (``build/signoff/sempach_vrf_run1``)
+     - sign-off, ``levels`` and ``record`` open, four groups failed on stale pending rows only
+     - +28.1
+     - 0
+     - +9.3
+     - n/a
+     - pass
+     - 3.8%
 
 Notes:
 

@@ -1,46 +1,85 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the last whole runs of both levels. The lane's run is the one recorded in
-``runs/signoff.csv`` (layout of commit ``e421751``, bench of ``187e1bd``). The top's run checked every group but
-DRC on the routed top of commit ``ed72af6``, with the lane's routed views.
+Short excerpts of the last whole runs of both levels. The lane's run judged the layout rebuilt on
+the new budgets (commit ``49bb080``) with the bench of ``b02475d``. Its sign-off configuration still
+stated the first budgets, so ``sdc`` failed on the new, tighter ones. The top's run judged the
+clean route of commit ``8a3b15c``. Its stale pending rows made four groups fail that passed their
+own items, and ``levels`` stayed open because no lane run had judged the rebuilt lane's GDS.
 
 Lane (``signoff run signoff/vrf_lane.toml``)
 --------------------------------------------
 
 ::
 
-    PASS  lvs          7 of 7 items passed, 226 s
-    PASS  electrical   13 of 13 items passed, 543 s
-    PASS  slack        36 of 36 items passed, 545 s
-    PASS  routing      6 of 6 items passed, 818 s
-    PASS  clocks       10 of 10 items passed, 1362 s
-    PASS  coverage     3 of 3 items passed, 1750 s
-    PASS  drc          3 of 3 items passed, 1883 s
-    PASS  gatesim      2 of 2 items passed, 1976 s
-    PASS  mutants      2 of 2 items passed, 1999 s
-    PASS  ir           2 of 2 items passed, 2409 s
-    SIGNOFF PASS vrf_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  grid         7 of 7 items passed, 52 s
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  structure    7 of 7 items passed, 61 s
+    PASS  lvs          7 of 7 items passed, 195 s
+    PASS  equiv        6 of 6 items passed, 422 s
+    PASS  bench        4 of 4 items passed, 654 s
+    PASS  crossings    2 of 2 items passed, 719 s
+    PASS  parasitics   3 of 3 items passed, 965 s
+    PASS  electrical   13 of 13 items passed, 965 s
+    PASS  corners      11 of 11 items passed, 967 s
+    PASS  slack        36 of 36 items passed, 967 s
+    PASS  coverage     3 of 3 items passed, 1043 s
+    PASS  rtl          6 of 6 items passed, 1365 s
+    PASS  routing      6 of 6 items passed, 1503 s
+    PASS  macros       7 of 7 items passed, 1504 s
+    PASS  gatesim      2 of 2 items passed, 1639 s
+    PASS  exceptions   3 of 3 items passed, 1770 s
+    PASS  constrained  19 of 19 items passed, 1771 s
+    PASS  clocks       10 of 10 items passed, 1771 s
+    FAIL  sdc          19 of 20 items passed, 1772 s
+            fail input_delay/func: spine_ld_data[0], spine_ld_data[10], spine_ld_data[11] and 116 more: [-0.045, 0.3] ns against the mean clock arrival at
+    PASS  drc          3 of 3 items passed, 1814 s
+    PASS  mutants      2 of 2 items passed, 1898 s
+    PASS  power        3 of 3 items passed, 2059 s
+    PASS  ir           2 of 2 items passed, 2225 s
+    SIGNOFF FAIL vrf_lane (not signed off): 26 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Top (``signoff run signoff/sempach_vrf.toml --only project,function,logic,layout,timing,lvs``)
-----------------------------------------------------------------------------------------------
+Top (``signoff run signoff/sempach_vrf.toml``)
+----------------------------------------------
 
 ::
 
-    FAIL  electrical   6 of 13 items passed, 660 s
-    fail slew/func/SS: 23 pins over; worst u_lane_3/scan_en 0.3481 ns (at most 0.3039), u_store_stage.pair_data[219]$_DFFE_PP_/SE 0.3476 ns (at most 0.32)
-    fail port_buffers: 1 ports meet logic with no buffer or pad between: ld_valid
-    FAIL  slack        35 of 39 items passed, 671 s
-    fail setup/func/SS: -0.058813 ns (at least 0), st_ready to clockgate$_402/ENA; 60 of 20558 endpoints miss, by 1.29 ns in all
-    fail output_setup/func/SS: -0.026989 ns (at least 0), u_store_stage.output_data[476]$_DFFE_PP_/QN to st_data[476]; 6 of 3141 endpoints miss, by 0.06393 
-    fail hold/func/FF: -0.001542 ns (at least 0), fma_op_ready[0] to u_lane_0/fma_op_ready; 22 of 20552 endpoints miss, by 0.01222 ns in all
-    fail hold/shift/FF: -0.001542 ns (at least 0), fma_op_ready[0] to u_lane_0/fma_op_ready; 22 of 20544 endpoints miss, by 0.01222 ns in all
-    FAIL  lvs          6 of 7 items passed, 1052 s
-    fail shorts: 132 shorts: VDD to VSS to ld_data[112] to ld_data[115], net16354 to net2278, net20883 to net9520, _01306_ to net20995, _15849_ to net15903 
-    PASS  ir           2 of 2 items passed, 1909 s
-    FAIL  routing      4 of 39 items passed, 1993 s
-    PASS  gatesim      24 of 24 items passed, 1998 s
-    PASS  mutants      2 of 2 items passed, 2574 s
-    FAIL  levels       0 of 1 items passed, 0 s
-    fail vrf_lane: /var/cache/sempach-vrf/build/lead/vrf_lane_full/report.json says FAIL, but changed since: rtl/vrf_store_stage.sv
-    SIGNOFF FAIL sempach_vrf (not signed off): 23 passed; failed: routing, lvs, slack, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults;
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  placement    4 of 4 items passed, 80 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 239 s
+    PASS  grid         7 of 7 items passed, 240 s
+    PASS  parasitics   3 of 3 items passed, 245 s
+    FAIL  electrical   13 of 14 items passed, 246 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:electrical: remove the row
+    PASS  corners      11 of 11 items passed, 248 s
+    FAIL  slack        39 of 40 items passed, 249 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:slack: remove the row
+    PASS  crossings    5 of 5 items passed, 270 s
+    PASS  macros       7 of 7 items passed, 318 s
+    PASS  bench        16 of 16 items passed, 634 s
+    PASS  coverage     3 of 3 items passed, 683 s
+    PASS  rtl          6 of 6 items passed, 1045 s
+    PASS  power        4 of 4 items passed, 1187 s
+    FAIL  lvs          7 of 8 items passed, 1406 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:lvs: remove the row
+    PASS  ir           2 of 2 items passed, 1537 s
+    PASS  gatesim      24 of 24 items passed, 1551 s
+    FAIL  routing      6 of 7 items passed, 1612 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:routing: remove the row
+    PASS  clocks       16 of 16 items passed, 2081 s
+    PASS  exceptions   3 of 3 items passed, 2081 s
+    PASS  constrained  19 of 19 items passed, 2082 s
+    PASS  sdc          23 of 23 items passed, 2090 s
+    PASS  mutants      2 of 2 items passed, 3558 s
+    PASS  drc          3 of 3 items passed, 5902 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail vrf_lane: no run of its own has judged this GDS; see 'signoff help levels' [open: the top's last run found the lane's run that failed its
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL sempach_vrf (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open: levels, record; not applicable: frozen, antenna, 
