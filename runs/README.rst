@@ -172,7 +172,7 @@ its own.
      - +6.1
      - n/a
      - pass
-     - 33.7%
+     - 9,905 (61.6%)
    * - top of ``8a3b15c``, whole sign-off (``build/signoff/sempach_vrf_run1``)
      - sign-off, ``levels`` and ``record`` open, four groups failed on stale pending rows only
      - +28.1
@@ -180,7 +180,7 @@ its own.
      - +9.3
      - n/a
      - pass
-     - 3.8%
+     - 137,411 (79.5%)
 
 Notes:
 
