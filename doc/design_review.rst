@@ -65,9 +65,9 @@ row R12 from the bench.
      - The trunk runs to a point beside the monitor and matched branches reach the four taps
        within 10 ps. The lane pipe budget includes the strip, the residual skew and a negative
        minimum.
-     - flat timing across both levels at SS and FF, where every path through a lane port meets
-       (worst +6.8 ps), and the tap report: 0.2 ps at the tree stage but 10.2 ps at SS on
-       extracted wires, still open
+     - flat timing across both levels at SS and FF in both modes, with no negative slack, and
+       the tap report on extracted wires: 6.5 ps at SS and 6.3 ps at FF once the ECO stage has
+       balanced the trunk's branches (13.4 ps at SS before)
    * - R7
      - M5 straps only over the macros leave the logic band's rails without a path to a supply pin.
      - medium
