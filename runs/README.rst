@@ -182,6 +182,10 @@ its own.
      - pass
      - 137,411 (79.5%)
 
+RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
+registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build
+that RTL unchanged.
+
 Notes:
 
 * ``cts_macro_branch.rst``: the macros' early clock branch and the lead buffers.
