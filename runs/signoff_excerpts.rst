@@ -83,3 +83,44 @@ Top (``signoff run signoff/sempach_vrf.toml``)
     PASS  goals        2 of 2 items passed, 0 s
     OPEN  record       0 of 1 items passed, 0 s
     SIGNOFF FAIL sempach_vrf (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open: levels, record; not applicable: frozen, antenna, 
+
+Top, second run on the final layout (stopped in DRC)
+----------------------------------------------------
+
+The same command on the route with the balanced trunk (commit ``19085b6``), with ``--record`` and the
+lane's passing run in place. It had read the pending list before that list was updated, and it was
+stopped in DRC, with 147 of 354 windows done and none failing, so ``levels`` and ``record`` were not
+reached. Worst slack: setup +27.4 ps at SS, hold +9.3 ps at FF.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  placement    4 of 4 items passed, 83 s
+    PASS  structure    7 of 7 items passed, 91 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 267 s
+    PASS  grid         7 of 7 items passed, 421 s
+    PASS  parasitics   3 of 3 items passed, 894 s
+    FAIL  electrical   13 of 14 items passed, 897 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:electrical: remove the row
+    FAIL  slack        39 of 40 items passed, 910 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:slack: remove the row
+    PASS  corners      11 of 11 items passed, 910 s
+    PASS  crossings    5 of 5 items passed, 925 s
+    PASS  rtl          6 of 6 items passed, 952 s
+    PASS  macros       7 of 7 items passed, 1048 s
+    PASS  bench        16 of 16 items passed, 1068 s
+    PASS  power        4 of 4 items passed, 1199 s
+    PASS  coverage     3 of 3 items passed, 1373 s
+    FAIL  lvs          7 of 8 items passed, 1602 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:lvs: remove the row
+    PASS  ir           2 of 2 items passed, 1811 s
+    FAIL  routing      6 of 7 items passed, 1875 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:routing: remove the row
+    PASS  gatesim      24 of 24 items passed, 2042 s
+    PASS  exceptions   3 of 3 items passed, 2641 s
+    PASS  clocks       16 of 16 items passed, 2641 s
+    PASS  constrained  19 of 19 items passed, 2642 s
+    PASS  sdc          23 of 23 items passed, 2653 s
+    PASS  mutants      2 of 2 items passed, 3867 s
