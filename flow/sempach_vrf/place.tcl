@@ -120,8 +120,9 @@ foreach pair {0 1 2 3} {
 }
 
 # The edge regions run under their pins, beside the spine and 4 um below the top edge, which
-# leaves the port buffers and the wires from the pins room to spread. They are filled to a quarter like the pair regions, because the
-# multiplexers of their registers stand around them and every register has a wire to a pin.
+# leaves the port buffers and the wires from the pins room to spread. They are filled to a quarter
+# like the pair regions, because the multiplexers of their registers stand around them and every
+# register has a wire to a pin.
 set edge_top [expr {[$core yMax] - round(4 * $dbu)}]
 set edge_gap [expr {round(10 * $dbu)}]
 dict set spans store_output [list [expr {$spine_right + $edge_gap}] [expr {[$core xMax] - $halo}] {}]
