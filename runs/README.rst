@@ -190,13 +190,13 @@ its own.
      - pass
      - 9,905 (61.6%)
    * - top with the balanced trunk, whole sign-off (``19085b6``, ``build/signoff/sempach_vrf``)
-     - stopped in DRC; four groups failed on stale pending rows only
+     - sign-off, recorded; ``levels`` open, five groups failed on stale pending rows only
      - +27.4
      - 0
      - +9.3
      - n/a
-     - not finished
-     - n/a
+     - pass
+     - 137,411 (79.5%)
 
 RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
 registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build

@@ -1,4 +1,23 @@
 name,figure,value
+sempach_vrf,bench_chain_cycles,32
+sempach_vrf,bench_cycles,376
+sempach_vrf,bench_read_latency_cycles,12
+sempach_vrf,bench_workload_end_ns,668
+sempach_vrf,bench_workload_start_ns,276
+sempach_vrf,cell_area_um2,6627.25
+sempach_vrf,core_area_um2,172876
+sempach_vrf,die_area_um2,173460
+sempach_vrf,excepted_endpoints,1013
+sempach_vrf,exceptions,21
+sempach_vrf,hold_slack_ns,0.009333
+sempach_vrf,max_delays_ns,1
+sempach_vrf,multicycles,3
+sempach_vrf,period_ns,1.04167
+sempach_vrf,power_mw,369.447
+sempach_vrf,setup_slack_ns,0.027414
+sempach_vrf,synth_cells,20938
+sempach_vrf,timed_endpoints,49230
+sempach_vrf,wire_length_um,693269
 vrf_lane,bench_chain_cycles,32
 vrf_lane,bench_cycles,376
 vrf_lane,bench_read_latency_cycles,12

@@ -84,13 +84,13 @@ Top (``signoff run signoff/sempach_vrf.toml``)
     OPEN  record       0 of 1 items passed, 0 s
     SIGNOFF FAIL sempach_vrf (not signed off): 24 passed; failed: routing, lvs, slack, electrical; open: levels, record; not applicable: frozen, antenna, 
 
-Top, second run on the final layout (stopped in DRC)
-----------------------------------------------------
+Top, second run on the final layout
+-----------------------------------
 
 The same command on the route with the balanced trunk (commit ``19085b6``), with ``--record`` and the
-lane's passing run in place. It had read the pending list before that list was updated, and it was
-stopped in DRC, with 147 of 354 windows done and none failing, so ``levels`` and ``record`` were not
-reached. Worst slack: setup +27.4 ps at SS, hold +9.3 ps at FF.
+lane's passing run in place. It had read the pending list before that list was updated, and its
+``levels`` check found the lane's earlier run of the same GDS, which had failed on its old
+configuration. Worst slack: setup +27.4 ps at SS, hold +9.3 ps at FF.
 
 ::
 
@@ -124,3 +124,10 @@ reached. Worst slack: setup +27.4 ps at SS, hold +9.3 ps at FF.
     PASS  constrained  19 of 19 items passed, 2642 s
     PASS  sdc          23 of 23 items passed, 2653 s
     PASS  mutants      2 of 2 items passed, 3867 s
+    PASS  drc          3 of 3 items passed, 6680 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail vrf_lane: build/signoff/vrf_lane_run1/report.json says FAIL [open: the top's last run found the lane's run that failed its mutants; the l
+    PASS  goals        2 of 2 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row sempach_vrf:record: remove the row
+    SIGNOFF FAIL sempach_vrf (not signed off): 24 passed; failed: routing, lvs, slack, electrical, record; open: levels; not applicable: frozen, antenna, 
