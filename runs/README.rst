@@ -93,7 +93,7 @@ its own.
      - n/a
      - 0
      - 9,908 (62%)
-   * - lane rebuilt from RTL at ``e421751``, whole sign-off (``build/lead/vrf_lane_full``)
+   * - lane rebuilt from RTL at ``e421751``, whole sign-off
      - sign-off, all but mutants pass
      - +19.1
      - 0
@@ -101,7 +101,7 @@ its own.
      - n/a
      - 0
      - 61.8%
-   * - the same layout, whole sign-off with every bench case in the lane's run (``187e1bd``, ``build/lead/vrf_lane_full2``)
+   * - the same layout, whole sign-off with every bench case in the lane's run (``187e1bd``)
      - SIGNOFF PASS
      - +19.1
      - 0
