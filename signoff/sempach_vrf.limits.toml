@@ -83,3 +83,8 @@ max = 32
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# Outline: four pairs of lanes, the spine, the channels and the edge strips, about 2 to 1.
+[[goal]]
+figure = "die_area_um2"
+max = 177000

@@ -29,3 +29,10 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at 53% starting utilization: synthesized cells and the 16 macros (about 8,550 um2) over
+# a core of about 16,130 um2, with the core margin, within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 16100
+max = 16750
