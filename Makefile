@@ -13,6 +13,11 @@ LANE_SETUP := flow/lib/common.tcl flow/$(LANE)/setup.tcl
 # flops, scan cells (swapped in by the flow), large clock gates and the platform's barred sizes.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* TAPCELL* FILLER* DECAP*
 
+# Delay cells, freed from the bar on the xp sizes for hold repair alone. Hold repair along the scan
+# chains and the input registers took over 10,000 plain buffers at the top without them, and as
+# port buffers or in slew and setup repair they cost the lane budgets up to 45 ps.
+HOLD_CELLS := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 .PHONY: all lane lane-synth lane-floorplan lane-scan lane-pdn lane-place lane-cts lane-groute lane-route lane-final lane-views lane-gds lane-signoff lane-signoff-quick lane-equiv lane-early lane-ci clean-lane FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
@@ -29,15 +34,16 @@ INPUTS_scan_swap := $(LANE_BUILD)/floorplan.odb $(LANE_SETUP) $(LANE_FUNC_SDC) f
 INPUTS_pdn := $(LANE_BUILD)/scan_swap.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/pdn.tcl flow/$(LANE)/pins.tcl
 INPUTS_global_place := $(LANE_BUILD)/pdn.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/place.tcl
 SETTINGS_global_place := $(DONT_USE)
-INPUTS_scan_stitch := $(LANE_BUILD)/global_place.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/scan/stitch.tcl
+INPUTS_scan_stitch := $(LANE_BUILD)/global_place.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/scan/stitch.tcl flow/$(LANE)/scan.tcl
 INPUTS_placed := $(LANE_BUILD)/scan_stitch.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/placed.tcl
 SETTINGS_placed := $(DONT_USE)
 INPUTS_cts := $(LANE_BUILD)/placed.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/cts.tcl flow/$(LANE)/clock.tcl
-SETTINGS_cts := $(DONT_USE)
+SETTINGS_cts := $(DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 INPUTS_global_route := $(LANE_BUILD)/cts.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/groute.tcl
-SETTINGS_global_route := $(DONT_USE)
+SETTINGS_global_route := $(DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 INPUTS_route := $(LANE_BUILD)/global_route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/route.tcl
-INPUTS_final := $(LANE_BUILD)/route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/final.tcl
+INPUTS_eco := $(LANE_BUILD)/route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/eco.tcl flow/$(LANE)/eco.tcl
+SETTINGS_eco := $(DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 LANE_CORNERS := slow typical fast
 $(foreach corner,$(LANE_CORNERS),$(eval INPUTS_views_$(corner) := $(LANE_BUILD)/final.odb $(LANE_SETUP) $(LANE_BUILD)/views.sdc flow/lib/views.tcl))
 
@@ -46,7 +52,7 @@ $(LANE_BUILD)/%.inputs: $$(INPUTS_$$*) FORCE
 	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS_$*)' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-LANE_PNR_ENV := BLOCK=$(LANE) BUILD_DIR=$(LANE_BUILD) PLATFORM=$(PLATFORM) DONT_USE='$(DONT_USE)'
+LANE_PNR_ENV := BLOCK=$(LANE) BUILD_DIR=$(LANE_BUILD) PLATFORM=$(PLATFORM) DONT_USE='$(DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)'
 
 # SYNTHESIS
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.inputs
@@ -84,11 +90,11 @@ $(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/global_route.inputs
 
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.inputs
 	$(call pnr,flow/lib/route.tcl,$(LANE_BUILD)/route.log,$(LANE_PNR_ENV))
-	cat $(LANE_BUILD)/route.timing.rpt
 
-$(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.inputs
-	$(call pnr,flow/lib/final.tcl,$(LANE_BUILD)/final.log,$(LANE_PNR_ENV))
-	cat $(LANE_BUILD)/final.timing.rpt
+# ECO
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/eco.inputs
+	$(call pnr,flow/lib/eco.tcl,$(LANE_BUILD)/eco.log,$(LANE_PNR_ENV))
+	cat $(LANE_BUILD)/eco_before_repair.timing.rpt $(LANE_BUILD)/final.timing.rpt
 
 # The empty recipes make make look at these files again once the stage has written them.
 $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v: $(LANE_BUILD)/final.odb ;
@@ -100,7 +106,7 @@ LANE_VIEWS_DIR := $(LANE_BUILD)/views
 LANE_ROUTED_VIEWS := $(LANE_VIEWS_DIR)/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS_DIR)/$(LANE)_$(corner).lib)
 
 $(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_BUILD)/views_%.inputs
-	$(call pnr,flow/lib/views.tcl,$(LANE_BUILD)/views_$*.log,$(LANE_PNR_ENV) CORNER=$* VIEWS_SDC=$(LANE_BUILD)/views.sdc)
+	$(call pnr,flow/lib/views.tcl,$(LANE_BUILD)/views_$*.log,$(LANE_PNR_ENV) CORNER=$* VIEWS_DIR=$(LANE_VIEWS_DIR) VIEWS_SDC=$(LANE_BUILD)/views.sdc)
 
 $(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib ;
 
@@ -126,13 +132,29 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def $(LANE_BUILD)/layout.lyt
 
 $(LANE_BUILD)/layout.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \
-		DEF=$< PNG=$@ $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
+		DEF=$< PNG=$@ ROUTED=1 $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 
-# The README's picture, committed with this rule as its generator.
-doc/images/vrf_lane.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl
-	mkdir -p $(@D)
+# DOCUMENT PICTURES
+# The README's picture and a larger one of each level, committed with these rules as their
+# generator. They are drawn from the present DEF and start no layout run. A cell narrower than a
+# pixel is not drawn at all, so the layout is drawn fine into PICTURE_DIR and then scaled down.
+PICTURE_DIR ?= $(BUILD)/pictures
+MAGICK ?= magick
+# $(call scale_picture,fine picture,percent,picture,make target)
+scale_picture = $(MAGICK) $(1) -scale $(2)% -colors 64 -define png:exclude-chunks=date,time -set comment 'make $(4)' PNG8:$(3)
+
+$(PICTURE_DIR)/$(LANE).png: flow/lib/picture.tcl FORCE
+	@mkdir -p $(@D)
+	test -s $(LANE_BUILD)/final.def
 	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \
-		DEF=$< PNG=$@ RESOLUTION=0.25 $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/doc_picture.log 2>&1
+		DEF=$(LANE_BUILD)/final.def PNG=$@ RESOLUTION=0.05 NAMES=0 \
+		$(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(PICTURE_DIR)/$(LANE).log 2>&1
+
+doc/images/vrf_lane.png: $(PICTURE_DIR)/$(LANE).png
+	$(call scale_picture,$<,20,$@,lane-picture)
+
+doc/images/vrf_lane_large.png: $(PICTURE_DIR)/$(LANE).png
+	$(call scale_picture,$<,50,$@,lane-picture)
 
 lane-synth: $(LANE_BUILD)/synth.v
 lane-floorplan: $(LANE_BUILD)/floorplan.odb
@@ -145,7 +167,7 @@ lane-route: $(LANE_BUILD)/route.odb
 lane-final: $(LANE_BUILD)/final.odb
 lane-views: $(LANE_ROUTED_VIEWS)
 lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/layout.png
-lane-picture: doc/images/vrf_lane.png
+lane-picture: doc/images/vrf_lane.png doc/images/vrf_lane_large.png
 lane: lane-place
 
 # CHECKS
@@ -183,11 +205,14 @@ include flow/handoff.mk
 # SIGN-OFF OF BOTH LEVELS
 # Both levels from RTL to GDS, the whole sign-off run of each, and the own checks on the routed
 # netlists. Each step is a make of its own, so that the top reads the lane views that the lane step
-# has just written. Every step runs even after a failure, and the count decides the exit status.
-SIGNOFF_STEPS := lane-layout signoff-lane top-gds signoff-top check-own-routed
+# has just written. Steps joined by a plus sign run side by side, the lane's run then on the cores
+# that the top's layout leaves free. Every step runs even after a failure, and the count decides the
+# exit status.
+SIGNOFF_STEPS := lane-layout signoff-lane+top-gds signoff-top check-own-routed
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 LANE_RUN := $(BUILD)/signoff/$(LANE)
 TOP_RUN := $(BUILD)/signoff/$(TOP)
+SIGNOFF_SIDE_JOBS := $(shell echo $$(( $$(nproc) - $(THREADS) > 1 ? $$(nproc) - $(THREADS) : 1 )))
 
 .PHONY: signoff lane-layout signoff-lane signoff-top check-own-routed
 
@@ -198,17 +223,27 @@ lane-layout: lane-gds lane-views
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); passed=0; failed=0; lane=passed; \
 	echo "step logs in $(SIGNOFF_LOGS)"; \
-	for step in $(SIGNOFF_STEPS); do \
-	  begin=$$(date +%s); log=$(SIGNOFF_LOGS)/$$step.log; \
-	  if [ $$step = top-gds ] && [ $$lane != passed ]; then \
-	    echo "not run, since the lane step failed" > $$log; verdict=FAILED; \
-	  elif $(MAKE) --no-print-directory $$step > $$log 2>&1; then verdict=passed; \
-	  else verdict=FAILED; fi; \
-	  if [ $$step = lane-layout ]; then lane=$$verdict; fi; \
-	  if [ $$verdict = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	  summary=$$(grep -h -E '^SIGNOFF [A-Z]+ |^[0-9]+ passed, [0-9]+ failed$$|^not run' $$log | tail -1 | sed -E 's/^(SIGNOFF [A-Z]+ [^ ]+).*/\1/'); \
-	  [ -n "$$summary" ] || summary=$$(grep -h -o '\*\*\* .*' $$log | tail -1); \
-	  printf '%-18s %-7s %4d min  %s\n' $$step $$verdict $$((($$(date +%s) - begin) / 60)) "$$summary"; \
+	for group in $(SIGNOFF_STEPS); do \
+	  begin=$$(date +%s); pids=""; \
+	  for step in $$(echo $$group | tr '+' ' '); do \
+	    log=$(SIGNOFF_LOGS)/$$step.log; rm -f $$log.status; \
+	    jobs=$(THREADS); [ $$step = signoff-lane ] && [ $$group != $$step ] && jobs=$(SIGNOFF_SIDE_JOBS); \
+	    if [ $$step = top-gds ] && [ $$lane != passed ]; then \
+	      echo "not run, since the lane step failed" > $$log; echo 1 > $$log.status; \
+	    else \
+	      { $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$$jobs > $$log 2>&1; echo $$? > $$log.status; } & pids="$$pids $$!"; \
+	    fi; \
+	  done; \
+	  for pid in $$pids; do wait $$pid; done; \
+	  for step in $$(echo $$group | tr '+' ' '); do \
+	    log=$(SIGNOFF_LOGS)/$$step.log; \
+	    if [ "$$(cat $$log.status 2>/dev/null)" = 0 ]; then verdict=passed; else verdict=FAILED; fi; \
+	    if [ $$step = lane-layout ]; then lane=$$verdict; fi; \
+	    if [ $$verdict = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    summary=$$(grep -h -E '^SIGNOFF [A-Z]+ |^[0-9]+ passed, [0-9]+ failed$$|^not run' $$log | tail -1 | sed -E 's/^(SIGNOFF [A-Z]+ [^ ]+).*/\1/'); \
+	    [ -n "$$summary" ] || summary=$$(grep -h -o '\*\*\* .*' $$log | tail -1); \
+	    printf '%-18s %-7s %4d min  %s\n' $$step $$verdict $$((($$(date +%s) - begin) / 60)) "$$summary"; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
@@ -220,7 +255,8 @@ signoff_build_check = [ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] |
 # A run judges the layout as it stands and builds nothing. OPEN ends with status 0 while items of
 # the pending list still fail, so only PASS passes here.
 # $(call signoff_whole,configuration and variables,out folder)
-signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(THREADS) > $(2).log 2>&1; \
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) > $(2).log 2>&1; \
 	tail -3 $(2).log; tail -1 $(2).log | grep -q '^SIGNOFF PASS'
 
 signoff-lane:

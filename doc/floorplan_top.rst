@@ -58,6 +58,11 @@ This gives 2 x 5 + 2 x 122 + 40 = 294 um and 30 + 4 x 134 + 3 x 6 + 6 = 590 um. 
 130,784 of the 173,460 um2, so the lanes alone fill 75% of the die. The channels stay at 6 um, half
 of the 12 um allowed, because the lanes exchange nothing with each other across them.
 
+Sign-off holds the die area to at most 177,000 um2 as a goal of the top's limits. The goal is this
+build-up of four pairs, the spine, the channels and the edge strips at about 2 to 1, with about 2%
+to spare. The die is 294 x 590 = 173,460 um2. The last whole sign-off run of the top came before
+the goal and recorded that area, so the goal has not yet been judged by a run.
+
 The first outline had a 30 um spine and a 24 um top strip (284 by 584 um). Every bus to pairs 1
 to 3 passes the spine beside pair 0, where pair 0's own registers and store buffer also stand, and
 the lanes block M1 to M6 on both sides, so the only other way down is M7 over the lanes, reached
@@ -217,7 +222,7 @@ pins. The spine's registers stay on the root net until the tree stage.
 Clock tree
 ----------
 
-The tree stage (``flow/sempach_vrf/cts.tcl``) moves every sink left on the port's net to the tap
+The tree stage (``flow/lib/cts.tcl`` with ``flow/sempach_vrf/clock.tcl``) moves every sink left on the port's net to the tap
 of the nearest pair, so the top strip falls to pair 0. It then builds trees below the taps with
 ``clock_tree_synthesis -clk_nets``, which leaves the trunk as placed. The lane clock pins are sinks
 with the insertion delay of the lane's timing view, so the tree balances the spine registers to
@@ -297,7 +302,7 @@ edge and filled to a quarter like the pair regions:
 The multiplexers in front of the edge registers stand around their fences. Fenced with their
 registers at twice the density, they made the store region the most crowded gcells of the die.
 
-The scan chains are walked one clock gate at a time (``flow/sempach_vrf/stitch.tcl``), because a
+The scan chains are walked one clock gate at a time (``flow/sempach_vrf/scan.tcl``, stitched by ``flow/scan/stitch.tcl``), because a
 chain that changes between gated and free branches at every flop needs a hold buffer at most
 changes. The hold buffers ``HB1xp67`` to ``HB4xp67`` are allowed at the top for the same repair.
 

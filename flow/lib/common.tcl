@@ -14,57 +14,55 @@ proc load_cells {} {
   }
 }
 
-proc load_libraries {} {
+# Each corner's cells (slow, typical, fast) and its macro views. Without a list of corners the slow
+# cells alone are read, into the timer's default corner. A block whose macros have a view for each
+# corner names them in corner_macro_libs.
+proc load_libraries {{corners {}}} {
   global platform macro_libs
+  set ::corners $corners
   load_cells
-  foreach vt {LVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-      read_liberty $lib
-    }
+  if {$corners ne ""} {
+    define_corners {*}$corners
   }
-  foreach lib $macro_libs {
-    read_liberty $lib
+  foreach corner [expr {$corners eq "" ? "slow" : $corners}] {
+    set scene [expr {$corners eq "" ? {} : [list -corner $corner]}]
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    foreach vt {LVT SLVT} {
+      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
+        read_liberty {*}$scene $lib
+      }
+    }
+    set libs $macro_libs
+    if {[info exists ::corner_macro_libs]} {
+      set libs [dict get $::corner_macro_libs $corner]
+    }
+    foreach lib $libs {
+      read_liberty {*}$scene $lib
+    }
   }
 }
 
-# Every stage reads the constraints afresh, and a line that names nothing stops the flow.
+# Every stage reads the constraints afresh, and a line that names nothing stops the flow. Two
+# warnings pass: with several corners, an exception on library cells also names the other corners'
+# copies, to which no instance is linked (STA-3526), and behind the clock tree a block's timing
+# model warns the first time that the port budgets run the timer inside the constraints (STA-3792).
 proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]
-  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $text line]} {
-    utl::error FLW 1 "$sdc: $line"
+  foreach line [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $text] {
+    if {![regexp {STA-(3526|3792)} $line]} {
+      utl::error FLW 1 "$sdc: $line"
+    }
   }
   source $::platform/setRC.tcl
-}
-
-# Corners by name (slow, typical, fast), each with its own cells and the macro's single view.
-proc load_corners {corners} {
-  global platform macro_libs
-  load_cells
-  define_corners {*}$corners
-  foreach corner $corners {
-    set process [dict get {slow SS typical TT fast FF} $corner]
-    foreach vt {LVT SLVT} {
-      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
-        read_liberty -corner $corner $lib
-      }
-    }
-    foreach lib $macro_libs {
-      read_liberty -corner $corner $lib
-    }
-  }
 }
 
 # Stages behind the clock tree set ::clock_tree_built first, so that the port budgets follow the
 # tree and the clocks are propagated.
 proc open_stage {name {corners {}}} {
   global build func_sdc
-  if {$corners eq ""} {
-    load_libraries
-  } else {
-    load_corners $corners
-  }
+  load_libraries $corners
   read_db $build/$name.odb
   read_constraints $func_sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -148,62 +146,89 @@ proc check_macros {} {
   }
 }
 
-# check_setup must find no unconstrained endpoint, unclocked register or loop.
+# check_setup must find no unconstrained endpoint, unclocked register or loop. Once its delay has
+# a reference pin, the router's timer lists an input port that drives nothing as an unconstrained
+# endpoint, where sign-off's timer does not. Those ports alone may be listed.
 proc check_constrained {} {
+  set unused_inputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      lappend unused_inputs [$bterm getName]
+    }
+  }
   utl::teeStringBegin
   check_setup -verbose
-  set text [string trim [utl::teeStringEnd]]
-  if {$text ne ""} {
-    utl::error FLW 5 "check_setup found gaps in the constraints"
+  set gaps {}
+  foreach line [split [utl::teeStringEnd] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "Warning: There are * unconstrained endpoints." $line] && $line ni $unused_inputs} {
+      lappend gaps $line
+    }
+  }
+  if {[llength $gaps] > 0} {
+    utl::error FLW 5 "check_setup found gaps in the constraints: [lrange $gaps 0 9]"
   }
 }
 
-# As read_constraints, with several corners loaded. An exception on library cells then also names
-# the other corners' copies, to which no instance is linked (STA-3526). Behind the clock tree the
-# port budgets run the timer inside the constraints, and a block's timing model warns there the
-# first time (STA-3792). These two warnings pass.
-proc read_corner_constraints {sdc} {
-  utl::teeStringBegin
-  read_sdc $sdc
-  set text [utl::teeStringEnd]
-  foreach line [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $text] {
-    if {![regexp {STA-(3526|3792)} $line]} {
-      utl::error FLW 6 "$sdc: $line"
-    }
+# Extracted wires reach the timer only through a SPEF, read for each corner. The constraints are
+# read again behind it, so that the port budgets count from the clock arrivals over the extracted
+# tree. A route with shorts stops the stage at extraction.
+proc load_extracted {spef {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::func_sdc
   }
-  source $::platform/setRC.tcl
-}
-
-# As open_stage with corners, for a block whose macros have a view for each corner, given by
-# corner_macro_libs in its setup.
-proc open_stage_by_corner {name corners} {
-  global build func_sdc platform corner_macro_libs
-  load_cells
-  define_corners {*}$corners
-  foreach corner $corners {
-    set process [dict get {slow SS typical TT fast FF} $corner]
-    foreach vt {LVT SLVT} {
-      foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
-        read_liberty -corner $corner $lib
-      }
-    }
-    foreach lib [dict get $corner_macro_libs $corner] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  read_db $build/$name.odb
-  read_corner_constraints $func_sdc
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
-}
-
-# Extracted wires reach the timer through a SPEF. The constraints are read again after it, so that
-# the port budgets count from the clock arrivals over the extracted tree.
-proc load_extracted {spef sdc} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  if {$::corners eq ""} {
+    read_spef $spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
   read_constraints $sdc
   set_propagated_clock [all_clocks]
+}
+
+# Hold repair with the delay cells, which are barred from every other repair, and with the setup
+# margin kept.
+proc repair_hold {setup_margin hold_margin} {
+  set cells [get_lib_cells $::env(HOLD_CELLS)]
+  unset_dont_use $cells
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[tool_options repair_timing_hold]
+  set_dont_use $cells
+}
+
+# Worst paths of each corner, and the clock skew.
+proc report_corners {name} {
+  global build
+  utl::teeFileBegin $build/$name.corners.rpt
+  foreach corner $::corners {
+    report_checks -path_delay max -scenes $corner -format end -endpoint_count 1 -digits 1
+    report_checks -path_delay min -scenes $corner -format end -endpoint_count 1 -digits 1
+  }
+  report_clock_skew -digits 1
+  utl::teeFileEnd
+}
+
+# Late arrival of a rising clock edge at a pin.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    utl::error FLW 7 "no clock arrival at $pin"
+  }
+  return $late
+}
+
+# Every row is filled, each threshold's rows with fill of their own kind, since the layout checks
+# want no gaps beside the taps.
+proc place_fill {} {
+  set cells {}
+  foreach vt {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $cells
+  global_connect
 }

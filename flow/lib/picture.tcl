@@ -9,10 +9,30 @@ foreach lef $env(MACRO_LEFS) {
 }
 read_def $env(DEF)
 
-# Fill and taps would hide the cells at this scale.
-# The documents take a coarser picture than the build folder (RESOLUTION in um per pixel).
+# DISPLAY
+# The supply grid and the signal wires would cover the cells and macros, so both are left out,
+# with the taps and fill. Routed layouts in the build folder keep the signal wires (ROUTED).
+set options {
+  {Nets/Power false}
+  {Nets/Ground false}
+  {Instances/Physical/* false}
+}
+if {![info exists env(ROUTED)]} {
+  lappend options {{Shape Types/Routing/Segments} false} {{Shape Types/Routing/Vias} false}
+}
+# Names are drawn at a fixed size and cannot be read once the picture is scaled down (NAMES=0).
+if {[info exists env(NAMES)] && !$env(NAMES)} {
+  lappend options {Misc/Instances/Names false}
+}
+
+# RESOLUTION is in um per pixel.
 set resolution 0.05
 if {[info exists env(RESOLUTION)]} {
   set resolution $env(RESOLUTION)
 }
-save_image -resolution $resolution -display_option {Instances/Physical/* false} $env(PNG)
+set command [list save_image -resolution $resolution]
+foreach option $options {
+  lappend command -display_option $option
+}
+lappend command $env(PNG)
+{*}$command

@@ -1,15 +1,26 @@
 source flow/lib/common.tcl
 set corner $env(CORNER)
-set views $build/views
+set views $env(VIEWS_DIR)
 file mkdir $views
 
-# One corner a session, or every view would get the slow corner's clock-to-output. The
-# constraints leave out the port drivers, which would otherwise be counted into every arc.
+# LEVEL SETTINGS
+# The top is read from its final DEF, from which its GDS and sign-off are made as well, and the
+# lane from its database. Extraction gives each form different wires (2 ps of worst slack on
+# either level), so each level keeps the form that its views have always been made from.
+set layout [dict get {
+  vrf_lane {read_db final.odb}
+  sempach_vrf {read_def final.def}
+} $block]
+
+# LAYOUT
+# One corner a session, or every view would get the slow corner's clock-to-output. The macro views
+# are the ones that the make rule names for this corner. The constraints leave out the port
+# drivers, which would otherwise be counted into every arc.
 set ::clock_tree_built 1
-load_corners [list $corner]
-read_db $build/final.odb
-read_constraints $env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
+set corner_macro_libs [dict create $corner $macro_libs]
+load_libraries [list $corner]
+lassign $layout reader file
+$reader $build/$file
 
 # PARASITICS
 load_extracted $views/${block}_$corner.spef $env(VIEWS_SDC)

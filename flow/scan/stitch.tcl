@@ -2,50 +2,29 @@ source flow/lib/common.tcl
 open_stage global_place
 
 # ORDER
-# The chains split the lane into four horizontal strips of equal flop count. Each strip is walked
-# in columns of 4 um from the inner edge outwards, up one column and down the next.
-set chip [ord::get_db_block]
-set dbu [$chip getDbUnitsPerMicron]
-set chains 4
-set column_width [expr {4 * $dbu}]
-set flops {}
-foreach inst [$chip getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
-  }
-}
-set flops [lsort -integer -index 2 $flops]
-set per_chain [expr {([llength $flops] + $chains - 1) / $chains}]
+# The block's scan file gives each chain's flops in order, as a dict from chain number to flops.
+source flow/$block/scan.tcl
 
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip {}
-  foreach flop [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
-    lassign $flop inst x y
-    set column [expr {$x / $column_width}]
-    set key [expr {$column % 2 ? -$y : $y}]
-    lappend strip [list $inst $column $key]
-  }
-  set strip [lsort -integer -index 1 [lsort -integer -index 2 $strip]]
-
-  # STITCH
-  # SDFH has only QN, so the chain inverts at every flop.
-  set previous [[$chip findBTerm scan_in\[$chain\]] getNet]
+# STITCH
+# SDFH has only QN, so the chain inverts at every flop.
+dict for {chain flops} $chains {
+  set in_port [$chip findBTerm scan_in\[$chain\]]
+  set previous [$in_port getNet]
   if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $chip scan_in\[$chain\]]
-    [$chip findBTerm scan_in\[$chain\]] connect $previous
+    set previous [odb::dbNet_create $chip [$in_port getName]]
+    $in_port connect $previous
   }
-  foreach flop $strip {
-    set inst [lindex $flop 0]
+  foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low. The port leaves that net, and a tie that then drives nothing goes.
-  set out [$chip findBTerm scan_out\[$chain\]]
-  set tied [$out getNet]
+  # The RTL ties the scan outputs low. The port leaves that net, and a tie cell that then drives
+  # nothing is removed.
+  set out_port [$chip findBTerm scan_out\[$chain\]]
+  set tied [$out_port getNet]
   if {$tied ne "NULL"} {
-    $out disconnect
+    $out_port disconnect
     set loads [llength [$tied getBTerms]]
     foreach iterm [$tied getITerms] {
       if {[$iterm isInputSignal]} {
@@ -59,14 +38,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  set last [[lindex $strip end 0] findITerm QN]
+  set last [[lindex $flops end] findITerm QN]
   set out_net [$last getNet]
   if {$out_net eq "NULL"} {
     set out_net [odb::dbNet_create $chip scan_out_$chain]
     $last connect $out_net
   }
-  $out connect $out_net
-  utl::info FLW 30 "chain $chain: [llength $strip] flops"
+  $out_port connect $out_net
+  utl::info FLW 30 "chain $chain: [llength $flops] flops"
 }
 
 # Nothing may be left open on a scan input.

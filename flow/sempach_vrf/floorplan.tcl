@@ -192,7 +192,7 @@ place_pins -hor_layers M4 -ver_layers {M3 M5 M7} -min_distance 0.5 -exclude left
   -exclude bottom:*
 
 # CLOCK TRUNK
-source flow/sempach_vrf/clock.tcl
+source flow/sempach_vrf/trunk.tcl
 
 # UTILIZATION
 set cell_area 0

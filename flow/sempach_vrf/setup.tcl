@@ -34,3 +34,19 @@ set trunk_step 75.0                    ;# longest wire between trunk buffers
 
 # PLACEMENT
 set place_density 0.55
+# The input buffers are delay cells, since every input may change right after the edge and the top
+# edge's input registers take their hold from them. With plain buffers there, hold repair behind
+# them cost those registers 55 ps of setup. The output buffers drive the port's 10 fF and are the
+# size that the lane's budgets assume at its pins. As delay cells they took 87 ps at SS, and the
+# pipe outputs of the lower pairs missed their budget by up to 9.7 ps.
+set input_port_buffer HB1xp67_ASAP7_75t_SL
+set output_port_buffer BUFx4_ASAP7_75t_L
+
+# REPAIR
+# Hold slack kept over the 8 ps of uncertainty. Ahead of the route the estimates read the pipe
+# outputs' hold up to 16 ps worse than extraction does, since the spine registers that the output
+# delays count from sit behind the deepest trees. Only ends that miss by more are repaired there,
+# and the ECO stage repairs the rest on extracted wires, with a margin for the lanes' registers,
+# which the output delays count from in flat timing.
+set hold_margin_estimated -10   ;# ps
+set hold_margin_extracted 4     ;# ps

@@ -48,12 +48,8 @@ $(LANE_EARLY_DIR)/vrf_lane_%.lib: $(LANE_BUILD)/views.sdc flow/$(TOP)/lane_views
 	@mkdir -p $(@D)
 	$(call pnr,flow/$(TOP)/lane_views.tcl,$(LANE_EARLY_DIR)/views_$*.log,$(LANE_VIEWS_ENV) CORNER=$(shell echo $* | tr a-z A-Z))
 
-# The reset synchronizers are the top's only flops with an asynchronous clear. The hold buffers
-# (HB1xp67 to HB4xp67) are freed from the platform's bar on the xp sizes, since hold repair along
-# the scan chains and the input registers took over 10,000 plain buffers and left the spine without
-# room for detailed placement.
-TOP_DONT_USE = $(filter-out DFFASRHQN* *xp*_ASAP7*,$(DONT_USE)) A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \
-	M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+# The reset synchronizers are the top's only flops with an asynchronous clear.
+TOP_DONT_USE = $(filter-out DFFASRHQN*,$(DONT_USE))
 
 # The registers that the top edge's late inputs reach keep their enables as multiplexers. Behind
 # clock gates their tree started late and their enables early, which cost both the input hold and
@@ -64,28 +60,28 @@ TOP_UNGATED := u_load_stage.input_data* u_link.* u_store_stage.output_data* u_st
 TOP_INPUTS_synth = $(TOP_RTL) $(TOP_FUNC_SDC) $(LANE_LIB_SS) tools/synth.tcl
 TOP_SETTINGS_synth = $(TOP_DONT_USE) $(SYNTH_LIBS) $(SYNTH_CLOCK_GATE) $(TOP_UNGATED)
 TOP_INPUTS_floorplan = $(TOP_BUILD)/synth.v $(LANE_LEF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/floorplan.tcl \
-	flow/$(TOP)/floorplan.tcl flow/$(TOP)/clock.tcl
+	flow/$(TOP)/floorplan.tcl flow/$(TOP)/trunk.tcl
 TOP_INPUTS_scan_swap = $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/scan/swap.tcl
 TOP_INPUTS_pdn = $(TOP_BUILD)/scan_swap.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/pdn.tcl
 TOP_INPUTS_global_place = $(TOP_BUILD)/pdn.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/place.tcl
 TOP_SETTINGS_global_place = $(TOP_DONT_USE)
-TOP_INPUTS_scan_stitch = $(TOP_BUILD)/global_place.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/stitch.tcl
-TOP_INPUTS_placed = $(TOP_BUILD)/scan_stitch.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/placed.tcl
+TOP_INPUTS_scan_stitch = $(TOP_BUILD)/global_place.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/scan/stitch.tcl flow/$(TOP)/scan.tcl
+TOP_INPUTS_placed = $(TOP_BUILD)/scan_stitch.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/placed.tcl
 TOP_SETTINGS_placed = $(TOP_DONT_USE)
-TOP_INPUTS_cts = $(TOP_BUILD)/placed.odb $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/cts.tcl
-TOP_SETTINGS_cts = $(TOP_DONT_USE)
-TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/groute.tcl
-TOP_SETTINGS_global_route = $(TOP_DONT_USE)
-TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/route.tcl
-TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/$(TOP)/eco.tcl
-TOP_SETTINGS_eco = $(TOP_DONT_USE)
+TOP_INPUTS_cts = $(TOP_BUILD)/placed.odb $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/cts.tcl flow/$(TOP)/clock.tcl
+TOP_SETTINGS_cts = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
+TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/groute.tcl
+TOP_SETTINGS_global_route = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
+TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/route.tcl
+TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/eco.tcl flow/$(TOP)/eco.tcl
+TOP_SETTINGS_eco = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 
 $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(TOP_INPUTS_$*); echo '$(TOP_SETTINGS_$*)' | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-TOP_PNR_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) DONT_USE='$(TOP_DONT_USE)' \
+TOP_PNR_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) DONT_USE='$(TOP_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
 	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB_SS) LANE_LIB_FAST=$(LANE_LIB_FF)
 
 # SYNTHESIS
@@ -109,30 +105,29 @@ $(TOP_BUILD)/global_place.odb: $(TOP_BUILD)/global_place.inputs
 	$(call pnr,flow/$(TOP)/place.tcl,$(TOP_BUILD)/global_place.log,$(TOP_PNR_ENV))
 
 $(TOP_BUILD)/scan_stitch.odb: $(TOP_BUILD)/scan_stitch.inputs
-	$(call pnr,flow/$(TOP)/stitch.tcl,$(TOP_BUILD)/scan_stitch.log,$(TOP_PNR_ENV))
+	$(call pnr,flow/scan/stitch.tcl,$(TOP_BUILD)/scan_stitch.log,$(TOP_PNR_ENV))
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/placed.inputs
-	$(call pnr,flow/$(TOP)/placed.tcl,$(TOP_BUILD)/placed.log,$(TOP_PNR_ENV))
+	$(call pnr,flow/lib/placed.tcl,$(TOP_BUILD)/placed.log,$(TOP_PNR_ENV))
 	cat $(TOP_BUILD)/placed.timing.rpt
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
-	$(call pnr,flow/$(TOP)/cts.tcl,$(TOP_BUILD)/cts.log,$(TOP_PNR_ENV))
+	$(call pnr,flow/lib/cts.tcl,$(TOP_BUILD)/cts.log,$(TOP_PNR_ENV))
 	cat $(TOP_BUILD)/cts.timing.rpt $(TOP_BUILD)/cts.clock.rpt
 
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.inputs
-	$(call pnr,flow/$(TOP)/groute.tcl,$(TOP_BUILD)/global_route.log,$(TOP_PNR_ENV))
+	$(call pnr,flow/lib/groute.tcl,$(TOP_BUILD)/global_route.log,$(TOP_PNR_ENV))
 	cat $(TOP_BUILD)/global_route.timing.rpt
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
-	$(call pnr,flow/$(TOP)/route.tcl,$(TOP_BUILD)/route.log,$(TOP_PNR_ENV))
-	cat $(TOP_BUILD)/route.timing.rpt
+	$(call pnr,flow/lib/route.tcl,$(TOP_BUILD)/route.log,$(TOP_PNR_ENV))
 
 # ECO
 # No signal wire may lie on M1 or above M7. A via from M1 up to a cell pin is one point on M1.
 TOP_WIRE_OFF_LAYERS := '(ROUTED|NEW) (M1|M8|M9)( TAPER)? \( [-0-9* ]+\) (\(|RECT)|(ROUTED|NEW) (M8|M9) '
-$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.inputs
-	$(call pnr,flow/$(TOP)/eco.tcl,$(TOP_BUILD)/eco.log,$(TOP_PNR_ENV))
-	cat $(TOP_BUILD)/eco.timing.rpt
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
+	$(call pnr,flow/lib/eco.tcl,$(TOP_BUILD)/eco.log,$(TOP_PNR_ENV))
+	cat $(TOP_BUILD)/eco_before_repair.timing.rpt $(TOP_BUILD)/final.timing.rpt
 	test -s $(TOP_BUILD)/final.def
 	! awk '/^NETS /,/^END NETS/' $(TOP_BUILD)/final.def | grep -E $(TOP_WIRE_OFF_LAYERS)
 
@@ -143,7 +138,7 @@ TOP_GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asa
 TOP_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(LANE_LEF)
 KLAYOUT ?= klayout
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/eco.odb $(LANE_BUILD)/final.gds flow/$(TOP)/gds.py
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.gds flow/$(TOP)/gds.py
 	env PLATFORM=$(PLATFORM) DESIGN=$(TOP) DEF=$(TOP_BUILD)/final.def GDS=$@ LEFS='$(TOP_GDS_LEFS)' \
 		CELL_GDS='$(TOP_GDS_CELLS)' ALLOW_EMPTY='^fakeregfile_128x64$$' \
 		$(KLAYOUT) -zz -r flow/$(TOP)/gds.py > $(TOP_BUILD)/gds.log 2>&1
@@ -156,17 +151,25 @@ $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/placed.def PNG=$@ \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/layout.png: $(TOP_BUILD)/eco.odb flow/$(TOP)/picture.tcl
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/final.odb flow/$(TOP)/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
 		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
 
-# The README's picture, committed with this rule as its generator.
-doc/images/sempach_vrf.png: $(TOP_BUILD)/eco.odb flow/$(TOP)/picture.tcl
-	mkdir -p $(@D)
-	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 RESOLUTION=1.0 \
-		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/doc_picture.log 2>&1
+# The README's picture and a larger one, drawn and scaled as the lane's are (PICTURE_DIR and
+# scale_picture in the Makefile).
+$(PICTURE_DIR)/$(TOP).png: flow/$(TOP)/picture.tcl FORCE
+	@mkdir -p $(@D)
+	test -s $(TOP_BUILD)/final.def
+	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ RESOLUTION=0.1 NAMES=0 \
+		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(PICTURE_DIR)/$(TOP).log 2>&1
 
-.PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-cts top-groute top-route top-eco top-gds top-picture top-layout-picture top-early top-signoff top-slack clean-top
+doc/images/sempach_vrf.png: $(PICTURE_DIR)/$(TOP).png
+	$(call scale_picture,$<,10,$@,top-doc-picture)
+
+doc/images/sempach_vrf_large.png: $(PICTURE_DIR)/$(TOP).png
+	$(call scale_picture,$<,25,$@,top-doc-picture)
+
+.PHONY: top top-lane-views top-synth top-floorplan top-scan top-pdn top-stitch top-place top-cts top-groute top-route top-eco top-gds top-picture top-layout-picture top-doc-picture top-early top-signoff top-slack clean-top
 top-lane-views: $(LANE_VIEWS)
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -177,10 +180,11 @@ top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
-top-eco: $(TOP_BUILD)/eco.odb
+top-eco: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/floorplan.png
-top-layout-picture: $(TOP_BUILD)/layout.png doc/images/sempach_vrf.png
+top-layout-picture: $(TOP_BUILD)/layout.png
+top-doc-picture: doc/images/sempach_vrf.png doc/images/sempach_vrf_large.png
 top: top-place top-picture
 
 top-early: $(TOP_BUILD)/placed.odb
@@ -200,7 +204,7 @@ top-signoff: $(TOP_BUILD)/final.gds
 		--out $(BUILD)/signoff/$(TOP)_full -j $(THREADS) > $(TOP_BUILD)/signoff_full.log 2>&1; \
 		status=$$?; tail -3 $(TOP_BUILD)/signoff_full.log; exit $$status
 
-top-slack: $(TOP_BUILD)/eco.odb
+top-slack: $(TOP_BUILD)/final.odb
 	signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) --only slack,electrical --out $(BUILD)/signoff/$(TOP)_slack \
 		-j $(THREADS) > $(TOP_BUILD)/signoff_slack.log 2>&1; status=$$?; tail -3 $(TOP_BUILD)/signoff_slack.log; exit $$status
 
@@ -214,16 +218,16 @@ TOP_CORNERS := slow typical fast
 TOP_VIEWS_DIR := $(TOP_BUILD)/views
 TOP_ROUTED_VIEWS := $(TOP_VIEWS_DIR)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(corner).lib)
 TOP_SPEFS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS_DIR)/$(TOP)_$(corner).spef)
-TOP_VIEWS_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) LANE_LEF=$(LANE_BUILD)/views/$(LANE).lef \
-	LANE_LIB_FAST=$(LANE_BUILD)/views/$(LANE)_fast.lib VIEWS_SDC=$(TOP_BUILD)/views.sdc
+TOP_VIEWS_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) LANE_LEF=$(LANE_VIEWS_DIR)/$(LANE).lef \
+	LANE_LIB_FAST=$(LANE_VIEWS_DIR)/$(LANE)_fast.lib VIEWS_DIR=$(TOP_VIEWS_DIR) VIEWS_SDC=$(TOP_BUILD)/views.sdc
 
 $(TOP_BUILD)/views.sdc: $(TOP_FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_BUILD)/eco.odb $(TOP_BUILD)/views.sdc $(LANE_BUILD)/views/$(LANE)_%.lib \
-		$(TOP_SETUP) flow/$(TOP)/views.tcl
-	$(call pnr,flow/$(TOP)/views.tcl,$(TOP_BUILD)/views_$*.log,$(TOP_VIEWS_ENV) CORNER=$* LANE_LIB=$(LANE_BUILD)/views/$(LANE)_$*.lib)
+$(TOP_VIEWS_DIR)/$(TOP)_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/views.sdc $(LANE_VIEWS_DIR)/$(LANE)_%.lib \
+		$(TOP_SETUP) flow/lib/views.tcl
+	$(call pnr,flow/lib/views.tcl,$(TOP_BUILD)/views_$*.log,$(TOP_VIEWS_ENV) CORNER=$* LANE_LIB=$(LANE_VIEWS_DIR)/$(LANE)_$*.lib)
 	cat $(TOP_VIEWS_DIR)/$(TOP)_$*.timing.rpt
 
 $(TOP_VIEWS_DIR)/$(TOP).lef: $(TOP_VIEWS_DIR)/$(TOP)_slow.lib ;

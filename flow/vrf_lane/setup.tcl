@@ -36,3 +36,11 @@ set macro_connects {{M4 M5} {M5 M6}}
 
 # PLACEMENT
 set place_density 0.62
+set input_port_buffer BUFx4_ASAP7_75t_L    ;# spine_rst_n and the readies fan out inside
+set output_port_buffer BUFx4_ASAP7_75t_L   ;# the top's wires to the spine run up to 150 um
+
+# REPAIR
+# Hold slack kept over the 8 ps of uncertainty. Inside the top the lane's hold is a few ps worse
+# than alone, since its tree sees the top's clock slew, so the lane keeps that margin at every stage.
+set hold_margin_estimated 6   ;# ps, ahead of the route
+set hold_margin_extracted 6   ;# ps, in the ECO stage

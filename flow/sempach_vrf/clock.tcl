@@ -1,6 +1,6 @@
-source flow/lib/common.tcl
-open_stage_by_corner placed {slow fast}
-set_dont_use $env(DONT_USE)
+# ESTIMATES
+# Clock wires are sized with M5's values, the layer that the trees are routed on.
+set_wire_rc -clock -layer M5
 
 set chip [ord::get_db_block]
 
@@ -62,29 +62,13 @@ foreach inst [$chip getInsts] {
 
 # The lanes' clock pins are sinks with the insertion delay of the lane's timing view, so the spine
 # registers are balanced to the lane registers behind them, not to the lane pins.
-set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 foreach nets [list $gated_nets $root_nets] {
   clock_tree_synthesis -clk_nets $nets -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
     -max_skew 30 -max_slew 60 -no_gate_clones
 }
 
-# PORT BUDGETS
-set ::clock_tree_built 1
-read_corner_constraints $func_sdc
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Late arrival of a rising clock edge at a pin.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    utl::error FLW 91 "no clock arrival at $pin"
-  }
-  return $late
-}
-
+# BALANCE REPORT
 # Insertion delay of the lane's view at a corner, over the range of its clock slew table.
 proc lane_insertion {corner} {
   global corner_macro_libs
@@ -122,56 +106,3 @@ proc report_clock_balance {file} {
   close $channel
   puts [join $lines \n]
 }
-report_clock_balance $build/cts_tree.clock.rpt
-report_clock_skew -digits 1
-report_clock_skew -include_internal_latency -digits 1
-
-# REPAIR
-# Hold is padded to 8 ps at both corners to cover the step from estimated to extracted wires.
-set setup_margin 10
-set hold_margin 8
-repair_design -case_ports
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_connect
-estimate_parasitics -placement
-report_stage cts
-report_clock_balance $build/cts.clock.rpt
-utl::teeFileBegin $build/cts.corners.rpt
-foreach corner {slow fast} {
-  report_checks -path_delay max -scenes $corner -format end -endpoint_count 1 -digits 1
-  report_checks -path_delay min -scenes $corner -format end -endpoint_count 1 -digits 1
-}
-report_clock_skew -digits 1
-report_clock_skew -include_internal_latency -digits 1
-utl::teeFileEnd
-run_hook cts
-
-# CHECKS
-# Once its delay has a reference pin, the router's timer lists an input port that drives nothing
-# as an unconstrained endpoint, where sign-off's timer does not. Those ports alone may be listed.
-check_placement
-check_supplies
-set unused_inputs {}
-foreach bterm [$chip getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
-    lappend unused_inputs [$bterm getName]
-  }
-}
-utl::teeStringBegin
-check_setup -verbose
-set gaps {}
-foreach line [split [utl::teeStringEnd] \n] {
-  set line [string trim $line]
-  if {$line ne "" && ![string match "Warning: There are * unconstrained endpoints." $line] && $line ni $unused_inputs} {
-    lappend gaps $line
-  }
-}
-if {[llength $gaps] > 0} {
-  utl::error FLW 92 "check_setup found gaps in the constraints: [lrange $gaps 0 9]"
-}
-utl::info FLW 93 "[llength $unused_inputs] input ports drive nothing"
-
-save_stage cts
