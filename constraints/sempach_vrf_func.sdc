@@ -106,7 +106,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQNx*]
 
 # RESET RELEASE
-# Each lane forces its pipe valids and readies low while spine_rst_n is low. The release comes on
-# an edge at which the registers behind those ports already hold 0, so no timed event passes from
-# spine_rst_n through a lane to a pipe port. The lane's own constraints cut the same arcs.
+# Each lane forces its pipe and spine valids, readies, done bits and load credit low while
+# spine_rst_n is low. The release comes on an edge at which the registers behind those ports
+# already hold 0, so no timed event passes from spine_rst_n through a lane to a pipe port or to the
+# spine registers behind those outputs. The lane's own constraints cut the same arcs, and an
+# assertion in the lane checks the registers at every release.
 set_false_path -through [get_pins u_lane_*/spine_rst_n] -to [all_outputs]
+set_false_path -through [get_pins u_lane_*/spine_rst_n] \
+  -through [get_pins {u_lane_*/spine_st_valid u_lane_*/spine_ld_credit u_lane_*/spine_done*}]

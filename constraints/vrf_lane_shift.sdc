@@ -23,19 +23,31 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains, as at the top's own ports.
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in* test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* test_mode}]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
-# Pipe and spine ports keep the top's shift budget.
-set other_inputs [get_ports {fma_op_ready alu_op_ready fma_res_valid fma_res_data* alu_res_valid alu_res_data* spine_rst_n spine_uop_valid spine_uop_data* spine_ld_valid spine_ld_data* spine_st_credit}]
-set other_outputs [get_ports {fma_op_valid fma_op_a* fma_op_b* fma_op_c* alu_op_valid alu_op_a* alu_op_b* fma_res_ready alu_res_ready spine_done* spine_ld_credit spine_st_valid spine_st_data*}]
-set_input_delay {*}$outside -max 4000 $other_inputs
-set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max 4000 $other_outputs
-set_output_delay {*}$outside -min 0 $other_outputs
+# The tester gives every port 4 ns outside the top, and the top keeps 1 ns of its own on top of
+# that. The hold chains on the top's scan inputs take up to 0.9 ns of it. The earliest arrival of
+# each port is its functional one, since the same registers launch and capture on the same edge in
+# both modes.
+set pipe_inputs [get_ports {fma_op_ready alu_op_ready fma_res_valid fma_res_data* alu_res_valid alu_res_data*}]
+set pipe_outputs [get_ports {fma_op_valid fma_op_a* fma_op_b* fma_op_c* alu_op_valid alu_op_a* alu_op_b* fma_res_ready alu_res_ready}]
+set spine_data [get_ports {spine_uop_data* spine_ld_data*}]
+set spine_controls [get_ports {spine_rst_n spine_uop_valid spine_ld_valid spine_st_credit}]
+set spine_outputs [get_ports {spine_done* spine_ld_credit spine_st_valid spine_st_data*}]
+set scan_inputs [get_ports {scan_in* test_mode}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 5000 $pipe_inputs
+set_input_delay {*}$outside -min -50 $pipe_inputs
+set_output_delay {*}$outside -max 5000 $pipe_outputs
+set_output_delay {*}$outside -min -20 $pipe_outputs
+set_input_delay {*}$outside -max 5000 $spine_data
+set_input_delay {*}$outside -min -45 $spine_data
+set_input_delay {*}$outside -max 5000 $spine_controls
+set_input_delay {*}$outside -min -30 $spine_controls
+set_output_delay {*}$outside -max 5000 $spine_outputs
+set_output_delay {*}$outside -min -5 $spine_outputs
+set_input_delay {*}$outside -max 5000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 5000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # RESET
 # spine_rst_n forces the port valids and readies to 0 without a clock. Its release comes on an

@@ -78,8 +78,8 @@ against = "mean"
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 against = "mean"
