@@ -1,7 +1,7 @@
 source scripts/flat_load.tcl
 set corner [lindex $corners 0]
 set report_file $env(REPORT)
-set lane_sdc constraints/vrf_lane_func.sdc
+set lane_sdc constraints/vrf_lane_$mode.sdc
 if {[info exists env(LANE_SDC)]} {
   set lane_sdc $env(LANE_SDC)
 }
@@ -253,9 +253,30 @@ proc tightest {items side} {
   return $best
 }
 
+# Worst flat slack through the ports of a group
+proc worst_slack {pins side} {
+  set values {}
+  foreach pin $pins {
+    lappend values [property_time $pin slack_$side]
+  }
+  extreme min $values
+}
+
+# Rows go to the log and, when SUMMARY names a file, to that file as well.
+set summary ""
+if {[info exists env(SUMMARY)]} {
+  set summary [open $env(SUMMARY) w]
+}
+proc row {text} {
+  puts $text
+  if {$::summary ne ""} {
+    puts $::summary $text
+  }
+}
+
 set report [open $report_file w]
-puts $report [format "%-9s %-16s %-9s %-4s %9s %7s %9s  %s" instance port direction side outside budget margin timed]
-puts [format "%-9s %-5s %-9s %-4s %-6s %9s %7s %9s  %s" instance group direction side corner outside budget margin "tightest port"]
+puts $report [format "%-9s %-16s %-9s %-4s %-6s %-5s %9s %7s %9s  %s" instance port direction side corner mode outside budget margin timed]
+row [format "%-9s %-5s %-9s %-4s %-6s %-5s %9s %7s %9s %9s  %s" instance group direction side corner mode outside budget margin "slack" "tightest port"]
 set rows 0
 set over 0
 set unread 0
@@ -296,23 +317,25 @@ foreach instance $lane_instances {
         set timed [llength [lsearch -all -index 2 -not -exact $bus_items ""]]
         set best [tightest $bus_items $side]
         if {$best eq ""} {
-          puts $report [format "%-9s %-16s %-9s %-4s %9s %7s %9s  %d/%d" $instance $bus $direction $side - - - 0 [llength $bus_items]]
+          puts $report [format "%-9s %-16s %-9s %-4s %-6s %-5s %9s %7s %9s  %d/%d" $instance $bus $direction $side $corner $mode - - - 0 [llength $bus_items]]
         } else {
           lassign $best margin value limit
-          puts $report [format "%-9s %-16s %-9s %-4s %9.1f %7s %+9.1f  %d/%d" $instance $bus $direction $side $value $limit $margin $timed [llength $bus_items]]
+          puts $report [format "%-9s %-16s %-9s %-4s %-6s %-5s %9.1f %7s %+9.1f  %d/%d" $instance $bus $direction $side $corner $mode $value $limit $margin $timed [llength $bus_items]]
         }
       }
 
       # BY GROUP
       incr rows
-      set label [format "%-9s %-5s %-9s %-4s %-6s" $instance $group $direction $side $corner]
+      set label [format "%-9s %-5s %-9s %-4s %-6s %-5s" $instance $group $direction $side $corner $mode]
+      set slack [worst_slack [dict get $groups $key] $side]
+      set slack [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
       set best [tightest $items $side]
       if {$best eq ""} {
         # An output that is driven but meets no constrained path outside is cut there.
         if {$direction eq "output" && $driven > 0} {
-          puts [format "%s %9s %7s %9s  %s" $label cut - - "no timed path outside"]
+          row [format "%s %9s %7s %9s %9s  %s" $label cut - - $slack "no timed path outside"]
         } else {
-          puts [format "%s %9s %7s %9s  %s" $label untimed - - UNREAD]
+          row [format "%s %9s %7s %9s %9s  %s" $label untimed - - $slack UNREAD]
           incr unread
         }
         continue
@@ -323,7 +346,7 @@ foreach instance $lane_instances {
         append note "  OVER"
         incr over
       }
-      puts [format "%s %9.1f %7s %+9.1f  %s%s" $label $value $limit $margin $port $note]
+      row [format "%s %9.1f %7s %+9.1f %9s  %s%s" $label $value $limit $margin $slack $port $note]
       if {$worst eq "" || $margin < [lindex $worst 0]} {
         set worst [list $margin "$instance $group $direction $side"]
       }
@@ -333,11 +356,18 @@ foreach instance $lane_instances {
 close $report
 
 # SUMMARY
-puts "ports without a budget: $unbudgeted"
+row "ports without a budget: $unbudgeted"
 puts "figures by port in $report_file"
 set worst_text [expr {$worst eq "" ? "none" : [format "%+.1f ps (%s)" {*}$worst]}]
 if {$over > 0 || $unread > 0 || $worst eq ""} {
-  puts "FAIL lane budgets at $corner: $over of $rows rows over budget, $unread unread, worst margin $worst_text"
+  set verdict "FAIL lane budgets at $corner, mode $mode: $over of $rows rows over budget, $unread unread, worst margin $worst_text"
+} else {
+  set verdict "PASS lane budgets at $corner, mode $mode: $rows rows within budget, worst margin $worst_text"
+}
+row $verdict
+if {$summary ne ""} {
+  close $summary
+}
+if {[string match FAIL* $verdict]} {
   exit 1
 }
-puts "PASS lane budgets at $corner: $rows rows within budget, worst margin $worst_text"

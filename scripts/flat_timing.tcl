@@ -2,8 +2,16 @@ source scripts/flat_load.tcl
 set report_file $env(REPORT)
 
 # CHECKS
-# Setup is judged at SS, hold at SS and FF.
-set checks {{setup ss max slack_max} {hold ss min slack_min} {hold ff min slack_min}}
+# Setup is judged at SS, hold at SS and FF, each where its corner is loaded.
+set checks {}
+foreach item {{setup ss max slack_max} {hold ss min slack_min} {hold ff min slack_min}} {
+  if {[lindex $item 1] in $corners} {
+    lappend checks $item
+  }
+}
+if {![llength $checks]} {
+  error "no timing checks at corners $corners"
+}
 set report [open $report_file w]
 set violations 0
 set unread 0

@@ -101,19 +101,34 @@ check-targets-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_T
 	status=$$?; grep -E '^(PASS|FAIL) |passed, ' $(OWN_BUILD)/targets_$*.log; exit $$status
 
 # LANE BUDGETS
-OWN_LANE_SDC ?= constraints/vrf_lane_func.sdc
+# check-budgets-MODE-CORNER, or check-budgets-CORNER for the functional mode. OWN_LANE_SDC stands in
+# for the lane's constraints of that mode.
+OWN_LANE_SDC ?=
+BUDGET_RUNS := func-ss func-ff shift-ss shift-ff
+budget_mode = $(if $(findstring -,$(1)),$(firstword $(subst -, ,$(1))),func)
+budget_corner = $(lastword $(subst -, ,$(1)))
+budget_sdc = $(or $(OWN_LANE_SDC),constraints/$(LANE)_$(call budget_mode,$(1)).sdc)
 
-check-budgets-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) $(OWN_LANE_SDC) scripts/budgets.tcl scripts/flat_load.tcl
+check-budgets-%: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) constraints/$(LANE)_func.sdc \
+		constraints/$(LANE)_shift.sdc $(OWN_LANE_SDC) scripts/budgets.tcl scripts/flat_load.tcl
 	@mkdir -p $(OWN_BUILD)
-	@$(call pnr,scripts/budgets.tcl,$(OWN_BUILD)/budgets_$*.log,$(OWN_FLAT_ENV) MODE=func CORNERS=$* LANE_SDC=$(OWN_LANE_SDC) REPORT=$(OWN_BUILD)/budgets_$*.rpt); \
+	@$(call pnr,scripts/budgets.tcl,$(OWN_BUILD)/budgets_$*.log,$(OWN_FLAT_ENV) MODE=$(call budget_mode,$*) \
+		CORNERS=$(call budget_corner,$*) LANE_SDC=$(call budget_sdc,$*) REPORT=$(OWN_BUILD)/budgets_$*.rpt); \
 	status=$$?; sed -n '/^instance/,$$p' $(OWN_BUILD)/budgets_$*.log | grep -v -E '^\[|^wrote '; \
 	grep -q -E '^(PASS|FAIL) lane budgets' $(OWN_BUILD)/budgets_$*.log || { tail -5 $(OWN_BUILD)/budgets_$*.log; exit 1; }; \
 	exit $$status
 
+# All four runs, each even after a failure.
+.PHONY: check-budgets
+check-budgets:
+	@failed=0; \
+	for run in $(BUDGET_RUNS); do $(OWN_MAKE) check-budgets-$$run || failed=$$((failed + 1)); done; \
+	echo "$$failed of $(words $(BUDGET_RUNS)) budget runs failed"; [ $$failed -eq 0 ]
+
 # ALL OWN CHECKS
 # Every check runs even after a failure, and the count decides the exit status.
 OWN_CHECKS := check-scan-lane check-scan-top check-reset-lane check-reset-top check-flat-func check-flat-shift \
-	check-targets-ss check-targets-ff check-budgets-ss check-budgets-ff
+	check-targets-ss check-targets-ff $(addprefix check-budgets-,$(BUDGET_RUNS))
 
 check-own:
 	@passed=0; failed=0; \
@@ -124,6 +139,24 @@ check-own:
 	  echo "==== $$check $$verdict in $$(($$(date +%s) - begin)) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# CELL COUNTS
+# Each level's present database is counted by class. Like the checks above it depends on no stage,
+# so that it never starts a layout run, and a missing database fails.
+COUNT_DIR ?= $(BUILD)/counts
+COUNT_LANE_DB ?= $(LANE_BUILD)/final.odb
+COUNT_TOP_DB ?= $(TOP_BUILD)/final.odb
+
+.PHONY: cell-count
+cell-count:
+	@mkdir -p $(COUNT_DIR); failed=0; \
+	for level in lane:$(COUNT_LANE_DB) top:$(COUNT_TOP_DB); do \
+	  name=$${level%%:*}; db=$${level#*:}; \
+	  if [ ! -s $$db ]; then echo "FAIL cell count of the $$name: no database $$db"; failed=1; continue; fi; \
+	  $(call pnr,scripts/cell_count.tcl,$(COUNT_DIR)/$$name.log,DB=$$db REPORT=$(COUNT_DIR)/$$name.rpt) || failed=1; \
+	  grep -E '^(PASS|FAIL) cell count' $(COUNT_DIR)/$$name.log || { tail -3 $(COUNT_DIR)/$$name.log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # DAMAGED INPUTS
 # Each check must fail on its damaged input, and say why in its own words.
@@ -149,12 +182,17 @@ check-own-damage: $(OWN_LANE_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) tests/cas
 	@$(call must_fail,check-flat-func OWN_BUILD=$(DAMAGE_BUILD)/tight_clock OWN_SDC=$(DAMAGE_BUILD)/tight_clock.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_clock.log,^FAIL flat timing)
 	@echo "every own check failed on its damaged input"
 
-# The spine outputs' budget is cut far below what the flat design spends outside them, so their
-# rows must come out over budget.
+# The spine outputs' budget is cut far below what the flat design spends outside them, in each
+# mode, so their rows must come out over budget. In shift other rows are over already, so the
+# expected line names the spine outputs' maximum.
 .PHONY: check-budgets-damage
-check-budgets-damage: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) $(OWN_LANE_SDC)
+check-budgets-damage: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(OWN_TOP_SPEF) constraints/$(LANE)_func.sdc \
+		constraints/$(LANE)_shift.sdc
 	@mkdir -p $(DAMAGE_BUILD)
-	sed 's/-max 625 \$$spine_outputs/-max 100 $$spine_outputs/' $(OWN_LANE_SDC) > $(DAMAGE_BUILD)/tight_budget.sdc
+	sed 's/-max 625 \$$spine_outputs/-max 100 $$spine_outputs/' constraints/$(LANE)_func.sdc > $(DAMAGE_BUILD)/tight_budget.sdc
 	grep -q -e '-max 100 [$$]spine_outputs' $(DAMAGE_BUILD)/tight_budget.sdc
-	@$(call must_fail,check-budgets-ss OWN_BUILD=$(DAMAGE_BUILD)/tight_budget OWN_LANE_SDC=$(DAMAGE_BUILD)/tight_budget.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_budget.log,^u_lane_[0-7] +spine +output +max +ss .*OVER)
-	@echo "the budget check failed on its damaged budget"
+	@$(call must_fail,check-budgets-func-ss OWN_BUILD=$(DAMAGE_BUILD)/tight_budget OWN_LANE_SDC=$(DAMAGE_BUILD)/tight_budget.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_budget.log,^u_lane_[0-7] +spine +output +max +ss +func .*OVER)
+	sed 's/-max 4000 \$$other_outputs/-max 100 $$other_outputs/' constraints/$(LANE)_shift.sdc > $(DAMAGE_BUILD)/tight_shift_budget.sdc
+	grep -q -e '-max 100 [$$]other_outputs' $(DAMAGE_BUILD)/tight_shift_budget.sdc
+	@$(call must_fail,check-budgets-shift-ss OWN_BUILD=$(DAMAGE_BUILD)/tight_shift_budget OWN_LANE_SDC=$(DAMAGE_BUILD)/tight_shift_budget.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_shift_budget.log,^u_lane_[0-7] +spine +output +max +ss +shift .*OVER)
+	@echo "the budget check failed on its damaged budgets"
