@@ -255,8 +255,10 @@ signoff_build_check = [ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] |
 # A run judges the layout as it stands and builds nothing. OPEN ends with status 0 while items of
 # the pending list still fail, so only PASS passes here.
 # $(call signoff_whole,configuration and variables,out folder)
+# SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv, after a change that moves them.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) > $(2).log 2>&1; \
+SIGNOFF_RECORD ?=
+signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(2).log 2>&1; \
 	tail -3 $(2).log; tail -1 $(2).log | grep -q '^SIGNOFF PASS'
 
 signoff-lane:
