@@ -21,12 +21,49 @@ mean, with its late arrival for an input maximum and its early arrival for an in
 an output it also credits the common clock path with the launching register (16 ps at SS on
 ``fma_op_valid``).
 
+First budgets
+-------------
+
+The first budgets came with the first constraints (commit ``84975ca``) and stood at RTL freeze
+(``ce2bbee``). They followed the top's port delays by rule. The top budgets its pipe ports at
+420 ps, and the rule added about 40 ps of strip buffer and 10 ps of tap skew. The spine and scan
+ports had 60% of the period outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ports (``func``)
+     - max (ps)
+     - min (ps)
+   * - ``fma_*``, ``alu_*`` inputs and outputs
+     - 470
+     - -20
+   * - ``spine_*`` inputs and outputs
+     - 625
+     - 0
+   * - ``scan_in``, ``test_mode``, ``scan_out``
+     - 625
+     - 0
+
+In ``shift`` every port has 4,000 ps on a 10 ns clock, then and now.
+
+Flat timing behind the rebudget
+-------------------------------
+
+The budgets were set again once, from flat timing of the routed top of commit ``ed72af6`` with the
+lane of commit ``e421751`` (the lane on its first budgets), both on the final netlists and
+parasitics of their whole sign-off runs. That top route was not clean. The router left 1,128
+violations (run record "First routed top"), and the routing check of the top's sign-off run
+counted 1,119 on the same DEF, so the figures of this section carry the top's unfinished route
+beside pair 0.
+
 Contexts
---------
+~~~~~~~~
 
 The clock reaches each pair through its own tap, three equal stages from the trunk's centre (see
 :doc:`floorplan_top`), and each tap drives the clock pins of its two lanes. Figures are midway
-between early and late arrival, on the routed top with extracted parasitics.
+between early and late arrival, on the routed top of ``ed72af6`` with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +133,6 @@ edge and the spine pins face the spine in both columns, so the left and right la
 geometry mirrored about the spine centre. The side strips are 5 um in every context. The last top
 cell before a pipe input takes 19.5 to 27.6 ps and the first after a pipe output 45.7 to 48.3 ps
 at SS (10.7 to 15.8 ps and 22.4 to 23.7 ps at FF) in all eight lanes.
-
-Derivation
-----------
 
 Pipe ports
 ~~~~~~~~~~
@@ -202,12 +236,10 @@ the scan outputs in ``func``, so ``scan_out`` has no timed path outside, and ``t
 constant there.
 
 Measured figures
-----------------
+~~~~~~~~~~~~~~~~
 
-The figures below are the worst port of each group in each context, from flat timing of the
-routed top of commit ``ed72af6`` (1,119 router markers, not clean) with the lane built at commit
-``e421751``, both on the final netlists and parasitics of their sign-off runs. Over budget is
-marked with a star.
+The figures below are the worst port of each group in each context, from the data above, against
+the first budgets. Over budget is marked with a star.
 
 .. list-table:: Maximum outside at SS (ps)
    :header-rows: 1
@@ -370,70 +402,19 @@ data inputs of pair 1, 39 ps on the spine output maximum of pair 2) come from th
 and the reference register, not from the orientation. One constraint set therefore covers both
 columns, and a budget has to follow the worst pair.
 
-Checking the budgets
---------------------
+New budgets
+-----------
 
-``make check-budgets-ss`` and ``make check-budgets-ff`` run ``scripts/budgets.tcl`` on the flat
-design, one corner a session, with the same inputs as the flat timing check (``OWN_LANE_NETLIST``,
-``OWN_TOP_NETLIST``, ``OWN_LANE_SPEF``, ``OWN_TOP_SPEF`` and ``OWN_PARASITICS=extracted`` for
-routed levels). The budgets are read from the lane's own constraint file (``OWN_LANE_SDC``, by
-default ``constraints/vrf_lane_func.sdc``), so a changed file is checked as it stands. The SS run
-reports the maximum and minimum, the FF run the minimum.
-
-The check prints the lane clock pin and the mean register arrival of every instance, then one row
-for each instance, port group, direction and side with the figure, the budget, the margin and the
-tightest port, and the figures of every port in its report file. It ends with one ``PASS`` or
-``FAIL`` line and fails if any row is over budget, or if a group has no timed port. An output
-that is driven but meets no constrained path outside is shown as cut and does not fail (the scan
-outputs in ``func``).
-
-An input is measured at the lane pin, where the timer gives the arrival at the output of the top
-cell that drives it, and the wire on into the lane is charged inside as in the lane's own timing.
-An input path that the flat constraints give more setup cycles than the lane's own constraints
-is counted back by the extra periods. An output is measured from the required time at the lane
-pin. On single-bit ports the flat slack matches the lane's own slack less the overrun to within
-8 ps:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - port, check
-     - lane alone (ps)
-     - less overrun (ps)
-     - flat (ps)
-   * - ``fma_op_ready`` of ``u_lane_2``, setup SS
-     - 79.8
-     - 12.5
-     - 15.4
-   * - ``alu_op_ready`` of ``u_lane_3``, hold SS
-     - 53.3
-     - 34.0
-     - 35.3
-   * - ``alu_res_ready`` of ``u_lane_0``, setup SS
-     - 81.1
-     - 53.7
-     - 60.9
-
-``make check-budgets-damage`` cuts the spine outputs' maximum from 625 ps to 100 ps in a copy of the
-constraints and must see the SS run fail on the spine output rows. On the data above it failed
-with 32 rows over budget against the present constraints and 8 against the proposed ones, the
-eight spine output rows.
-
-Rebudget from flat timing
--------------------------
-
-The present values are the first set, taken from the rule (see :doc:`floorplan`, Port budgets).
 The new budgets come from the measured figures above: the worst context plus 20 ps on a maximum,
-less 10 ps on a minimum, rounded out to 5 ps. The guard covers the top's route, which is not clean
-yet, a reference register that may move in the next top, and the lane timer's common path credit
-on outputs, which the mean does not see. A budget far from its figure is kept, so the top keeps its
-room, unless the lane needs the time.
+less 10 ps on a minimum, rounded out to 5 ps. The guard covered the top's route, which was not
+clean, a reference register that could move in the next top, and the lane timer's common path
+credit on outputs, which the mean does not see. A budget far from its figure is kept, so the top
+keeps its room, unless the lane needs the time.
 
-These values stand in ``constraints/vrf_lane_func.sdc``, except the pipe input maximum, which is
-500 ps and not the 560 ps that the rule gives. The last column gives the lane's own worst slack on
-those ports under the first budgets (the final lane netlist timed alone with its extracted
-parasitics) and what it becomes with the new value.
+These values stand in ``constraints/vrf_lane_func.sdc`` since commit ``49bb080``, except the pipe
+input maximum, which is 500 ps and not the 560 ps that the rule gives. The last column gives the
+lane's own worst slack on those ports under the first budgets (the final lane netlist of
+``e421751`` timed alone with its extracted parasitics) and what it becomes with the new value.
 
 .. list-table::
    :header-rows: 1
@@ -526,10 +507,11 @@ parasitics) and what it becomes with the new value.
      - the top cuts ``scan_out`` in ``func``
      - unchanged
 
-With the rule's values the check passed on the same data at SS (96 rows, worst margin +10.1 ps
-on the pipe input minimum of ``u_lane_3``) and at FF (48 rows, +10.4 ps on the spine output minimum
-of ``u_lane_1``). On that data the pipe input maximum of 500 ps is over in the contexts whose
-inputs carry the top's hold buffers, so the check is run again on a top built with the new lane.
+With the rule's values (pipe input maximum 560 ps) the check passed on the same data at SS
+(96 rows, worst margin +10.1 ps on the pipe input minimum of ``u_lane_3``) and at FF (48 rows,
++10.4 ps on the spine output minimum of ``u_lane_1``). On that data the pipe input maximum of
+500 ps was over in the contexts whose inputs carried the top's hold buffers, so the check had to
+be run again on a top built with the new lane (see Figures of the final layouts).
 In the constraint file the change reads:
 
 .. code-block:: tcl
@@ -548,23 +530,492 @@ In the constraint file the change reads:
    set_output_delay {*}$outside -max 625 $spine_outputs
    set_output_delay {*}$outside -min -5 $spine_outputs
 
-The lane rerun has to close what the last column shows:
+The lane rerun had to close what the last column shows:
 
 * about 28 ps of setup from ``alu_op_ready`` and 10 ps from ``fma_op_ready``, on their longest
   paths,
 * hold buffers of up to 21 ps at FF on the pipe inputs, 34 ps on the spine data inputs and 12 ps
   on the spine controls, on their shortest paths.
 
-The top's hold buffers on the pipe inputs were put in against the lane views of the present
-budgets. Once the lane pads its own inputs to the new minimum, the top should need fewer of them,
-and the next run of the check shows whether the pipe input maximum can come down again.
+The top's hold buffers on the pipe inputs had been put in against the lane views of the first
+budgets. Once the lane pads its own inputs to the new minimum, the top should need fewer of them.
+The lane rebuilt on these budgets closed with +15.1 ps of setup and +6.3 ps of hold in the flow
+(run record "Lane rebudget from flat timing").
+
+Figures of the final layouts
+----------------------------
+
+The check was run on the final layouts of both levels: the netlists and SPEF of the top's second
+whole sign-off run on the final layout (``build/signoff/sempach_vrf``, layout of commit
+``19085b6``) and of the lane's passing run (``build/signoff/vrf_lane``, layout of commit
+``49bb080``), with the constraints of commit ``687e26d``. The inputs are those of ``make
+check-own-routed``, and the rows match the own checks of commit ``83ad388`` on the same data::
+
+    make check-budgets-ss check-budgets-ff OWN_PARASITICS=extracted \
+        OWN_LANE_NETLIST=build/signoff/vrf_lane/layout/final.v \
+        OWN_TOP_NETLIST=build/signoff/sempach_vrf/layout/final.v \
+        OWN_LANE_SPEF=build/signoff/vrf_lane/parasitics/SS.spef \
+        OWN_TOP_SPEF=build/signoff/sempach_vrf/parasitics/SS.spef
+
+with ``LANE_SPEF_FF`` and ``TOP_SPEF_FF`` in the environment naming the runs' FF parasitics. It
+ended::
+
+    FAIL lane budgets at ss: 4 of 96 rows over budget, 0 unread, worst margin -9.7 ps (u_lane_7 pipe output max)
+    PASS lane budgets at ff: 48 rows within budget, worst margin +7.0 ps (u_lane_7 spine output min)
+
+The four rows over are the pipe output maximum of pairs 2 and 3 (``u_lane_4`` to ``u_lane_7``), all
+on ``fma_op_b[41]``, at up to 534.7 ps against 525 ps. They are being closed in the top's context,
+not by a second change of the lane's budgets. Flat timing of the same data (own checks of commit
+``83ad388``) meets every path through a lane port at both corners, ``fma_op_b`` of pairs 2 and 3
+with at least +310.4 ps of setup at SS, because the lane has slack inside where the budget is
+exceeded. The four rows stand in the pending list.
+
+.. list-table:: Clock of each context on the final layouts
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - instance
+     - lane clock pin, SS / FF (ps)
+     - mean register, SS / FF (ps)
+   * - ``u_lane_0``
+     - 329.9 / 214.2
+     - 571.4 / 358.1
+   * - ``u_lane_1``
+     - 329.4 / 213.6
+     - 570.7 / 357.4
+   * - ``u_lane_2``
+     - 331.2 / 215.6
+     - 572.6 / 359.6
+   * - ``u_lane_3``
+     - 330.7 / 215.1
+     - 572.0 / 358.9
+   * - ``u_lane_4``
+     - 325.2 / 209.8
+     - 566.6 / 353.7
+   * - ``u_lane_5``
+     - 325.5 / 210.2
+     - 567.0 / 354.1
+   * - ``u_lane_6``
+     - 330.3 / 212.1
+     - 574.2 / 356.5
+   * - ``u_lane_7``
+     - 330.5 / 212.3
+     - 574.5 / 356.8
+
+The tables give the tightest port of each group in every context against the new budgets, with
+the margin in parentheses and a star where the row is over. Spine data inputs are
+``spine_uop_data`` and ``spine_ld_data``, spine control inputs ``spine_rst_n``,
+``spine_uop_valid``, ``spine_ld_valid`` and ``spine_st_credit``. ``scan_in`` is counted one period
+back, since the top gives it two cycles. ``scan_out`` has no timed path outside in ``func``.
+
+.. list-table:: Maximum outside at SS, figure (margin) in ps
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - instance
+     - pipe in
+     - pipe out
+     - spine data in
+     - spine control in
+     - spine out
+     - scan in
+   * - ``u_lane_0``
+     - 489.7 (+10.3)
+     - 522.3 (+2.7)
+     - 236.5 (+63.5)
+     - 572.9 (+52.1)
+     - 230.1 (+394.9)
+     - -359.3 (+984.3)
+   * - ``u_lane_1``
+     - 490.5 (+9.5)
+     - 521.5 (+3.5)
+     - 253.6 (+46.4)
+     - 572.3 (+52.7)
+     - 198.5 (+426.5)
+     - -390.9 (+1015.9)
+   * - ``u_lane_2``
+     - 488.4 (+11.6)
+     - 512.8 (+12.2)
+     - 167.0 (+133.0)
+     - 422.8 (+202.2)
+     - 288.1 (+336.9)
+     - -126.0 (+751.0)
+   * - ``u_lane_3``
+     - 488.7 (+11.3)
+     - 496.8 (+28.2)
+     - 197.2 (+102.8)
+     - 422.6 (+202.4)
+     - 280.6 (+344.4)
+     - -259.1 (+884.1)
+   * - ``u_lane_4``
+     - 493.8 (+6.2)
+     - 526.9 (-1.9) \*
+     - 162.9 (+137.1)
+     - 495.3 (+129.7)
+     - 193.5 (+431.5)
+     - 181.3 (+443.7)
+   * - ``u_lane_5``
+     - 494.6 (+5.4)
+     - 527.0 (-2.0) \*
+     - 181.5 (+118.5)
+     - 522.0 (+103.0)
+     - 213.2 (+411.8)
+     - -34.3 (+659.3)
+   * - ``u_lane_6``
+     - 486.9 (+13.1)
+     - 534.7 (-9.7) \*
+     - 216.7 (+83.3)
+     - 540.0 (+85.0)
+     - 197.8 (+427.2)
+     - 344.8 (+280.2)
+   * - ``u_lane_7``
+     - 486.2 (+13.8)
+     - 534.7 (-9.7) \*
+     - 207.1 (+92.9)
+     - 539.1 (+85.9)
+     - 186.7 (+438.3)
+     - 65.0 (+560.0)
+   * - budget
+     - 500
+     - 525
+     - 300
+     - 625
+     - 625
+     - 625
+
+.. list-table:: Minimum outside at SS, figure (margin) in ps
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - instance
+     - pipe in
+     - pipe out
+     - spine data in
+     - spine control in
+     - spine out
+     - scan in
+   * - ``u_lane_0``
+     - -27.0 (+23.0)
+     - 55.9 (+75.9)
+     - 27.4 (+72.4)
+     - 42.0 (+72.0)
+     - 28.6 (+33.6)
+     - 53.3 (+53.3)
+   * - ``u_lane_1``
+     - -26.0 (+24.0)
+     - 55.2 (+75.2)
+     - 29.5 (+74.5)
+     - 42.4 (+72.4)
+     - 25.2 (+30.2)
+     - 56.6 (+56.6)
+   * - ``u_lane_2``
+     - -28.1 (+21.9)
+     - 68.1 (+88.1)
+     - -25.2 (+19.8)
+     - -9.1 (+20.9)
+     - 77.0 (+82.0)
+     - 277.9 (+277.9)
+   * - ``u_lane_3``
+     - -27.4 (+22.6)
+     - 82.2 (+102.2)
+     - -9.4 (+35.6)
+     - -8.5 (+21.5)
+     - 75.1 (+80.1)
+     - 222.0 (+222.0)
+   * - ``u_lane_4``
+     - -21.9 (+28.1)
+     - 41.7 (+61.7)
+     - -4.3 (+40.7)
+     - 11.3 (+41.3)
+     - 50.8 (+55.8)
+     - 437.5 (+437.5)
+   * - ``u_lane_5``
+     - -22.4 (+27.6)
+     - 42.1 (+62.1)
+     - -4.6 (+40.4)
+     - 10.4 (+40.4)
+     - 53.4 (+58.4)
+     - 289.3 (+289.3)
+   * - ``u_lane_6``
+     - -29.8 (+20.2)
+     - 49.4 (+69.4)
+     - 46.2 (+91.2)
+     - 75.0 (+105.0)
+     - 1.2 (+6.2)
+     - 699.3 (+699.3)
+   * - ``u_lane_7``
+     - -29.9 (+20.1)
+     - 49.7 (+69.7)
+     - 53.0 (+98.0)
+     - 74.6 (+104.6)
+     - -2.6 (+2.4)
+     - 476.7 (+476.7)
+   * - budget
+     - -50
+     - -20
+     - -45
+     - -30
+     - -5
+     - 0
+
+.. list-table:: Minimum outside at FF, figure (margin) in ps
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - instance
+     - pipe in
+     - pipe out
+     - spine data in
+     - spine control in
+     - spine out
+     - scan in
+   * - ``u_lane_0``
+     - -18.4 (+31.6)
+     - 27.3 (+47.3)
+     - 7.0 (+52.0)
+     - 11.9 (+41.9)
+     - 21.9 (+26.9)
+     - 23.0 (+23.0)
+   * - ``u_lane_1``
+     - -17.6 (+32.4)
+     - 26.6 (+46.6)
+     - 7.2 (+52.2)
+     - 12.3 (+42.3)
+     - 17.8 (+22.8)
+     - 27.9 (+27.9)
+   * - ``u_lane_2``
+     - -19.9 (+30.1)
+     - 28.8 (+48.8)
+     - -21.4 (+23.6)
+     - -14.5 (+15.5)
+     - 47.6 (+52.6)
+     - 145.3 (+145.3)
+   * - ``u_lane_3``
+     - -19.1 (+30.9)
+     - 28.1 (+48.1)
+     - -12.6 (+32.4)
+     - -13.8 (+16.2)
+     - 47.5 (+52.5)
+     - 116.8 (+116.8)
+   * - ``u_lane_4``
+     - -13.9 (+36.1)
+     - 28.7 (+48.7)
+     - -14.9 (+30.1)
+     - -9.2 (+20.8)
+     - 38.1 (+43.1)
+     - 227.6 (+227.6)
+   * - ``u_lane_5``
+     - -14.4 (+35.6)
+     - 29.1 (+49.1)
+     - -16.9 (+28.1)
+     - -10.2 (+19.8)
+     - 42.1 (+47.1)
+     - 150.9 (+150.9)
+   * - ``u_lane_6``
+     - -16.8 (+33.2)
+     - 47.0 (+67.0)
+     - 20.2 (+65.2)
+     - 32.6 (+62.6)
+     - 2.8 (+7.8)
+     - 367.1 (+367.1)
+   * - ``u_lane_7``
+     - -17.1 (+32.9)
+     - 38.4 (+58.4)
+     - 23.0 (+68.0)
+     - 32.1 (+62.1)
+     - 2.0 (+7.0)
+     - 258.0 (+258.0)
+   * - budget
+     - -50
+     - -20
+     - -45
+     - -30
+     - -5
+     - 0
+
+By port group, the worst context:
+
+.. list-table:: Worst context of each port group
+   :header-rows: 1
+   :widths: 22 10 24 14 12 12
+
+   * - port group
+     - side, corner
+     - worst instance, port
+     - figure (ps)
+     - budget (ps)
+     - margin (ps)
+   * - pipe inputs
+     - max, SS
+     - ``u_lane_5`` ``alu_res_data``
+     - 494.6
+     - 500
+     - +5.4
+   * - pipe inputs
+     - min, SS
+     - ``u_lane_7`` ``alu_res_data``
+     - -29.9
+     - -50
+     - +20.1
+   * - pipe inputs
+     - min, FF
+     - ``u_lane_2`` ``fma_res_data``
+     - -19.9
+     - -50
+     - +30.1
+   * - pipe outputs
+     - max, SS
+     - ``u_lane_6`` and ``u_lane_7`` ``fma_op_b[41]``
+     - 534.7
+     - 525
+     - -9.7 (4 over)
+   * - pipe outputs
+     - min, SS
+     - ``u_lane_4`` ``fma_op_c``
+     - 41.7
+     - -20
+     - +61.7
+   * - pipe outputs
+     - min, FF
+     - ``u_lane_1`` ``alu_op_a``
+     - 26.6
+     - -20
+     - +46.6
+   * - spine data inputs
+     - max, SS
+     - ``u_lane_1`` ``spine_uop_data``
+     - 253.6
+     - 300
+     - +46.4
+   * - spine data inputs
+     - min, SS
+     - ``u_lane_2`` ``spine_ld_data``
+     - -25.2
+     - -45
+     - +19.8
+   * - spine data inputs
+     - min, FF
+     - ``u_lane_2`` ``spine_ld_data``
+     - -21.4
+     - -45
+     - +23.6
+   * - spine control inputs
+     - max, SS
+     - ``u_lane_0`` ``spine_st_credit``
+     - 572.9
+     - 625
+     - +52.1
+   * - spine control inputs
+     - min, SS
+     - ``u_lane_2`` ``spine_ld_valid``
+     - -9.1
+     - -30
+     - +20.9
+   * - spine control inputs
+     - min, FF
+     - ``u_lane_2`` ``spine_ld_valid``
+     - -14.5
+     - -30
+     - +15.5
+   * - spine outputs
+     - max, SS
+     - ``u_lane_2`` ``spine_st_valid``
+     - 288.1
+     - 625
+     - +336.9
+   * - spine outputs
+     - min, SS
+     - ``u_lane_7`` ``spine_st_data``
+     - -2.6
+     - -5
+     - +2.4
+   * - spine outputs
+     - min, FF
+     - ``u_lane_7`` ``spine_st_data``
+     - 2.0
+     - -5
+     - +7.0
+   * - scan inputs
+     - max, SS
+     - ``u_lane_6`` ``scan_in``
+     - 344.8
+     - 625
+     - +280.2
+   * - scan inputs
+     - min, SS
+     - ``u_lane_0`` ``scan_in``
+     - 53.3
+     - 0
+     - +53.3
+   * - scan inputs
+     - min, FF
+     - ``u_lane_0`` ``scan_in``
+     - 23.0
+     - 0
+     - +23.0
+
+The pipe input maximum fell from 537.3 ps on the first data to 494.6 ps, as the rebudget expected
+of a top built on the rebuilt lane, and the spine data input maximum stays within its new 300 ps
+(253.6 ps in ``u_lane_1``). The tightest minimum is the spine outputs of pair 3 at SS (+2.4 ps in
+``u_lane_7``). The shift mode was not checked, because the check had no rule for it when this run
+was made.
+
+Checking the budgets
+--------------------
+
+``make check-budgets-ss`` and ``make check-budgets-ff`` run ``scripts/budgets.tcl`` on the flat
+design, one corner a session, with the same inputs as the flat timing check (``OWN_LANE_NETLIST``,
+``OWN_TOP_NETLIST``, ``OWN_LANE_SPEF``, ``OWN_TOP_SPEF`` and ``OWN_PARASITICS=extracted`` for
+routed levels). The budgets are read from the lane's own constraint file (``OWN_LANE_SDC``, by
+default ``constraints/vrf_lane_func.sdc``), so a changed file is checked as it stands. The SS run
+reports the maximum and minimum, the FF run the minimum.
+
+The check prints the lane clock pin and the mean register arrival of every instance, then one row
+for each instance, port group, direction and side with the figure, the budget, the margin and the
+tightest port, and the figures of every port in its report file. It ends with one ``PASS`` or
+``FAIL`` line and fails if any row is over budget, or if a group has no timed port. An output
+that is driven but meets no constrained path outside is shown as cut and does not fail (the scan
+outputs in ``func``).
+
+An input is measured at the lane pin, where the timer gives the arrival at the output of the top
+cell that drives it, and the wire on into the lane is charged inside as in the lane's own timing.
+An input path that the flat constraints give more setup cycles than the lane's own constraints
+is counted back by the extra periods. An output is measured from the required time at the lane
+pin. On single-bit ports of the rebudget's data the flat slack matched the lane's own slack less
+the overrun to within 8 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - port, check
+     - lane alone (ps)
+     - less overrun (ps)
+     - flat (ps)
+   * - ``fma_op_ready`` of ``u_lane_2``, setup SS
+     - 79.8
+     - 12.5
+     - 15.4
+   * - ``alu_op_ready`` of ``u_lane_3``, hold SS
+     - 53.3
+     - 34.0
+     - 35.3
+   * - ``alu_res_ready`` of ``u_lane_0``, setup SS
+     - 81.1
+     - 53.7
+     - 60.9
+
+``make check-budgets-damage`` cuts the spine outputs' maximum from 625 ps to 100 ps in a copy of the
+constraints and must see the SS run fail on the spine output rows. On the data of the rebudget it
+failed with 32 rows over budget against the first budgets and 8 against the new ones, the eight
+spine output rows.
 
 Not covered
 -----------
 
-* The figures are provisional: the top's route still has 1,119 router markers, and the check is
-  to be run again on the next routed top with the same command.
-* The shift mode is not checked, since every port there has 4,000 ps on a 10 ns clock.
+* The shift mode is not checked here, since every port there has 4,000 ps on a 10 ns clock.
 * A cut output passes, so a top that loses an output delay by mistake is not caught here.
-* The spine register distances and the hold buffer counts were read once from the routed top and
-  are not part of the check.
+* The spine register distances and the hold buffer counts were read once from the routed top of
+  ``ed72af6`` and are not part of the check. They were not read again on the final layout.
+* The lanes' macros are timed with their typical-only model at SS and FF, so a budget figure
+  whose path meets a macro is an estimate.

@@ -45,10 +45,41 @@ The plan's estimate was 25,000 cells of about 4,200 um2, and the 16 macros of 8.
      - 120.96 x 65.59
      - y from 34.44 to 100.032 um
 
-The first synthesis of the lane RTL gave 23,772 cells (7,167 flops, 1,054 clock gates and the 16
-macros) with a standard-cell area of about 4,060 um2. With the macros and the tap cells the
-floorplan starts at 54.5%. The scan flops and the placement's buffers bring it to 59% after
-placement, with 25,478 standard cells besides the taps.
+Sign-off holds the die area between 16,100 and 16,750 um2 as a goal of the lane's limits. The goal
+is the synthesized cells and macros (about 8,550 um2) at 53% of the core, with the core margin
+above, within 2% either way. The die is 122 x 134 = 16,348 um2. The lane's passing sign-off run
+came before the goal and recorded that area, so the goal has not yet been judged by a run.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The present lane (rebuilt on the new budgets at commit ``49bb080``, the layout that the lane's
+passing sign-off run judged) synthesized to 23,705 cells, 7,167 of them registers and 16 of them
+macros. The floorplan database holds the same cells at their LEF footprints, which in this kit
+are about 2% larger than the Liberty areas that synthesis counts. It also holds 15 more tie cells,
+because every macro gets its own for its mask pins, and 3,972 tap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - counted over the core (16,068 um2)
+     - area (um2)
+     - utilization
+   * - synthesized cells and macros, Liberty area (synthesis log)
+     - 8,556
+     - 53.2%
+   * - the same cells and the mask ties in the floorplan database, LEF footprints
+     - 8,648
+     - 53.8%
+   * - the floorplan database with the tap cells (116 um2)
+     - 8,764
+     - 54.5%
+
+The floorplan check holds the last figure, every instance of the floorplan database over the core,
+to the specification's 53% within 3 points, so from 50% to 56% (see Floorplan checks). Without the
+tap cells the lane starts at 53.2%. The scan flops, the clock tree and repair bring the cells and
+macros to 9,905 um2 (61.6%) in the final layout.
 
 Macros
 ------
@@ -170,8 +201,8 @@ M7 straps land on them.
      - straps to the lane's edges, the supply pins
 
 The M5 straps must cross the band as well as the macro rows. Without them the M1 and M2 rails of
-the band would have no path to the M6 pins. The lane's share of the static drop is 0.8%, and
-sign-off reads 0.31% on each rail with the lane fed over its M6 pins.
+the band would have no path to the M6 pins. The lane's share of the static drop is 0.8%, and the
+lane's passing sign-off run reads 0.37% on VDD and 0.31% on VSS with the lane fed over its M6 pins.
 
 Taps are placed every 25 um along each row (``TAPCELL_ASAP7_75t_L``, also as end caps), so no
 cell is more than about 13 um from a tap against the limit of 30 um. The rows are cut around the
@@ -245,9 +276,11 @@ Results
 -------
 
 The lane routes with no marker of the router's check and no wiring fault, and timing is met at
-every stage after the clock tree. The figures after routing are from extracted parasitics.
-Sign-off reads +23.5 ps of setup at SS and +6.3 ps of hold at FF, and passes the routing, DRC,
-LVS, grid and drop checks.
+every stage after the clock tree. The figures after routing are from extracted parasitics. The
+table below is the lane of commit ``e421751`` on the first port budgets. The present lane, rebuilt
+on the new budgets at commit ``49bb080``, ended the flow at +15.1 ps of setup and +6.3 ps of hold
+(run record "Lane rebudget from flat timing"), and its passing sign-off run
+(``build/signoff/vrf_lane``) reads +18.0 ps of setup at SS and +6.1 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1

@@ -1,22 +1,355 @@
 Integration notes
 =================
 
-Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, about 294 by 590 um,
-with its GDS, LEF abstract, Liberty views at SS, TT and FF, netlist, SPEF and the SDC of each mode,
-once its route is clean.
-The eight ``vrf_lane`` instances inside it are one partition database placed eight times, and
-need no separate handling at the chip level.
+Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of 294 by 590 um.
+It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
+vertical spine, and needs no separate handling of the lanes at the chip level.
+
+These notes describe the block as it stands in its final databases: the top's final DEF, which the
+ECO stage wrote on the route with the balanced clock trunk (commit ``19085b6``), and the lane's
+final layout, rebuilt on the new port budgets (commit ``49bb080``). The sign-off figures come from
+the last whole run of each level:
+
+* the top's second whole run on the final layout (``build/signoff/sempach_vrf``). Every group but
+  ``levels`` passed its own items, DRC included, and five groups failed only on stale rows of the
+  pending list. ``levels`` stayed open, so the top is not yet signed off.
+* the lane's passing run (``build/signoff/vrf_lane``, SIGNOFF PASS, with the configuration of
+  ``91e4c80``).
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - item
+     - place (um)
+     - note
+   * - die
+     - 294 x 590
+     - 173,460 um2, 2.01 to 1
+   * - lanes 0, 2, 4, 6
+     - x from 4.992 to 126.992
+     - left column, mirrored (``MY``)
+   * - lanes 1, 3, 5, 7
+     - x from 167.040 to 289.040
+     - right column, as drawn (``R0``)
+   * - pair 0 (lanes 0 and 1)
+     - y from 426.048 to 560.048
+     -
+   * - pair 1 (lanes 2 and 3)
+     - y from 286.080 to 420.080
+     -
+   * - pair 2 (lanes 4 and 5)
+     - y from 145.920 to 279.920
+     -
+   * - pair 3 (lanes 6 and 7)
+     - y from 5.952 to 139.952
+     -
+   * - spine
+     - x from 126.992 to 167.040
+     - the top's own logic, clock trunk and monitor keep-out
+   * - top strip
+     - y from 560.048 to 590
+     - input and output registers of the top edge's ports
+
+The lanes take 130,784 um2, 75% of the die. The channels between pairs are about 6 um, with no
+cells beside the lanes.
+
+Pins
+----
+
+Every signal pin sits on the top edge or on one of the two long edges. From left to right the top
+edge holds the load range, the middle range and the store range, and the three pin layers
+alternate within each range. The groups of the middle range are interleaved, and the bits of a bus
+are not in index order along any edge, so the order must be taken from the LEF or the DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 12 18 30
+
+   * - ports
+     - edge
+     - count
+     - layers
+     - place (um)
+   * - ``fma_*``, ``alu_*`` of lanes 0, 2, 4, 6
+     - left
+     - 1,824
+     - M4 (1,056), M6 (768)
+     - y within the lane's logic band, see below
+   * - ``fma_*``, ``alu_*`` of lanes 1, 3, 5, 7
+     - right
+     - 1,824
+     - M4 (1,056), M6 (768)
+     - y within the lane's logic band, see below
+   * - ``ld_*``
+     - top
+     - 514
+     - M3, M5, M7
+     - x from 29.1 to 117.0
+   * - ``uop_*``, APB, ``pclk``, ``rst_n``, ``presetn``, scan, ``test_mode``
+     - top
+     - 258
+     - M3, M5, M7
+     - x from 117.2 to 176.9
+   * - ``clk``
+     - top
+     - 1
+     - M7
+     - x = 147.024, above the spine's centre
+   * - ``st_*``
+     - top
+     - 514
+     - M3, M5, M7
+     - x from 177.1 to 265.1
+
+Each pipe pin is level with the lane pin that it serves and on the same layer, so the pipes of a
+lane meet their 456 pins in one stretch of the long edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - pair
+     - lanes
+     - pipe pins, y (um)
+   * - 0
+     - 0 (left), 1 (right)
+     - 461.520 to 524.240
+   * - 1
+     - 2 (left), 3 (right)
+     - 321.552 to 384.272
+   * - 2
+     - 4 (left), 5 (right)
+     - 181.392 to 244.112
+   * - 3
+     - 6 (left), 7 (right)
+     - 41.424 to 104.144
+
+On the top edge the pins of one layer are at least 0.5 um apart, except the clock pin, which sits
+on its own M7 track 0.128 um from ``prdata[30]`` and 0.384 um from ``paddr[9]``. The pin figures
+above were read from the top's final DEF (commit ``19085b6``). A band of 1.5 um along the top edge
+has no rows and no M5 or M7 straps, so no supply shape reaches a pin.
+
+Clocks
+------
+
+``clk`` (960 MHz) enters at the top edge above the spine. A trunk down the spine feeds four taps,
+one for each pair, and each tap drives the clock pins of its two lanes, so the chip's tree sees one
+clock pin. ``pclk`` (100 MHz) is asynchronous to ``clk``. The paths between the two domains are
+held to 1 ns each way, without clock latency.
+
+.. list-table:: Clock figures on extracted wires
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - tap arrivals, pairs 0 to 3
+     - 303.7, 305.3, 298.8, 300.0
+     - 198.2, 199.6, 193.3, 194.5
+   * - tap spread (limit 10)
+     - 6.5
+     - 6.3
+   * - mean insertion at the lanes' registers
+     - 615.3
+     - 382.8
+   * - mean insertion at the spine's registers
+     - 584.8
+     - 361.8
+
+These are from the own checks (``make check-own-routed``, commit ``83ad388``) on the netlists and
+SPEF of the two sign-off runs above.
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously. Each goes through a
+two-stage synchronizer on its own clock, whose flops are the only ones in the block with an
+asynchronous clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 48
+
+   * - pin
+     - clock
+     - synchronizer
+     - resets
+   * - ``rst_n``
+     - ``clk``
+     - ``u_core_reset_sync``
+     - the spine's ``clk`` logic and, through ``spine_rst_n``, all eight lanes, which leave reset on
+       the same edge
+   * - ``presetn``
+     - ``pclk``
+     - ``u_apb_reset_sync``
+     - the APB domain (the spine's ``pclk`` logic)
+
+The release leaves the synchronizer on the second clock edge after the pin rises. The core
+synchronizer sits in a fence across the top of the spine, because its release must reach the
+readies and valids of the top edge within the cycle. Both pins are timed to the synchronizers'
+clears only (1 ns maximum delay, no hold check). With ``test_mode`` at 1 the pins bypass the
+synchronizers, so scan controls every reset. The four synchronizer flops are on no scan chain.
+
+Scan
+----
+
+Scan needs ``scan_en`` and ``test_mode`` at 1, ``rst_n`` and ``presetn`` at 1, and both clocks at
+10 ns. There are 37 chains from ``scan_in[k]`` to ``scan_out[k]``. Every scan flop has only an
+inverted output, so a chain with an odd number of flops inverts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 25 20
+
+   * - chains
+     - flops
+     - length (flops)
+     - inverts
+   * - 4l to 4l+2, for lane l
+     - lane l's chains 0 to 2
+     - 1,792
+     - no
+   * - 4l+3, for lane l
+     - lane l's chain 3
+     - 1,791
+     - yes
+   * - 32 to 35
+     - the spine's ``clk`` flops, four stretches from the top edge down
+     - 2,288
+     - no
+   * - 36
+     - the spine's ``pclk`` flops
+     - 49
+     - yes
+
+The lane chains pass from the top edge to their lane without a top flop. The longest chain takes
+2,288 shift cycles, 22.9 us at 10 ns. The lengths are those that the own scan check shifted
+through every chain of the sign-off runs' netlists (``build/own_routed/scan_top.log``, commit
+``83ad388``).
+
+Monitor keep-out
+----------------
+
+The power team's process and thermal monitor takes 15 by 15 um of the spine, from (131.992,
+275.5) to (146.992, 290.5) um, centred on the channel between pairs 1 and 2. The block has routing
+blockages on M1 to M5 over that square and a placement blockage that reaches two rows further up
+and down (y from 274.96 to 291.04 um), because the cut rails would leave cells next to it with one
+supply. In the final DEF no cell overlaps the placement blockage, and no signal or supply shape on
+M1 to M5 lies inside the square. Signal wires on M6 and M7 and the straps of M7 to M9 pass over
+it.
+
+Power
+-----
+
+The block uses one supply pair, ``VDD`` and ``VSS`` at 0.7 V. Its supply pins are the M9 straps.
+
+.. list-table:: Supply straps of the top (``flow/sempach_vrf/pdn.tcl``)
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows of the spine and strips
+   * - M5
+     - 0.12
+     - 2.16
+     - rails to M6 in the spine and strips
+   * - M6
+     - 0.288
+     - 4.32
+     - spine and strips to M7
+   * - M7
+     - 0.544
+     - 10
+     - over the whole die, onto the lanes' M6 supply pins
+   * - M8
+     - 1.6
+     - 10
+     - over the whole die, sideways spread from the bumps
+   * - M9
+     - 1.6
+     - 10
+     - over the whole die, supply pins
+
+The pitch is per rail, and on M7 to M9 the two rails are 5 um apart. The chip must feed each rail
+at bumps every 50 um in each direction: ``VDD`` at x, y = 17 + 50n um (72 sites) and ``VSS`` at
+42 + 50n um (55 sites), where that rail's M8 and M9 straps cross. Sign-off fed each bump at three
+points 6 um apart along its M9 strap, as a 16 um pad would (216 points for ``VDD``, 165 for
+``VSS``).
+
+The static drop budget is 3% of the supply in all, 2.2% for the top's grid and 0.8% inside a lane.
+
+.. list-table:: Static IR drop, worst point
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - budget
+     - ``VDD`` / ``VSS``
+     - run
+   * - top grid
+     - 2.2%
+     - 1.14% / 1.85%
+     - top's second whole run, each lane at the 43.4 mW of its own run
+   * - lane
+     - 0.8%
+     - 0.37% / 0.31%
+     - lane's passing run, fed at its M6 pins
+   * - sum
+     - 3%
+     - 1.51% / 2.16%
+     - the two worst points added, though they lie in different places
+
+The worst point of the top (13.0 mV on ``VSS``) lies in ``u_lane_7``. Both figures are estimates,
+because the register file macros draw what the lane's sign-off configuration states for them (see
+below).
+
+The power on the bench's workload run, at TT, is 369.4 mW, about 2.1 W/mm2. It is the average over
+that run (67 micro-ops, 352 load beats and 1,216 store beats in 1,777 cycles), not a figure at full
+load.
+
+.. list-table:: Power on the workload run, TT (top's second whole run)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - part
+     - mW
+     - note
+   * - eight lanes
+     - 347.0
+     - 43.37 mW each, from the lane's own run
+   * - top's own logic
+     - 22.4
+     - 6.7 mW of it in the clock network
+   * - block
+     - 369.4
+     -
+
+Each lane counts with the power of the lane's passing run, from the activity of the lane's own
+bench run, and not with the top's workload. Of the 43.37 mW, 32 mW is the 2.0 mW per macro that the
+lane's sign-off configuration states for the 16 register file macros, and 5.4 mW their Liberty
+figures. The kit has no power model of the macros, so the block's power and drop are estimates.
+Glitch power is left out, since the activity comes from a run without cell delays.
 
 Hand-off views
 --------------
 
 ``make handoff`` copies the views of both levels into ``build/handoff/``, with one folder for
-``sempach_vrf`` and one for ``vrf_lane``. It follows ``make signoff``, which builds both levels
-from RTL, and stops at once if the lane has no routed views yet, since the top would otherwise be
-laid out again on the early ones. Each Liberty view and SPEF is written in a session with that
-corner alone, from the functional constraints without the driving cell on the inputs, because the
-timing model would otherwise count that cell into every arc. The top is read from its routed DEF,
-with the lane's Liberty view of the same corner.
+``sempach_vrf`` and one for ``vrf_lane``. It stops at once if the lane has no routed views yet,
+since the top would otherwise be laid out again on the early ones. Each Liberty view and SPEF is
+written in a session with that corner alone, from the functional constraints without the driving
+cell on the inputs, because the timing model would otherwise count that cell into every arc. The
+top is read from its final DEF, with the lane's Liberty view of the same corner.
 
 .. list-table::
    :header-rows: 1
@@ -44,41 +377,104 @@ with the lane's Liberty view of the same corner.
 The kit has one set of extraction rules, so the three SPEF files of a level differ only in
 rounding. The top's netlist and SPEF stop at the eight lane instances. Flat timing or a netlist
 simulation of the block therefore reads the lane's netlist as well, and the lane's SPEF once for
-each instance.
+each instance. The SDC files take their port budgets from ``at_mean_arrival``, a procedure that
+comes with the sign-off command, so they can only be read where that is installed.
 
-Note that the Liberty views leave out the exceptions given with ``-to`` or ``-through`` (the false
-paths to ``scan_out`` and from the lanes' ``spine_rst_n`` to the outputs, and the maximum delays
-between ``clk`` and ``pclk``). Those paths are timed there as ordinary ones, which is pessimistic.
-The SDC files take their port budgets from ``at_mean_arrival``, a procedure that comes with the
-sign-off command, so they can only be read where that is installed.
+What the Liberty views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the top routes clean, ``make handoff`` ends with an error at the top, and only the lane's
-folder is complete. On the present route, extraction counts the shorts as 474 layout faults and
-keeps no parasitics, so the top's LEF, Liberty and SPEF cannot be made from it.
+* Exceptions given with ``-to`` or ``-through``: the false paths to ``scan_out``, the false paths
+  from the lanes' ``spine_rst_n`` to the outputs, and the maximum delays between ``clk`` and
+  ``pclk``. The views time those paths as ordinary ones, which is pessimistic. The lane's SS view,
+  for example, carries combinational arcs from ``spine_rst_n`` to twelve outputs: the four pipe
+  valids and readies, ``spine_done``, ``spine_ld_credit`` and ``spine_st_valid``.
+* Power. The lane's views have no power groups, and the top's are written the same way.
+* The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
+  views that passes a macro is an estimate, and the top's views inherit it.
 
-Placement and pins
-------------------
+The top's whole run timed the lanes through their Liberty views, not flat. Its slack figures
+(setup +27.4 ps at SS, hold +9.3 ps at FF) therefore rest on that abstract. Flat timing of both
+levels, on the same netlists and SPEF, meets every path.
 
-The block is taller than wide (about 2 to 1). The micro-op link, the load and store data, APB,
-the clocks, resets and scan ports are on the top edge. The FMA and ALU pipe ports of lanes 0, 2,
-4 and 6 are on the left edge and those of lanes 1, 3, 5 and 7 on the right, each at the height of
-its lane, so the pipes should sit against the long edges. The power team's process and thermal
-monitor occupies a 15 by 15 um keep-out in the spine between the second and third pairs, with no
-cells and no wiring below M6.
+.. list-table:: Worst port of each group: Liberty figure beside flat timing (placeholder)
+   :header-rows: 1
+   :widths: 22 18 15 15 15 15
 
-Clocks and resets
------------------
+   * - port group
+     - worst port
+     - Liberty, setup SS (ps)
+     - flat, setup SS (ps)
+     - Liberty, hold FF (ps)
+     - flat, hold FF (ps)
+   * - ``fma_*``, ``alu_*`` inputs
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``fma_*``, ``alu_*`` outputs
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``uop_*``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``ld_*``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``st_*``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - APB
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+   * - scan, ``test_mode``
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
 
-``clk`` enters at the top edge above the spine. The block's own tree balances the four pair taps
-to within 10 ps, so the chip's tree sees one clock pin. ``pclk`` is asynchronous to ``clk``.
-``rst_n`` and ``presetn`` are synchronized inside and may be driven asynchronously. Scan needs
-``scan_en`` and ``test_mode`` at 1 with both clocks at 10 ns, through 37 chains from ``scan_in`` to
-``scan_out``.
+The table is to be filled from the read-back of the hand-off views against flat timing. Until
+then no figure of the top's Liberty views has been compared with flat timing.
 
-Power
------
+What was run and what was not
+-----------------------------
 
-The block uses one supply pair (``VDD``, ``VSS``) on M8 and M9 straps. The chip must feed each rail
-at bump sites on the M9 straps every 50 um in each direction, since the static drop budget of 2.2%
-for the top grid assumes that pitch. The estimated power at full load is about 0.8 W, about
-5 W/mm2, of which the macros take about 0.45 W.
+Run on the final layouts:
+
+* the whole sign-off run of each level named above,
+* the own checks on the sign-off runs' netlists and SPEF: the scan shift through all 37 chains,
+  the four-state reset check of both levels, flat timing in both modes at SS and FF, the targets
+  that sign-off does not measure, and the lane budgets in all eight contexts (four rows over at SS,
+  see the Lane port budgets note, section "Figures of the final layouts"),
+* the pin and keep-out queries of this note, on the top's final DEF.
+
+Not run or not covered:
+
+* a top run with SIGNOFF PASS. The last one read a stale pending list, and its ``levels`` check
+  found the lane's earlier run of the same GDS instead of the passing one.
+* the die area goals of both levels, which were added to the limits after the last runs.
+* the comparison of the hand-off Liberty views with flat timing (table above).
+* power at full load. The workload run does not keep every pipe busy, and the lanes count with
+  their own run's average.
+* dynamic drop and electromigration. The drop analysis is static, with ideal supplies at the bump
+  points.
+* the monitor itself, which draws no power and has no cell in the analysis.
+* device-level LVS, since the kit has no LVS deck. Sign-off traced metal and vias to the cells'
+  pins. The top's DRC ran on 354 of the die's 1,770 windows, and the register file macros have
+  no layout.

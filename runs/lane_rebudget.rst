@@ -5,17 +5,21 @@ The lane was closed against its first budgets, which followed the top's port del
 (pipe ports 470 and -20 ps, spine ports 625 and 0 ps). The budget check (``make
 check-budgets-ss``, ``check-budgets-ff``) counts, for each of the eight lane instances and each
 port group, the time that the flat design spends outside the lane from the lane's mean register
-clock. On the routed top of ``ed72af6`` (not clean) it found 24 of 96 rows over their budget at SS
-and 9 of 48 at FF::
+clock. On the routed top of ``ed72af6`` with the lane of ``e421751``, on the netlists and parasitics
+of their whole sign-off runs, it found 24 of 96 rows over their budget at SS and 9 of 48 at FF::
 
     u_lane_2 pipe input max ss  537.3  budget 470  -67.3  fma_op_ready
     u_lane_3 spine input min ff  -24.6  budget 0  -24.6  spine_ld_data
 
+That top route was not clean. The router left 1,128 violations (record "First routed top"), and
+the routing check of its sign-off run counted 1,119 on the same DEF.
+
 Flat timing of the same data still met every path through a lane port, because the lane had
-slack of its own beside its budgets. The causes are in :doc:`../doc/budgets`: the top's reference
-register sits up to 45 ps from the mean, the output strip buffer takes 47 ps, and the top put
-about 70 ps of hold buffers on the pipe inputs because the lane took them no earlier than 20 ps
-before its mean. The spine's pair registers are clocked ahead of the lanes.
+slack of its own beside its budgets. The causes are in the Lane port budgets note, section "Flat
+timing behind the rebudget". The top's reference register sits up to 45 ps from the mean, the
+output strip buffer takes 47 ps, and the top put about 70 ps of hold buffers on the pipe inputs
+because the lane took them no earlier than 20 ps before its mean. The spine's pair registers are
+clocked ahead of the lanes.
 
 Change
 ------
@@ -53,5 +57,64 @@ synthesis to views):
      - +15.1, +6.3
      - no router marker, no DRC fault in the flow's check
 
-The lane's pins moved with the new placement (659 of 664 changed), so the top is built again on
-the new views. The budget check is run again on that top.
+The lane's pins moved with the new placement (659 of 664 changed), so the top was built again on
+the new views.
+
+On the final layouts
+--------------------
+
+The check was run again on the final layouts: the netlists and SPEF of the top's second whole
+sign-off run (``build/signoff/sempach_vrf``, layout of ``19085b6``) and of the lane's passing run
+(``build/signoff/vrf_lane``, layout of ``49bb080``), with the inputs of ``make check-own-routed``
+and the constraints of ``687e26d``. Its rows are the same as those of the own checks of
+``83ad388``::
+
+    u_lane_6  pipe  output    max  ss         534.7     525      -9.7  fma_op_b[41]  OVER
+    u_lane_7  pipe  output    max  ss         534.7     525      -9.7  fma_op_b[41]  OVER
+    FAIL lane budgets at ss: 4 of 96 rows over budget, 0 unread, worst margin -9.7 ps (u_lane_7 pipe output max)
+    PASS lane budgets at ff: 48 rows within budget, worst margin +7.0 ps (u_lane_7 spine output min)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure (ps)
+     - first budgets, top ``ed72af6``, lane ``e421751``
+     - new budgets, top ``19085b6``, lane ``49bb080``
+   * - rows over budget, SS
+     - 24 of 96
+     - 4 of 96
+   * - rows over budget, FF
+     - 9 of 48
+     - 0 of 48
+   * - worst margin, SS
+     - -67.3, ``u_lane_2`` pipe input max
+     - -9.7, ``u_lane_6`` and ``u_lane_7`` pipe output max
+   * - worst margin, FF
+     - -24.6, ``u_lane_3`` spine input min
+     - +7.0, ``u_lane_7`` spine output min
+   * - pipe input max, worst (budget)
+     - 537.3 (470)
+     - 494.6 (500)
+   * - pipe output max, worst (budget)
+     - 503.1 (470)
+     - 534.7 (525)
+   * - spine data input min at SS, worst (budget)
+     - -31.8 (0)
+     - -25.2 (-45)
+   * - spine output min at FF, worst (budget)
+     - 5.4 (0)
+     - 2.0 (-5)
+
+The pipe input maximum came down below 500 ps as the rebudget expected, and every minimum now has
+at least 2.4 ps of margin. The pipe output maximum grew in pairs 2 and 3, by about 50 ps in pair 2
+and by 70 to 84 ps in pair 3, and ``fma_op_b[41]`` is over in four contexts. Flat timing of the
+same data meets those paths with at least +310.4 ps of setup at SS. The rows are being closed in
+the top's context and stand in the pending list. The tables of every context and port group are
+in the Lane port budgets note, section "Figures of the final layouts".
+
+Not checked:
+
+* the cause of the growth on the pipe outputs, which lies in the top's context,
+* the shift mode, for which the check had no rule when it ran,
+* the top's hold buffer count on the pipe inputs, which was not read again.
