@@ -24,6 +24,12 @@ $reader $build/$file
 
 # PARASITICS
 load_extracted $views/${block}_$corner.spef $env(VIEWS_SDC)
+
+# The mean clock arrival at the registers, from which the port budgets count. The top holds its
+# nets to the lane's budgets with it.
+set channel [open $views/${block}_$corner.insertion w]
+puts $channel [format %.2f [mean_clock_arrival clk $corner]]
+close $channel
 utl::teeFileBegin $views/${block}_$corner.timing.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -73,7 +73,8 @@ TOP_SETTINGS_cts = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/groute.tcl
 TOP_SETTINGS_global_route = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/route.tcl
-TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/eco.tcl flow/$(TOP)/eco.tcl
+TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/eco.tcl flow/$(TOP)/eco.tcl \
+	$(foreach corner,slow fast,$(dir $(LANE_LEF))$(LANE)_$(corner).insertion) $(LANE_FUNC_SDC)
 TOP_SETTINGS_eco = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 
 $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
@@ -82,7 +83,7 @@ $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 TOP_PNR_ENV = BLOCK=$(TOP) BUILD_DIR=$(TOP_BUILD) PLATFORM=$(PLATFORM) DONT_USE='$(TOP_DONT_USE)' HOLD_CELLS='$(HOLD_CELLS)' \
-	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB_SS) LANE_LIB_FAST=$(LANE_LIB_FF)
+	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB_SS) LANE_LIB_FAST=$(LANE_LIB_FF) LANE_VIEWS_DIR=$(dir $(LANE_LEF))
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: SYNTH_LIBS += $(LANE_LIB_SS)
