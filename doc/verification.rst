@@ -58,7 +58,8 @@ in the unread function field.
 
 Every bench model offers its transfers while ``rst_n`` is low and withdraws them when the pin
 rises. In functional mode the core ignores them until the third edge anyway. In test mode the core
-leaves reset with the pin, and a stale offer would be taken on the first edge.
+leaves reset with the pin, and a stale offer would be taken on the first edge. The store sink
+raises ``st_ready`` in reset too, unless the run holds it low.
 
 Memory pipe models
 ~~~~~~~~~~~~~~~~~~
@@ -172,10 +173,12 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
      - a lone ALU, a lone FMA and a lone STORE from the banks, each at most 32 cycles from first to
        last element in every lane, the ALU and FMA with their first element at exactly E12 in
        every lane. Then an FMA and an ALU taken one cycle apart, both starting on the even bank,
-       in both orders and all four frame phases, each at 32 cycles. Last, an FMA, a STORE taken 2
+       in both orders and all four frame phases, each at 32 cycles. Then an FMA, a STORE taken 2
        or 10 cycles after it and an ALU taken 10 cycles after the STORE, all from the banks, in
-       all four frame phases, each at 32 cycles.
-     - R1, R11, slot owners
+       all four frame phases, each at 32 cycles. Last, eight pairs and triples of independent
+       FMA, ALU and STORE micro-ops taken 8, 9 or 1 cycles apart in all four frame phases, whose
+       spans are printed and not checked (see `Mutants`_).
+     - R1, R11, slot owners, spans at other offsets
    * - ``+test=random +seed=1 +operand_stall=30 +result_stall=20 +load_gap=20 +store_stall=20``
      - 60 random micro-ops over registers v1 to v10 (random units, lengths 0 to 511, sources and
        functions, a quarter of the ALU micro-ops with a random 16-bit function field), with pipe
@@ -204,7 +207,8 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
        of 72 elements on v1, whose results and beats come about one in three cycles, with an ALU
        of 256 elements reading v1 as both sources, taken after the writer's first result. The
        ALU starts on the banks and may read each group only once it is committed, the writer's
-       last group (4 of 20 elements per lane, 2 of 9) included.
+       last group (4 of 20 elements per lane, 2 of 9) included. A STORE of one element per lane
+       follows the ALU, so that no other count on the link matches the writer's.
      - R3, chained bank reads
    * - ``+test=vector_lengths``
      - LOAD, FMA, ALU and STOREs chained at ``vl`` 0, 1, 7, 9, 255 and 256, back to back and one
@@ -251,7 +255,8 @@ A run without ``+test`` goes through ``workload``, ``lone``, ``model_check``, ``
 ``vector_lengths``, ``chain_queue``, ``load_burst``, ``store_backpressure`` and both random runs
 in one run, with a core reset before each part and the stalls, gaps and latencies of the list
 above (the second random part reseeds the bench's generator with 2). The lane partition is signed
-off with this single run, and it takes 1.3 s in Verilator (25,900 cycles).
+off with this single run, and it takes 1.6 s in Verilator (29,455 cycles, in the lane's bench
+group of :doc:`../runs/lane_mutants`).
 
 The reset run has these parts. ``+reset=core`` or ``+reset=apb`` runs the first or the second
 alone, and sign-off always runs all of them.
@@ -280,6 +285,10 @@ alone, and sign-off always runs all of them.
   so ``CTRL`` reads 0 after the write and the read returns 1. One that ends with ``pslverr`` must
   return 0 and leave ``CTRL`` at 1. After a fall past the setup phase the access must end with
   ``pslverr``.
+- A core reset while beats of a STORE wait at the output. ``st_ready`` is held low from ten cycles
+  before the fall until twelve edges after the release, and ``st_valid`` must be 0 after each of
+  the edges R1 to R12 (:doc:`interface`, Reset). No beat of the cut STORE may be taken once
+  ``st_ready`` rises.
 - Test mode. With both resets low, ``test_mode`` rises and ``scan_in`` takes eight patterns while
   ``scan_en`` pulses in the high phase of ``clk``. Both pins are released together, and a LOAD
   offered from the release must be taken on the second edge. A chain runs in test mode. Then both
@@ -303,8 +312,10 @@ Results
 -------
 
 All twelve runs pass in Verilator and in the four-state simulator, with the same transfer counts
-in both. Together the runs simulate about 56,600 ``clk`` cycles and take 2.9 s in Verilator
-(``test=reset`` is the longest at 0.9 s) and 14 s in the four-state simulator, compile included.
+in both. Together the runs simulate about 60,100 ``clk`` cycles and take 3.6 to 5.5 s in
+Verilator, with ``test=reset`` the longest at 1.0 to 1.3 s, depending on the load of the machine,
+and 17 s in the four-state simulator, compile included (the top's bench groups of
+:doc:`../runs/lane_mutants` and a run by hand).
 ``+trace`` prints every micro-op as it is taken, and a wrong operand or store beat is reported with
 the register and instruction that last wrote the value seen.
 
@@ -318,7 +329,8 @@ the register and instruction that last wrote the value seen.
      - ``chain_cycles`` 32, ``read_latency_cycles`` 12, ``cycles`` 376 for the eight chains
    * - ``lone``
      - every lone instruction and every FMA and ALU pair at 32 cycles, read latency 12. Every
-       stream of the FMA, STORE and ALU trials at 32 cycles.
+       stream of the FMA, STORE and ALU trials at 32 cycles. The offset cases span up to 35
+       cycles, as listed under `Mutants`_.
    * - ``short_writer``
      - the ALU that starts after its writer's first result spans 64 and 60 cycles behind the
        160-element FMA and LOAD, and 40 and 44 behind the 72-element ones
@@ -392,12 +404,17 @@ repeated on it. None of the changes is in the repository.
        f79e003bb887dff1``, where the seen ``b`` is v1 as the LOAD before the writer left it. The
        72-element writers stop the run in the macro model, with word 5 read and written on one
        edge. ``test=reset`` fails too, on a read and write of one word in its random traffic.
+   * - ``vrf_store_stage``: ``output_valid`` without its reset (top mutant 29)
+     - ``test=reset`` fails on the STORE held across a core reset: ``st_valid 1 after edge R2 of
+       the core reset release, with no STORE``. Before that case the sink raised ``st_ready`` in
+       reset, which emptied the output register, and the mutant survived.
 
 Coverage
 --------
 
-Sign-off's coverage check over all twelve runs reaches 99.5% of the RTL's lines (775 of 779) and
-99.4% of its branches (353 of 355). What is left cannot be reached from the ports:
+Sign-off's coverage check over all twelve runs reaches 99.5% of the RTL's lines (783 of 787) and
+99.4% of its branches (361 of 363), in folder ``top_coverage`` of :doc:`../runs/lane_mutants`.
+What is left cannot be reached from the ports:
 
 - ``vrf_lane_seq``, the branch that queues a new read instruction in the cycle its port takes up
   the queued one (four lines and one branch). A port's third instruction issues only after the
@@ -428,23 +445,34 @@ catch here. The sequence catches them on spans, data and the watchdog.
    * - draw
      - workload alone
      - sequence
-     - last whole sign-off run
+     - whole sign-off run before the cases for 23 and 30
+     - present bench
      - bar
    * - all modules
      - 20 of 30
      - 26 of 30 (one more equivalent)
      - 25 of 30 (one more equivalent)
+     - 27 of 30 (one more equivalent)
      - 26
    * - control logic
      - 12 of 20
      - 20 of 20 (one more equivalent)
      - 20 of 20 (one more equivalent)
+     - 20 of 20 (one more equivalent)
      - 14
 
-The last whole sign-off run of the lane failed the bar with five survivors. Two are now caught by
+That whole sign-off run failed the bar with five survivors. Mutants 23 and 30 are now caught by
 new cases in ``lone`` and ``short_writer``. We ran the sign-off's own mutated lane netlist in the
 lane's single run, with mutant 23 and with mutant 30 switched on, and both failed as under
-`Seeing the checks fail`_, while the run passed with no mutant on. The other three change nothing
+`Seeing the checks fail`_, while the run passed with no mutant on.
+
+The present bench is that of commit ``f7f0754`` with the changes of :doc:`../runs/lane_mutants`.
+On it, ``signoff run signoff/vrf_lane.toml --only mutants -j 4`` (folder ``lane_mutants2`` of
+that record, 297 s, before the last change, which the lane's single run does not contain) catches
+27 of 30 over all modules (90%) and 20 of 20 in control logic (100%).
+The same check on the bench of ``f7f0754`` with only the offset cases added gave 26 of 30, as the
+lane's last whole sign-off run did, with mutant 17 surviving beside 11, 25 and 26. The STORE that
+now follows the late reader in ``short_writer`` catches 17. Mutants 11, 25 and 26 change nothing
 that the ports show:
 
 .. list-table::
@@ -457,7 +485,12 @@ that the ports show:
    * - 11
      - ``vrf_clock_gate`` of bank 1 row 0, read gate enable held at 1
      - not visible. The row's macros are clocked in every cycle, but their read enable still comes
-       from ``row_read_q`` and their output holds when it is 0, so only clock power changes.
+       from ``row_read_q`` and their output holds when it is 0, so only clock power changes. A
+       check that sees it must watch the macro pins, which the bench may not do, see below.
+   * - 17
+     - ``vrf_lane_seq``, the FMA port's element count for its chained readers read from the load
+       port's entry
+     - caught by ``test=short_writer``, see below
    * - 23
      - ``vrf_lane_arbiter``, no slot owner in any frame cycle
      - caught by ``test=lone``, see below
@@ -478,6 +511,26 @@ that the ports show:
        ``{1'b0, group} >= writer_groups``
      - caught by ``test=short_writer``, see below
 
+Mutant 17 gives a reader of the FMA port the load port's element count. While the load port is
+idle it loads the count of every micro-op on the link, so that count was the reader's own (32)
+in every earlier case, and the reader then only waited for the writer's last group, as it must
+anyway. In ``short_writer`` a STORE of one element per lane now follows the ALU that starts on the
+banks behind a paced FMA of 160 or 72 elements. Under the mutant the ALU reads the FMA's second
+group from the banks before it is written (``lane 0 alu_op: instruction 337 element 32 ... seen a
+is v1 as written by instruction 335``, the LOAD before the FMA). The RTL keeps the figures of that
+case (64, 60, 40 and 44 cycles).
+
+Mutant 11 holds one row's read clock gate open. :doc:`lane` (Macro clocks) and :doc:`specification`
+(Memories) state that a row's gate passes exactly the macro read edge that follows its request,
+so a macro is clocked only when it is accessed, but neither says what the gate does on the edge
+after a core reset cuts a read. The RTL passes that edge with the read enable already forced low,
+which ``test=reset`` shows three times. The ports do not show the macro clocks. A checker bound to
+the macro model caught a read gate held open, and gates held shut on the read and on the write
+side, but sign-off's design check refuses any bench that reaches inside the design, so the bench
+keeps to the ports. A check in the macro model itself caught mutant 11 in the four-state
+simulator. It is described with its results in :doc:`../runs/lane_mutants` and is not in the
+repository.
+
 Mutant 30 lets ALU ``b`` read the writer's last group early when the writer has an odd number of
 groups in the lane. A reader taken together with its writer stays on the bypass, and past the
 writer's length it reads only elements that the writer does not write, so the earlier runs saw the
@@ -494,14 +547,44 @@ applied cycle by cycle as in the depth sweep of :doc:`model_check`, give 32 for 
 the new case in all four frame phases, and 33 for the FMA with the slots shared. Applied to FMA,
 ALU and STORE pairs and triples at offsets of 2 to 20 cycles, the same rules reproduced every span
 that the RTL gives (1,320 cases), so the expected 32 rests on the specification. Other offsets
-give spans of up to 35 under the specification's own order, and the bench checks none of them.
+give spans of up to 35 under the specification's own order. ``test=lone`` now ends with eight such
+cases, pairs and triples of independent FMA, ALU and STORE micro-ops taken 8, 9 or 1 cycles apart,
+each in all four frame phases. The specification gives no bound for them, so the bench prints
+their spans and checks only data and completion. In the run of :doc:`../runs/lane_mutants` the
+RTL gave the spans below, the same in all 32 trials as the rules of :doc:`lane` applied cycle by
+cycle. Only the longest span over the four phases is given.
 
-The whole mutant check of the lane has not been run on the new bench. With mutants 23 and 30
-caught it would give 27 of 30.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-For the top level, ``signoff run signoff/sempach_vrf.toml --only mutants`` (643 s at 8 jobs), with
-its default draw, all twelve runs and the lanes-in-step check, catches 29 of 30 mutants over all
-modules (one more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14.
+   * - micro-ops and offsets (cycles)
+     - longest span, in the order taken
+   * - FMA, ALU +9
+     - 33, 33
+   * - ALU, FMA +9
+     - 34, 32
+   * - ALU, FMA +9, STORE +9
+     - 35, 32, 32
+   * - FMA, STORE +8, ALU +9
+     - 35, 35, 33
+   * - STORE, FMA +8, ALU +9
+     - 35, 35, 33
+   * - STORE, ALU +8, FMA +9
+     - 35, 34, 32
+   * - ALU, STORE +9, FMA +1
+     - 35, 32, 32
+   * - FMA, ALU +9, STORE +1
+     - 35, 32, 33
+
+For the top level, ``signoff run signoff/sempach_vrf.toml --only mutants -j 4``, with its default
+draw, all twelve runs and the lanes-in-step check, catches 29 of 30 mutants over all modules (one
+more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14 (folder
+``top_mutants3`` of :doc:`../runs/lane_mutants`, 767 s). The top's last whole sign-off run and the
+same check before the STORE held across a core reset was added to ``test=reset`` gave 28 of 30.
+Mutant 29 there, the store stage's ``output_valid`` without its reset, survived because the store
+sink raised ``st_ready`` in every reset and so emptied the output register.
+
 An earlier run, on the RTL of that time and on the bench before the checks on first-element
 timing, readers of queued writers, stale result port entries and rate after random traffic were
 added, gave 26 of 30 and 17 of 20 (without ``lone`` and ``model_check``, which then failed). Its
@@ -515,8 +598,6 @@ Both survivors change no output:
 - ``vrf_lane_seq``, ``queued_pointer_queued_q`` cleared on every take-up. It is read only while a
   queued instruction waits, and a take-up either moves that instruction up or finds none. The
   branch that loads it on a take-up is the unreachable one named under coverage.
-
-These figures predate the setup phase cuts.
 
 Not covered
 -----------
@@ -539,6 +620,6 @@ Not covered
   first-element edge of the cases with fixed rates, the FMA, STORE and ALU trials of ``lone``, and
   the lanes-in-step check.
 - Clock gating of the macros. A gate that passes every edge changes only power, which no run
-  measures against the specification.
+  measures against the specification, and the macro clocks cannot be seen from the ports.
 - B7 and B9 are checked on data and completion only. The issue cycle of B7's second FMA and the
   lanes' load buffer occupancy in B9 cannot be seen at the ports.

@@ -1127,6 +1127,53 @@ module sempach_vrf_tb;
     check_span(id, PORT_STORE, {"st_data ", when}, 32);
   endtask
 
+  // OFFSET CASES
+  localparam int NO_UNIT = -1;
+  localparam int OFFSET_CASES = 8;
+
+  int offset_units [OFFSET_CASES][3] = '{
+    '{UNIT_FMA, UNIT_ALU, NO_UNIT},
+    '{UNIT_ALU, UNIT_FMA, NO_UNIT},
+    '{UNIT_ALU, UNIT_FMA, UNIT_STORE},
+    '{UNIT_FMA, UNIT_STORE, UNIT_ALU},
+    '{UNIT_STORE, UNIT_FMA, UNIT_ALU},
+    '{UNIT_STORE, UNIT_ALU, UNIT_FMA},
+    '{UNIT_ALU, UNIT_STORE, UNIT_FMA},
+    '{UNIT_FMA, UNIT_ALU, UNIT_STORE}
+  };
+  int offset_gaps [OFFSET_CASES][2] = '{
+    '{9, 0}, '{9, 0}, '{9, 9}, '{8, 9}, '{8, 9}, '{8, 9}, '{9, 1}, '{9, 1}
+  };
+  int longest_offset_span = 0;
+
+  function automatic int issue_unit(int unit);
+    int id;
+    id = next_id();
+    case (unit)
+      UNIT_FMA: fma(20, 1, 2, 3, 256);
+      UNIT_ALU: alu(21, 4, 5, 256, ALU_SUB);
+      default: store(5, 256);
+    endcase
+    return id;
+  endfunction
+
+  function automatic int unit_port(int unit);
+    return (unit == UNIT_FMA) ? PORT_FMA_OP : (unit == UNIT_ALU) ? PORT_ALU_OP : PORT_STORE;
+  endfunction
+
+  function automatic string offset_name(int c);
+    string name;
+    name = "";
+    for (int i = 0; i < 3 && offset_units[c][i] != NO_UNIT; i++) begin
+      if (i > 0) begin
+        name = {name, $sformatf(" +%0d ", offset_gaps[c][i - 1])};
+      end
+      name = {name, (offset_units[c][i] == UNIT_FMA) ? "FMA" :
+                    (offset_units[c][i] == UNIT_ALU) ? "ALU" : "STORE"};
+    end
+    return name;
+  endfunction
+
   task automatic run_lone();
     preload(1, 5);
     check_lone(1, "from reset");
@@ -1201,6 +1248,43 @@ module sempach_vrf_tb;
                  max_span(store_id, PORT_STORE), max_span(alu_id, PORT_ALU_OP));
       end
     end
+
+    // Independent FMA, ALU and STORE at other offsets
+    // These are the offsets at which the arbitration order gives the longest spans. The
+    // specification gives no bound for them, so the spans are printed and not checked.
+    longest_offset_span = 0;
+    foreach (offset_units[c]) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        int ids [3];
+        int count;
+        string spans;
+        wait_phase(phase);
+        count = (offset_units[c][2] == NO_UNIT) ? 2 : 3;
+        ids[0] = issue_unit(offset_units[c][0]);
+        for (int i = 1; i < count; i++) begin
+          if (offset_gaps[c][i - 1] > 1) begin
+            wait_accepted(ids[i - 1]);
+            wait_cycles(offset_gaps[c][i - 1] - 2);
+          end
+          ids[i] = issue_unit(offset_units[c][i]);
+        end
+        wait_idle();
+        spans = "";
+        for (int i = 0; i < count; i++) begin
+          int seen;
+          if (i > 0 &&
+              accept_cycle[ids[i]] - accept_cycle[ids[i - 1]] != offset_gaps[c][i - 1]) begin
+            fail($sformatf("offset case %s: taken %0d cycles apart, bench out of step",
+                           offset_name(c), accept_cycle[ids[i]] - accept_cycle[ids[i - 1]]));
+          end
+          seen = max_span(ids[i], unit_port(offset_units[c][i]));
+          spans = {spans, $sformatf(" %0d", seen)};
+          longest_offset_span = (seen > longest_offset_span) ? seen : longest_offset_span;
+        end
+        $display("offset case %s phase %0d: spans%s", offset_name(c), phase, spans);
+      end
+    end
+    $display("offset cases: longest span %0d cycles", longest_offset_span);
   endtask
 
   task automatic run_random();
@@ -1273,7 +1357,8 @@ module sempach_vrf_tb;
     // The writer has produced when the reader arrives, so the reader starts on the banks and
     // takes each group only once it is committed. Results and load beats come about one in three
     // cycles, so the reader waits at every group up to the writer's last one (20 and 9 elements
-    // per lane, groups 4 and 2).
+    // per lane, groups 4 and 2). A STORE of one element per lane follows the reader, so that no
+    // other count on the link matches the writer's.
     foreach (late_lengths[i]) begin
       for (int writer = 0; writer < 2; writer++) begin
         int writer_id;
@@ -1290,6 +1375,7 @@ module sempach_vrf_tb;
         wait_first_transfer(writer_id, writer == 0 ? PORT_FMA_RES : PORT_LOAD);
         reader_id = next_id();
         alu(2, 1, 1, 256, ALU_ADD);
+        store(20, 8);
         while (!bench_idle()) begin
           fma_result_hold = 1'b1;
           wait_cycles(2);
@@ -1550,6 +1636,38 @@ module sempach_vrf_tb;
       end
     end
     reset_pipes();
+
+    // Store beats held across a core reset
+    // st_ready stays low from before the reset until well after the release, so beats of the cut
+    // STORE wait at the output. The reset drops them, and st_valid must stay 0 until a new STORE.
+    if (which != "apb") begin
+      int id;
+      id = next_id();
+      store(1, 256);
+      wait_first_transfer(id, PORT_STORE);
+      store_hold = 1'b1;
+      wait_cycles(10);
+      @(posedge clk);
+      #(0.4 * period_ns);
+      rst_n = 1'b0;
+      forget_core();
+      wait_cycles(5);
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b1;
+      for (int release_edge = 1; release_edge <= 12; release_edge++) begin
+        @(posedge clk);
+        #(0.1 * period_ns);
+        if (st_valid !== 1'b0) begin
+          fail($sformatf("st_valid %b after edge R%0d of the core reset release, with no STORE",
+                         st_valid, release_edge));
+        end
+      end
+      store_hold = 1'b0;
+      load(7, 256);
+      store(7, 256);
+      wait_idle();
+    end
 
     for (int trial = 0; trial < 3 && which != "core"; trial++) begin
       real assert_phase_apb [3] = '{1.3, 4.9, 8.1};

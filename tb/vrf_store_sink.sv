@@ -32,7 +32,7 @@ module vrf_store_sink (
       seeded = 1;
     end
     if (!rst_n) begin
-      st_ready <= 1'b1;
+      st_ready <= !hold;
     end else begin
       st_ready <= !hold && (draw() % 100) >= stall;
     end
