@@ -16,6 +16,7 @@ set classes {
   setup_repair "setup repair"
   design_rules "slew, load and length repair"
   hold_repair  "hold repair"
+  budget       "lane budget minima"
   macro        "macros and lanes"
   fill         "fill"
   decap        "decap"
@@ -33,6 +34,7 @@ set rules {
   {setup_repair {^remap[0-9]+$}                               TIMING {}}
   {design_rules {^(load_slew|max_cap|max_length|wire)[0-9]+$} TIMING {^(BUF|HB)}}
   {hold_repair  {^hold[0-9]+$}                                TIMING {^(BUF|HB)}}
+  {budget       {^budget_pad[0-9]+$}                          TIMING {^BUF}}
   {logic        {^_[0-9]+_$|[.$]}                             NONE   {}}
 }
 
