@@ -197,6 +197,38 @@ its own.
      - n/a
      - pass
      - 137,411 (79.5%)
+   * - ``closure_flow`` trial lane, ECO stage, fixed port buffers (``2e1593b`` with the ECO changes)
+     - ECO, views, GDS
+     - +11.0
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - 9,822 (61%)
+   * - ``closure_flow`` trial top, hold repair at its cause, lane budget cells (``3465fe9``)
+     - ECO, GDS
+     - +22.6
+     - 0
+     - +4.2
+     - n/a
+     - 0
+     - 137,849 (80%)
+   * - ``make signoff`` from a clean checkout (``3465fe9``), lane flow and whole sign-off
+     - SIGNOFF PASS, recorded
+     - +13.1 (flow +11.0)
+     - 0
+     - +5.1 (flow +6.1)
+     - n/a
+     - pass
+     - 9,706 (61.1%)
+   * - ``make signoff`` from a clean checkout (``3465fe9``), top flow and whole sign-off
+     - SIGNOFF PASS, recorded; own checks pass
+     - +23.2 (flow +22.6)
+     - 0
+     - +3.1 (flow +4.2)
+     - n/a
+     - pass
+     - 137,849 (79.7%)
 
 RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
 registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build
@@ -219,3 +251,8 @@ Notes:
   top edge's registers without clock gates and in fences, and the scan chains walked by clock gate.
 * ``lane_rebudget.rst``: the lane's port budgets set again from flat timing, and the lane rebuilt.
 * ``top_outline_route.rst``: the 40 um spine, the top-edge pins and the first clean route.
+* ``closure_flow.rst``: hold repair at its cause, fixed port buffers, the ECO stage of both levels
+  with one timing view of a routed database, the lane budgets' minima held by the top, and the
+  shift budgets.
+* ``lane_mutants.rst``: the lane's and the top's mutant checks on the present bench.
+* ``flat_timing_reports.rst``: excerpts of the flat timing reports that ``make handoff`` writes.

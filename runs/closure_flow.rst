@@ -193,8 +193,71 @@ that output with ``spine_rst_n`` as it does the pipe valids, and its own constra
 reset assertion of :doc:`../doc/lane` (Reset) cover all of them, but the top cut only the paths to
 its pipe ports. The top now cuts the same arcs as the lane.
 
+The clean run
+-------------
+
+``make signoff SIGNOFF_RECORD=--record`` from a clean checkout of ``3465fe9`` rebuilt both levels and
+gave SIGNOFF PASS at both (``runs/signoff_excerpts.rst``). Its layouts came out exactly as the
+trial layouts, whose flow ran on 4 threads against the run's 8. The flow's last figures and
+sign-off's agree within 2.1 ps, against the record's tolerance of 2% of the period (20.8 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - lane, ``f7f0754`` sign-off
+     - lane, ``3465fe9`` sign-off (flow)
+     - top, ``f7f0754`` sign-off
+     - top, ``3465fe9`` sign-off (flow)
+   * - setup at SS (ps)
+     - +18.0
+     - +13.1 (+11.0)
+     - +27.4
+     - +23.2 (+22.6)
+   * - hold at FF (ps)
+     - +6.1
+     - +5.1 (+6.1)
+     - +9.3
+     - +3.1 (+4.2)
+   * - placed cells without taps
+     - 30,918
+     - 28,367
+     - 44,522
+     - 42,353
+   * - lane budget rows over, SS and FF, both modes
+     - n/a
+     - n/a
+     - 4 of 288 (func only)
+     - 0 of 288
+   * - flat timing, worst setup and hold (ps)
+     - n/a
+     - n/a
+     - no negative slack
+     - +15.5, +3.0
+   * - tap spread at SS and FF on sign-off's extraction (ps)
+     - n/a
+     - n/a
+     - 6.5, 6.3
+     - 9.7, 9.9
+
+The slacks are lower than on ``f7f0754`` at both levels, and all positive. The old figures carried
+the doubled hold margin and the padding of ends that already met it, which the flow no longer
+adds, and the lane's setup now pays for port buffers that keep their size. The cells, the budget
+rows and flat timing are better. The router's own check of the routed top lists four markers, as
+on ``f7f0754``: the corner spacing and end-of-line keep-out of VDD rails on M2 at the lower edge of
+the monitor keep-out (y = 290.5 um), against the keep-out's routing blockage, which is no drawn
+shape. Sign-off's DRC, which reads the GDS, passes.
+
+The trunk balance picks the branch buffer sizes on the flow's extraction, where the taps came
+3.7 ps apart. Sign-off's extraction puts them 9.7 ps apart at SS and 9.9 ps at FF, within the
+10 ps limit but with no margin, and the lower pairs' taps come first. On ``f7f0754`` the two
+extractions gave 3.8 and 6.5 ps.
+
 What was not checked
 --------------------
 
-* The trial layouts were not signed off. Their figures come from the flow's own extraction.
+* The trial layouts were not signed off. Their figures come from the flow's own extraction, and
+  the clean run's layouts, which were, are the same.
 * The top's ECO stage holds the budgets' minima but not their maxima.
+* The tap spread on sign-off's extraction is not part of the trunk balance.
