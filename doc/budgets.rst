@@ -3,9 +3,9 @@ Lane port budgets
 
 The lane partition ``vrf_lane`` is hardened once and placed eight times, as four mirrored pairs
 along the spine. Lane ``2p`` sits in the left column, mirrored (``MY``), and lane ``2p+1`` in the
-right column as it is (``R0``). One constraint file, ``constraints/vrf_lane_func.sdc``, must hold
-in all eight places, so each port budget is set by the worst context and checked in every one of
-them with flat timing of both levels.
+right column as it is (``R0``). One constraint file a mode, ``constraints/vrf_lane_func.sdc`` and
+``constraints/vrf_lane_shift.sdc``, must hold in all eight places, so each port budget is set by
+the worst context and checked in every one of them with flat timing of both levels.
 
 A budget is the time that the rest of the chip spends outside a lane port, counted from the mean
 clock arrival at the lane's registers:
@@ -46,7 +46,7 @@ ports had 60% of the period outside.
      - 625
      - 0
 
-In ``shift`` every port has 4,000 ps on a 10 ns clock, then and now.
+In ``shift`` every port had 4,000 ps on a 10 ns clock (see Shift budgets).
 
 Flat timing behind the rebudget
 -------------------------------
@@ -511,7 +511,7 @@ With the rule's values (pipe input maximum 560 ps) the check passed on the same 
 (96 rows, worst margin +10.1 ps on the pipe input minimum of ``u_lane_3``) and at FF (48 rows,
 +10.4 ps on the spine output minimum of ``u_lane_1``). On that data the pipe input maximum of
 500 ps was over in the contexts whose inputs carried the top's hold buffers, so the check had to
-be run again on a top built with the new lane (see Figures of the final layouts).
+be run again on a top built with the new lane (see Figures of the signed-off run).
 In the constraint file the change reads:
 
 .. code-block:: tcl
@@ -542,35 +542,70 @@ budgets. Once the lane pads its own inputs to the new minimum, the top should ne
 The lane rebuilt on these budgets closed with +15.1 ps of setup and +6.3 ps of hold in the flow
 (run record "Lane rebudget from flat timing").
 
-Figures of the final layouts
-----------------------------
+Shift budgets
+-------------
 
-The check was run on the final layouts of both levels: the netlists and SPEF of the top's second
-whole sign-off run on the final layout (``build/signoff/sempach_vrf``, layout of commit
-``19085b6``) and of the lane's passing run (``build/signoff/vrf_lane``, layout of commit
-``49bb080``), with the constraints of commit ``687e26d``. The inputs are those of ``make
-check-own-routed``, and the rows match the own checks of commit ``83ad388`` on the same data::
+At RTL freeze the shift constraints (``constraints/vrf_lane_shift.sdc``) gave every lane port
+4,000 ps maximum and 0 minimum, the top's own external delays in ``shift``. That left the top no
+delay of its own between its pins and a lane, although the top's scan inputs pass up to 0.9 ns of
+hold chains before they reach a lane. It also asked more of the minimum than the functional
+budgets do, while the same registers launch and capture on the same edge in both modes. The check
+on the layouts of ``f7f0754`` found 45 of 96 shift rows over at SS and 12 of 48 at FF (run record
+"Flat timing reports and hand-off checks").
 
-    make check-budgets-ss check-budgets-ff OWN_PARASITICS=extracted \
-        OWN_LANE_NETLIST=build/signoff/vrf_lane/layout/final.v \
-        OWN_TOP_NETLIST=build/signoff/sempach_vrf/layout/final.v \
-        OWN_LANE_SPEF=build/signoff/vrf_lane/parasitics/SS.spef \
-        OWN_TOP_SPEF=build/signoff/sempach_vrf/parasitics/SS.spef
+The shift budgets were then set once:
 
-with ``LANE_SPEF_FF`` and ``TOP_SPEF_FF`` in the environment naming the runs' FF parasitics. It
-ended::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-    FAIL lane budgets at ss: 4 of 96 rows over budget, 0 unread, worst margin -9.7 ps (u_lane_7 pipe output max)
-    PASS lane budgets at ff: 48 rows within budget, worst margin +7.0 ps (u_lane_7 spine output min)
+   * - ports (``shift``)
+     - max (ps)
+     - min (ps)
+     - at freeze (max, min)
+   * - pipe inputs
+     - 5,000
+     - -50
+     - 4,000, 0
+   * - pipe outputs
+     - 5,000
+     - -20
+     - 4,000, 0
+   * - spine data inputs
+     - 5,000
+     - -45
+     - 4,000, 0
+   * - spine control inputs
+     - 5,000
+     - -30
+     - 4,000, 0
+   * - spine outputs
+     - 5,000
+     - -5
+     - 4,000, 0
+   * - scan inputs and outputs, ``test_mode``
+     - 5,000
+     - 0
+     - 4,000, 0
 
-The four rows over are the pipe output maximum of pairs 2 and 3 (``u_lane_4`` to ``u_lane_7``), all
-on ``fma_op_b[41]``, at up to 534.7 ps against 525 ps. They are being closed in the top's context,
-not by a second change of the lane's budgets. Flat timing of the same data (own checks of commit
-``83ad388``) meets every path through a lane port at both corners, ``fma_op_b`` of pairs 2 and 3
-with at least +310.4 ps of setup at SS, because the lane has slack inside where the budget is
-exceeded. The four rows stand in the pending list.
+The tester keeps its 4 ns outside the top, and the top keeps 1 ns of its own. Each minimum is that
+of the port's functional group. The functional budgets stay as rebudgeted above.
 
-.. list-table:: Clock of each context on the final layouts
+Figures of the signed-off run
+-----------------------------
+
+The check ran among the own checks of the signed-off run (``make signoff`` at commit ``3465fe9``),
+on the final netlists and SPEF of both levels' sign-off runs (``build/signoff/vrf_lane`` and
+``build/signoff/sempach_vrf``) with the constraints of the same commit, in both modes at SS and
+FF. The logs and reports are ``build/own_routed/budgets_{func,shift}-{ss,ff}.log`` and ``.rpt``.
+Every row passed::
+
+    PASS lane budgets at ss, mode func: 96 rows within budget, worst margin +7.0 ps (u_lane_6 pipe input max)
+    PASS lane budgets at ff, mode func: 48 rows within budget, worst margin +14.1 ps (u_lane_7 spine output min)
+    PASS lane budgets at ss, mode shift: 96 rows within budget, worst margin +17.0 ps (u_lane_6 spine output min)
+    PASS lane budgets at ff, mode shift: 48 rows within budget, worst margin +14.1 ps (u_lane_7 spine output min)
+
+.. list-table:: Clock of each context, signed-off run
    :header-rows: 1
    :widths: 20 40 40
 
@@ -578,266 +613,41 @@ exceeded. The four rows stand in the pending list.
      - lane clock pin, SS / FF (ps)
      - mean register, SS / FF (ps)
    * - ``u_lane_0``
-     - 329.9 / 214.2
-     - 571.4 / 358.1
+     - 328.6 / 214.6
+     - 573.8 / 360.6
    * - ``u_lane_1``
-     - 329.4 / 213.6
-     - 570.7 / 357.4
+     - 328.0 / 213.9
+     - 573.1 / 359.8
    * - ``u_lane_2``
-     - 331.2 / 215.6
-     - 572.6 / 359.6
+     - 327.3 / 213.7
+     - 572.4 / 359.6
    * - ``u_lane_3``
-     - 330.7 / 215.1
-     - 572.0 / 358.9
+     - 327.1 / 213.5
+     - 572.1 / 359.3
    * - ``u_lane_4``
-     - 325.2 / 209.8
-     - 566.6 / 353.7
+     - 320.3 / 206.5
+     - 565.5 / 352.5
    * - ``u_lane_5``
-     - 325.5 / 210.2
-     - 567.0 / 354.1
+     - 320.6 / 206.8
+     - 565.8 / 352.8
    * - ``u_lane_6``
-     - 330.3 / 212.1
-     - 574.2 / 356.5
+     - 319.1 / 205.0
+     - 563.8 / 350.7
    * - ``u_lane_7``
-     - 330.5 / 212.3
-     - 574.5 / 356.8
+     - 318.9 / 204.9
+     - 563.6 / 350.5
 
-The tables give the tightest port of each group in every context against the new budgets, with
-the margin in parentheses and a star where the row is over. Spine data inputs are
-``spine_uop_data`` and ``spine_ld_data``, spine control inputs ``spine_rst_n``,
-``spine_uop_valid``, ``spine_ld_valid`` and ``spine_st_credit``. ``scan_in`` is counted one period
-back, since the top gives it two cycles. ``scan_out`` has no timed path outside in ``func``.
+The shift runs give the same clock figures. Pairs 0 and 1 reach their registers 6 to 10 ps after
+pairs 2 and 3, and the two lanes of a pair agree within 0.8 ps.
 
-.. list-table:: Maximum outside at SS, figure (margin) in ps
+The tables give the worst context of each port group, read from the reports by port. Spine data
+inputs are ``spine_uop_data`` and ``spine_ld_data``, spine control inputs ``spine_rst_n``,
+``spine_uop_valid``, ``spine_ld_valid`` and ``spine_st_credit``. In ``func`` the figure of
+``scan_in`` is counted one period back, since the top gives it two cycles.
+
+.. list-table:: Worst context of each port group, ``func``
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
-
-   * - instance
-     - pipe in
-     - pipe out
-     - spine data in
-     - spine control in
-     - spine out
-     - scan in
-   * - ``u_lane_0``
-     - 489.7 (+10.3)
-     - 522.3 (+2.7)
-     - 236.5 (+63.5)
-     - 572.9 (+52.1)
-     - 230.1 (+394.9)
-     - -359.3 (+984.3)
-   * - ``u_lane_1``
-     - 490.5 (+9.5)
-     - 521.5 (+3.5)
-     - 253.6 (+46.4)
-     - 572.3 (+52.7)
-     - 198.5 (+426.5)
-     - -390.9 (+1015.9)
-   * - ``u_lane_2``
-     - 488.4 (+11.6)
-     - 512.8 (+12.2)
-     - 167.0 (+133.0)
-     - 422.8 (+202.2)
-     - 288.1 (+336.9)
-     - -126.0 (+751.0)
-   * - ``u_lane_3``
-     - 488.7 (+11.3)
-     - 496.8 (+28.2)
-     - 197.2 (+102.8)
-     - 422.6 (+202.4)
-     - 280.6 (+344.4)
-     - -259.1 (+884.1)
-   * - ``u_lane_4``
-     - 493.8 (+6.2)
-     - 526.9 (-1.9) \*
-     - 162.9 (+137.1)
-     - 495.3 (+129.7)
-     - 193.5 (+431.5)
-     - 181.3 (+443.7)
-   * - ``u_lane_5``
-     - 494.6 (+5.4)
-     - 527.0 (-2.0) \*
-     - 181.5 (+118.5)
-     - 522.0 (+103.0)
-     - 213.2 (+411.8)
-     - -34.3 (+659.3)
-   * - ``u_lane_6``
-     - 486.9 (+13.1)
-     - 534.7 (-9.7) \*
-     - 216.7 (+83.3)
-     - 540.0 (+85.0)
-     - 197.8 (+427.2)
-     - 344.8 (+280.2)
-   * - ``u_lane_7``
-     - 486.2 (+13.8)
-     - 534.7 (-9.7) \*
-     - 207.1 (+92.9)
-     - 539.1 (+85.9)
-     - 186.7 (+438.3)
-     - 65.0 (+560.0)
-   * - budget
-     - 500
-     - 525
-     - 300
-     - 625
-     - 625
-     - 625
-
-.. list-table:: Minimum outside at SS, figure (margin) in ps
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
-
-   * - instance
-     - pipe in
-     - pipe out
-     - spine data in
-     - spine control in
-     - spine out
-     - scan in
-   * - ``u_lane_0``
-     - -27.0 (+23.0)
-     - 55.9 (+75.9)
-     - 27.4 (+72.4)
-     - 42.0 (+72.0)
-     - 28.6 (+33.6)
-     - 53.3 (+53.3)
-   * - ``u_lane_1``
-     - -26.0 (+24.0)
-     - 55.2 (+75.2)
-     - 29.5 (+74.5)
-     - 42.4 (+72.4)
-     - 25.2 (+30.2)
-     - 56.6 (+56.6)
-   * - ``u_lane_2``
-     - -28.1 (+21.9)
-     - 68.1 (+88.1)
-     - -25.2 (+19.8)
-     - -9.1 (+20.9)
-     - 77.0 (+82.0)
-     - 277.9 (+277.9)
-   * - ``u_lane_3``
-     - -27.4 (+22.6)
-     - 82.2 (+102.2)
-     - -9.4 (+35.6)
-     - -8.5 (+21.5)
-     - 75.1 (+80.1)
-     - 222.0 (+222.0)
-   * - ``u_lane_4``
-     - -21.9 (+28.1)
-     - 41.7 (+61.7)
-     - -4.3 (+40.7)
-     - 11.3 (+41.3)
-     - 50.8 (+55.8)
-     - 437.5 (+437.5)
-   * - ``u_lane_5``
-     - -22.4 (+27.6)
-     - 42.1 (+62.1)
-     - -4.6 (+40.4)
-     - 10.4 (+40.4)
-     - 53.4 (+58.4)
-     - 289.3 (+289.3)
-   * - ``u_lane_6``
-     - -29.8 (+20.2)
-     - 49.4 (+69.4)
-     - 46.2 (+91.2)
-     - 75.0 (+105.0)
-     - 1.2 (+6.2)
-     - 699.3 (+699.3)
-   * - ``u_lane_7``
-     - -29.9 (+20.1)
-     - 49.7 (+69.7)
-     - 53.0 (+98.0)
-     - 74.6 (+104.6)
-     - -2.6 (+2.4)
-     - 476.7 (+476.7)
-   * - budget
-     - -50
-     - -20
-     - -45
-     - -30
-     - -5
-     - 0
-
-.. list-table:: Minimum outside at FF, figure (margin) in ps
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
-
-   * - instance
-     - pipe in
-     - pipe out
-     - spine data in
-     - spine control in
-     - spine out
-     - scan in
-   * - ``u_lane_0``
-     - -18.4 (+31.6)
-     - 27.3 (+47.3)
-     - 7.0 (+52.0)
-     - 11.9 (+41.9)
-     - 21.9 (+26.9)
-     - 23.0 (+23.0)
-   * - ``u_lane_1``
-     - -17.6 (+32.4)
-     - 26.6 (+46.6)
-     - 7.2 (+52.2)
-     - 12.3 (+42.3)
-     - 17.8 (+22.8)
-     - 27.9 (+27.9)
-   * - ``u_lane_2``
-     - -19.9 (+30.1)
-     - 28.8 (+48.8)
-     - -21.4 (+23.6)
-     - -14.5 (+15.5)
-     - 47.6 (+52.6)
-     - 145.3 (+145.3)
-   * - ``u_lane_3``
-     - -19.1 (+30.9)
-     - 28.1 (+48.1)
-     - -12.6 (+32.4)
-     - -13.8 (+16.2)
-     - 47.5 (+52.5)
-     - 116.8 (+116.8)
-   * - ``u_lane_4``
-     - -13.9 (+36.1)
-     - 28.7 (+48.7)
-     - -14.9 (+30.1)
-     - -9.2 (+20.8)
-     - 38.1 (+43.1)
-     - 227.6 (+227.6)
-   * - ``u_lane_5``
-     - -14.4 (+35.6)
-     - 29.1 (+49.1)
-     - -16.9 (+28.1)
-     - -10.2 (+19.8)
-     - 42.1 (+47.1)
-     - 150.9 (+150.9)
-   * - ``u_lane_6``
-     - -16.8 (+33.2)
-     - 47.0 (+67.0)
-     - 20.2 (+65.2)
-     - 32.6 (+62.6)
-     - 2.8 (+7.8)
-     - 367.1 (+367.1)
-   * - ``u_lane_7``
-     - -17.1 (+32.9)
-     - 38.4 (+58.4)
-     - 23.0 (+68.0)
-     - 32.1 (+62.1)
-     - 2.0 (+7.0)
-     - 258.0 (+258.0)
-   * - budget
-     - -50
-     - -20
-     - -45
-     - -30
-     - -5
-     - 0
-
-By port group, the worst context:
-
-.. list-table:: Worst context of each port group
-   :header-rows: 1
-   :widths: 22 10 24 14 12 12
+   :widths: 22 10 26 14 12 12
 
    * - port group
      - side, corner
@@ -847,135 +657,238 @@ By port group, the worst context:
      - margin (ps)
    * - pipe inputs
      - max, SS
-     - ``u_lane_5`` ``alu_res_data``
-     - 494.6
+     - ``u_lane_6`` ``alu_res_data[2]``
+     - 493.0
      - 500
-     - +5.4
+     - +7.0
    * - pipe inputs
      - min, SS
-     - ``u_lane_7`` ``alu_res_data``
-     - -29.9
+     - ``u_lane_0`` ``alu_res_data[30]``
+     - -26.1
      - -50
-     - +20.1
+     - +23.9
    * - pipe inputs
      - min, FF
-     - ``u_lane_2`` ``fma_res_data``
-     - -19.9
+     - ``u_lane_0`` ``alu_res_data[30]``
+     - -18.6
      - -50
-     - +30.1
+     - +31.4
    * - pipe outputs
      - max, SS
-     - ``u_lane_6`` and ``u_lane_7`` ``fma_op_b[41]``
-     - 534.7
+     - ``u_lane_4`` and ``u_lane_5`` ``fma_op_b``
+     - 481.2
      - 525
-     - -9.7 (4 over)
+     - +43.8
    * - pipe outputs
      - min, SS
-     - ``u_lane_4`` ``fma_op_c``
-     - 41.7
+     - ``u_lane_7`` ``alu_op_b[52]``
+     - 15.1
      - -20
-     - +61.7
+     - +35.1
    * - pipe outputs
      - min, FF
-     - ``u_lane_1`` ``alu_op_a``
-     - 26.6
+     - ``u_lane_7`` ``alu_op_b[52]``
+     - 5.7
      - -20
-     - +46.6
+     - +25.7
    * - spine data inputs
      - max, SS
-     - ``u_lane_1`` ``spine_uop_data``
-     - 253.6
+     - ``u_lane_1`` ``spine_uop_data[15]``
+     - 230.4
      - 300
-     - +46.4
+     - +69.6
    * - spine data inputs
      - min, SS
-     - ``u_lane_2`` ``spine_ld_data``
-     - -25.2
+     - ``u_lane_5`` ``spine_ld_data[0]``
+     - 11.0
      - -45
-     - +19.8
+     - +56.0
    * - spine data inputs
      - min, FF
-     - ``u_lane_2`` ``spine_ld_data``
-     - -21.4
+     - ``u_lane_5`` ``spine_ld_data``
+     - -0.3
      - -45
-     - +23.6
+     - +44.7
+   * - spine control inputs
+     - max, SS
+     - ``u_lane_0`` ``spine_rst_n``
+     - 550.9
+     - 625
+     - +74.1
+   * - spine control inputs
+     - min, SS
+     - ``u_lane_4`` ``spine_ld_valid``
+     - 26.1
+     - -30
+     - +56.1
+   * - spine control inputs
+     - min, FF
+     - ``u_lane_4`` ``spine_ld_valid``
+     - 8.4
+     - -30
+     - +38.4
+   * - spine outputs
+     - max, SS
+     - ``u_lane_1`` ``spine_st_data[33]``
+     - 121.3
+     - 625
+     - +503.7
+   * - spine outputs
+     - min, SS
+     - ``u_lane_6`` ``spine_st_data[35]``
+     - 12.0
+     - -5
+     - +17.0
+   * - spine outputs
+     - min, FF
+     - ``u_lane_6`` and ``u_lane_7`` ``spine_st_data``
+     - 9.1
+     - -5
+     - +14.1
+   * - scan inputs
+     - max, SS
+     - ``u_lane_6`` ``scan_in[0]``
+     - 58.9
+     - 625
+     - +566.1
+   * - scan inputs
+     - min, SS
+     - ``u_lane_0`` ``scan_in[1]``
+     - 61.3
+     - 0
+     - +61.3
+   * - scan inputs
+     - min, FF
+     - ``u_lane_0`` ``scan_in[1]``
+     - 28.6
+     - 0
+     - +28.6
+   * - scan outputs
+     - max and min
+     - no timed path outside
+     - cut
+     - 625, 0
+     - n/a
+
+.. list-table:: Worst context of each port group, ``shift``
+   :header-rows: 1
+   :widths: 22 10 26 14 12 12
+
+   * - port group
+     - side, corner
+     - worst instance, port
+     - figure (ps)
+     - budget (ps)
+     - margin (ps)
+   * - pipe inputs
+     - max, SS
+     - ``u_lane_6`` ``alu_res_data[2]``
+     - 4,073.0
+     - 5,000
+     - +927.0
+   * - pipe outputs
+     - max, SS
+     - ``u_lane_5`` ``fma_op_valid``
+     - 4,063.2
+     - 5,000
+     - +936.8
+   * - spine data inputs
+     - max, SS
+     - ``u_lane_1`` ``spine_uop_data[15]``
+     - 230.4
+     - 5,000
+     - +4,769.6
    * - spine control inputs
      - max, SS
      - ``u_lane_0`` ``spine_st_credit``
-     - 572.9
-     - 625
-     - +52.1
-   * - spine control inputs
-     - min, SS
-     - ``u_lane_2`` ``spine_ld_valid``
-     - -9.1
-     - -30
-     - +20.9
-   * - spine control inputs
-     - min, FF
-     - ``u_lane_2`` ``spine_ld_valid``
-     - -14.5
-     - -30
-     - +15.5
+     - 222.0
+     - 5,000
+     - +4,778.0
    * - spine outputs
      - max, SS
-     - ``u_lane_2`` ``spine_st_valid``
-     - 288.1
-     - 625
-     - +336.9
-   * - spine outputs
-     - min, SS
-     - ``u_lane_7`` ``spine_st_data``
-     - -2.6
-     - -5
-     - +2.4
-   * - spine outputs
-     - min, FF
-     - ``u_lane_7`` ``spine_st_data``
-     - 2.0
-     - -5
-     - +7.0
+     - ``u_lane_1`` ``spine_st_valid``
+     - 474.6
+     - 5,000
+     - +4,525.4
    * - scan inputs
      - max, SS
-     - ``u_lane_6`` ``scan_in``
-     - 344.8
-     - 625
-     - +280.2
-   * - scan inputs
+     - ``u_lane_6`` ``scan_in[0]``
+     - 4,680.5
+     - 5,000
+     - +319.5
+   * - scan outputs
+     - max, SS
+     - ``u_lane_6`` ``scan_out[3]``
+     - 4,657.8
+     - 5,000
+     - +342.2
+   * - scan outputs
      - min, SS
-     - ``u_lane_0`` ``scan_in``
-     - 53.3
+     - ``u_lane_1`` ``scan_out[2]``
+     - 105.2
      - 0
-     - +53.3
-   * - scan inputs
+     - +105.2
+   * - scan outputs
      - min, FF
-     - ``u_lane_0`` ``scan_in``
-     - 23.0
+     - ``u_lane_1`` ``scan_out[0]``
+     - 60.1
      - 0
-     - +23.0
+     - +60.1
 
-The pipe input maximum fell from 537.3 ps on the first data to 494.6 ps, as the rebudget expected
-of a top built on the rebuilt lane, and the spine data input maximum stays within its new 300 ps
-(253.6 ps in ``u_lane_1``). The tightest minimum is the spine outputs of pair 3 at SS (+2.4 ps in
-``u_lane_7``). The shift mode was not checked, because the check had no rule for it when this run
-was made.
+The minima of the other groups in ``shift`` are those of the ``func`` table. The same registers
+launch and capture, the budgets are the same, and the worst row of each group comes out equal.
+``spine_rst_n`` and ``test_mode`` are constant in ``shift``, so they have no timed figure there.
+
+Against the final layouts of ``f7f0754``, where the pipe output maximum of pairs 2 and 3 was
+4 rows over (534.7 ps on ``fma_op_b[41]``), the pipe outputs now leave 43.8 ps of margin. The
+top's pipe output buffers are ``BUFx4`` instead of delay cells, and the lane's port buffers keep
+their size (run record "Closure flow: hold repair, port buffers and one script a stage"). The
+tightest rows are now the pipe input maximum of pairs 2 and 3 (+7.0 to +9.5 ps) and the spine
+output minimum of pair 3 (+17.0 ps at SS, +14.1 ps at FF). The latter holds because the top's
+ECO stage holds its nets at the lane pins to the lane budgets' minima (``LANE BUDGETS`` in
+``flow/sempach_vrf/eco.tcl``). It computes the time outside each lane pin as this check does, from
+the lane's clock pin and the insertion written with the lane's views, and puts ``BUFx2`` cells
+next to the pin until both corners clear the minimum by 3 ps. On the signed-off top it put
+143 cells on 143 nets. The maxima are not held in the top's flow, and only this check sees them.
 
 Checking the budgets
 --------------------
 
-``make check-budgets-ss`` and ``make check-budgets-ff`` run ``scripts/budgets.tcl`` on the flat
-design, one corner a session, with the same inputs as the flat timing check (``OWN_LANE_NETLIST``,
-``OWN_TOP_NETLIST``, ``OWN_LANE_SPEF``, ``OWN_TOP_SPEF`` and ``OWN_PARASITICS=extracted`` for
-routed levels). The budgets are read from the lane's own constraint file (``OWN_LANE_SDC``, by
-default ``constraints/vrf_lane_func.sdc``), so a changed file is checked as it stands. The SS run
-reports the maximum and minimum, the FF run the minimum.
+``scripts/budgets.tcl`` runs on the flat design, one mode and corner a session, with the same
+inputs as the flat timing check (``OWN_LANE_NETLIST``, ``OWN_TOP_NETLIST``, ``OWN_LANE_SPEF``,
+``OWN_TOP_SPEF`` and ``OWN_PARASITICS=extracted`` for routed levels). There are four runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - target
+     - rows
+     - sides checked
+   * - ``check-budgets-func-ss`` (``check-budgets-ss``)
+     - 96
+     - maximum and minimum
+   * - ``check-budgets-func-ff`` (``check-budgets-ff``)
+     - 48
+     - minimum
+   * - ``check-budgets-shift-ss``
+     - 96
+     - maximum and minimum
+   * - ``check-budgets-shift-ff``
+     - 48
+     - minimum
+
+``make check-budgets`` runs all four, each even after another has failed, and ``make
+check-own-routed`` includes them. The budgets are read from the lane's own constraint file of the
+mode (``constraints/vrf_lane_func.sdc`` or ``constraints/vrf_lane_shift.sdc``), or from
+``OWN_LANE_SDC`` where it is given, so a changed file is checked as it stands.
 
 The check prints the lane clock pin and the mean register arrival of every instance, then one row
-for each instance, port group, direction and side with the figure, the budget, the margin and the
-tightest port, and the figures of every port in its report file. It ends with one ``PASS`` or
-``FAIL`` line and fails if any row is over budget, or if a group has no timed port. An output
-that is driven but meets no constrained path outside is shown as cut and does not fail (the scan
-outputs in ``func``).
+for each instance, port group, direction and side with the figure, the budget, the margin, the
+worst flat slack through the group and the tightest port, and the figures of every port in its
+report file. It ends with one ``PASS`` or ``FAIL`` line and fails if any row is over budget, or if
+a group has no timed port. An output that is driven but meets no constrained path outside is
+shown as cut and does not fail (the scan outputs in ``func``).
 
 An input is measured at the lane pin, where the timer gives the arrival at the output of the top
 cell that drives it, and the wire on into the lane is charged inside as in the lane's own timing.
@@ -1005,17 +918,20 @@ the overrun to within 8 ps:
      - 53.7
      - 60.9
 
-``make check-budgets-damage`` cuts the spine outputs' maximum from 625 ps to 100 ps in a copy of the
-constraints and must see the SS run fail on the spine output rows. On the data of the rebudget it
-failed with 32 rows over budget against the first budgets and 8 against the new ones, the eight
-spine output rows.
+``make check-budgets-damage`` cuts the spine outputs' maximum to 100 ps in a copy of the functional
+constraints (from 625 ps) and of the shift constraints (from 5,000 ps), and must see each SS run
+fail on the spine output rows. On the data of the rebudget the functional step failed with 32 rows
+over budget against the first budgets and 8 against the new ones, the eight spine output rows. On
+the signed-off run's netlists and parasitics the shift step failed with 8 rows over (worst
+-374.6 ps, ``u_lane_1`` spine output maximum).
 
 Not covered
 -----------
 
-* The shift mode is not checked here, since every port there has 4,000 ps on a 10 ns clock.
 * A cut output passes, so a top that loses an output delay by mistake is not caught here.
+* The top's flow holds the budget minima but not the maxima. A maximum that the top misses shows
+  only in this check.
 * The spine register distances and the hold buffer counts were read once from the routed top of
-  ``ed72af6`` and are not part of the check. They were not read again on the final layout.
+  ``ed72af6`` and are not part of the check. They were not read again.
 * The lanes' macros are timed with their typical-only model at SS and FF, so a budget figure
   whose path meets a macro is an estimate.

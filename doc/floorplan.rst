@@ -47,15 +47,14 @@ The plan's estimate was 25,000 cells of about 4,200 um2, and the 16 macros of 8.
 
 Sign-off holds the die area between 16,100 and 16,750 um2 as a goal of the lane's limits. The goal
 is the synthesized cells and macros (about 8,550 um2) at 53% of the core, with the core margin
-above, within 2% either way. The die is 122 x 134 = 16,348 um2. The lane's passing sign-off run
-came before the goal and recorded that area, so the goal has not yet been judged by a run.
+above, within 2% either way. The die is 122 x 134 = 16,348 um2, and the signed-off run (``make
+signoff`` at commit ``3465fe9``) passed the goal on both bounds.
 
 Starting utilization
 ~~~~~~~~~~~~~~~~~~~~
 
-The present lane (rebuilt on the new budgets at commit ``49bb080``, the layout that the lane's
-passing sign-off run judged) synthesized to 23,705 cells, 7,167 of them registers and 16 of them
-macros. The floorplan database holds the same cells at their LEF footprints, which in this kit
+The signed-off lane (commit ``3465fe9``) synthesized to 23,705 cells, 7,167 of them registers and
+16 of them macros, as the lane of ``49bb080`` did. The floorplan database holds the same cells at their LEF footprints, which in this kit
 are about 2% larger than the Liberty areas that synthesis counts. It also holds 15 more tie cells,
 because every macro gets its own for its mask pins, and 3,972 tap cells.
 
@@ -78,8 +77,9 @@ because every macro gets its own for its mask pins, and 3,972 tap cells.
 
 The floorplan check holds the last figure, every instance of the floorplan database over the core,
 to the specification's 53% within 3 points, so from 50% to 56% (see Floorplan checks). Without the
-tap cells the lane starts at 53.2%. The scan flops, the clock tree and repair bring the cells and
-macros to 9,905 um2 (61.6%) in the final layout.
+tap cells the lane starts at 53.2%. The scan flops, the clock tree and repair bring the cells,
+macros and taps to 9,822 um2 (61.1%) in the final layout. These figures were read from the
+signed-off run's ``build/vrf_lane/floorplan.odb``, ``synth.log`` and ``report.json``.
 
 Macros
 ------
@@ -202,7 +202,7 @@ M7 straps land on them.
 
 The M5 straps must cross the band as well as the macro rows. Without them the M1 and M2 rails of
 the band would have no path to the M6 pins. The lane's share of the static drop is 0.8%, and the
-lane's passing sign-off run reads 0.37% on VDD and 0.31% on VSS with the lane fed over its M6 pins.
+signed-off run reads 0.29% on VDD and 0.31% on VSS with the lane fed over its M6 pins.
 
 Taps are placed every 25 um along each row (``TAPCELL_ASAP7_75t_L``, also as end caps), so no
 cell is more than about 13 um from a tap against the limit of 30 um. The rows are cut around the
@@ -275,57 +275,53 @@ tree in placement.
 Results
 -------
 
-The lane routes with no marker of the router's check and no wiring fault, and timing is met at
-every stage after the clock tree. The figures after routing are from extracted parasitics. The
-table below is the lane of commit ``e421751`` on the first port budgets. The present lane, rebuilt
-on the new budgets at commit ``49bb080``, ended the flow at +15.1 ps of setup and +6.3 ps of hold
-(run record "Lane rebudget from flat timing"), and its passing sign-off run
-(``build/signoff/vrf_lane``) reads +18.0 ps of setup at SS and +6.1 ps of hold at FF.
+The stages run from ``flow/lib``, one script a stage, with the lane's settings in
+``flow/vrf_lane``. After the route an ECO stage (``flow/lib/eco.tcl`` with
+``flow/vrf_lane/eco.tcl``) loads the extracted wires at SS and FF, repairs setup to a 10 ps margin
+and hold to 6 ps over the 8 ps of uncertainty, and routes every changed net again. Its final DEF
+and netlist are what the GDS, the views and sign-off read. Every port keeps a fixed ``BUFx4`` of
+its own, which no repair resizes.
+
+The figures below are those of the signed-off run (``make signoff`` at commit ``3465fe9``), from
+the flow's reports in ``build/vrf_lane`` and from ``build/signoff/vrf_lane/report.json``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 40 20 20 20
 
    * - stage
      - setup SS (ps)
      - hold FF (ps)
-     - cells
      - area (um2)
-     - overflow
-     - DRC
    * - placed
-     - +3.7
-     - n/a
-     - 26,149
-     - 9,549 (59%)
-     - n/a
-     - n/a
+     - +12.8
+     - -4.3
+     - 9,564 (60%)
    * - clock tree
-     - +1.2
-     - +8.0
-     - 29,203
-     - 9,844 (61%)
-     - n/a
-     - n/a
+     - +10.2
+     - +5.3
+     - 9,812 (61%)
    * - global route
-     - +10.6
-     - +8.0
-     - 29,866
-     - 9,908 (62%)
-     - none
-     - n/a
-   * - detailed route
-     - +15.6
-     - +6.2
-     - 29,866
-     - 9,908 (62%)
-     - n/a
-     - 0
+     - +12.6
+     - +6.0
+     - 9,820 (61%)
+   * - ECO, extracted, before repair
+     - +11.1
+     - +4.1
+     - 9,820 (61%)
+   * - ECO, final
+     - +11.0
+     - +6.1
+     - 9,822 (61%)
+   * - sign-off
+     - +13.1
+     - +5.1
+     - 9,822 (61.1%)
 
-Cells exclude taps, fill and the 16 macros. Area counts cells and macros over the core. Hold is
-repaired to an 8 ps margin, setup to 5 ps at global route. Every port has a buffer of its own
-from placement on. Global routing leaves about three gcell edges one track over the 25% layer
-adjustment, all with free tracks.
+Area counts cells, macros and taps over the core. Hold is first repaired after the tree. The ECO
+stage put in 24 hold buffers and routed 48 nets again. The route ends with no marker of the
+router's check, and sign-off passes its routing, DRC and LVS checks. The final layout has 28,367
+placed cells without taps, fill and macros, and the static drop is 0.31% on VSS.
 
 Port budgets
 ------------
@@ -368,7 +364,8 @@ value.
      - 0
      - 625, 0
 
-In ``shift`` every port has 4,000 ps on a 10 ns clock.
+In ``shift`` every port has a maximum of 5,000 ps on the 10 ns clock and the minimum of its
+functional group.
 
 Scan
 ----

@@ -7,10 +7,12 @@ the top edge. Each lane turns its inner edge (spine pins) to the spine and its o
 pins) to the die's long edge. The spine holds the top's own logic, and the top strip holds the
 ports of the top edge with their input registers.
 
-The scripts are ``flow/sempach_vrf/floorplan.tcl`` (outline, lanes, keep-out, pins),
-``pdn.tcl`` (grid), ``clock.tcl`` (trunk), ``place.tcl`` (regions), ``cts.tcl`` (trees below the
-taps), ``groute.tcl``, ``route.tcl`` and ``eco.tcl``. They find the lanes by query, so no
-instance name is written into them.
+The stages run from ``flow/lib``, one script a stage, as for the lane: floorplan, grid,
+placement, clock tree, global route, route and an ECO stage on the extracted wires. The top's own
+files are in ``flow/sempach_vrf``: ``floorplan.tcl`` (outline, lanes, keep-out, pins),
+``trunk.tcl`` (clock trunk), ``pdn.tcl`` (grid), ``place.tcl`` (regions), ``clock.tcl`` (trees
+below the taps), ``scan.tcl`` and ``eco.tcl`` (trunk balance and lane budgets). They find the
+lanes by query, so no instance name is written into them.
 
 Outline
 -------
@@ -60,8 +62,8 @@ of the 12 um allowed, because the lanes exchange nothing with each other across 
 
 Sign-off holds the die area to at most 177,000 um2 as a goal of the top's limits. The goal is this
 build-up of four pairs, the spine, the channels and the edge strips at about 2 to 1, with about 2%
-to spare. The die is 294 x 590 = 173,460 um2. The last whole sign-off run of the top came before
-the goal and recorded that area, so the goal has not yet been judged by a run.
+to spare. The die is 294 x 590 = 173,460 um2, and the signed-off run (``make signoff`` at commit
+``3465fe9``) passed the goal.
 
 The first outline had a 30 um spine and a 24 um top strip (284 by 584 um). Every bus to pairs 1
 to 3 passes the spine beside pair 0, where pair 0's own registers and store buffer also stand, and
@@ -83,7 +85,9 @@ The spine is 40.048 um wide once the lanes are rounded (126.992 to 167.040 um). 
 may use the spine, the top strip, the side strips and the bottom strip. The rows that cross a
 channel are cut back to the side strips and the spine, so no cell can stand beside a lane between
 two pairs. The side strips hold one
-buffer for each pipe port, between the die edge and the lane pin that the port serves.
+buffer for each pipe port, between the die edge and the lane pin that the port serves. The buffers
+are fixed cells that no repair resizes: ``BUFx4`` on the outputs, the driver that the lane's
+budgets assume, and the delay cell ``HB1xp67`` on the inputs.
 
 Monitor keep-out
 ----------------
@@ -235,9 +239,10 @@ each gate and reach the gates early. With both kinds in one call the gated regis
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so the port budgets
 count from the mean arrival at the registers. Setup and hold are then repaired at SS and FF in one
-session, hold to 8 ps.
+session. Ahead of the route, hold is repaired only at ends that miss by more than 10 ps, because
+the estimates read the pipe outputs' hold up to 16 ps worse than extraction does.
 
-.. list-table:: Clock arrival after the tree (routed lane views)
+.. list-table:: Clock arrival after the tree, signed-off run (``build/sempach_vrf/cts.clock.rpt``)
    :header-rows: 1
    :widths: 40 20 20
 
@@ -245,20 +250,20 @@ session, hold to 8 ps.
      - SS (ps)
      - FF (ps)
    * - taps, four pairs
-     - 297.8 to 298.0
-     - 198.0 to 198.1
+     - 300.1 to 300.5
+     - 199.6 to 199.7
    * - tap skew (limit 10)
-     - 0.2
+     - 0.4
      - 0.1
    * - lane clock pins
-     - 346.2 to 352.9
-     - 229.8 to 232.2
+     - 350.6 to 352.9
+     - 232.2 to 234.0
    * - lane insertion delay (view)
-     - 253 to 285
-     - 150 to 164
+     - 261 to 293
+     - 154 to 168
    * - mean spine register arrival
-     - 539
-     - 341
+     - 566
+     - 356
 
 The stage writes these figures to ``build/sempach_vrf/cts.clock.rpt``, which must be read after
 every tree. The tree builder may delay the lane pins themselves, and it did so once for pairs 1
@@ -304,7 +309,8 @@ registers at twice the density, they made the store region the most crowded gcel
 
 The scan chains are walked one clock gate at a time (``flow/sempach_vrf/scan.tcl``, stitched by ``flow/scan/stitch.tcl``), because a
 chain that changes between gated and free branches at every flop needs a hold buffer at most
-changes. The hold buffers ``HB1xp67`` to ``HB4xp67`` are allowed at the top for the same repair.
+changes. The hold buffers ``HB1xp67`` to ``HB4xp67`` are allowed at the top for hold repair
+alone.
 
 Routing
 -------
@@ -315,18 +321,29 @@ in the spine beside pair 0 and in the top strip around the store and load region
 and store paths turn down the spine. The buses for pairs 2 and 3 pass the monitor without
 overflow.
 
-Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose
-hold slack is within 5 ps. ``SETUP_LIMIT`` widens the setup limit for a route whose misses lie in
-the RTL. After routing the rows are filled with decap and filler cells.
+Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose hold
+slack is within 15 ps (5 ps beyond the 10 ps that the repair there leaves to the ECO stage).
+``SETUP_LIMIT`` widens the setup limit for a route whose misses lie in the RTL. After routing the
+rows are filled with decap and filler cells.
 
 An ECO stage follows the route and writes the final DEF and netlist, from which the GDS, the views
-and sign-off are made. It extracts the routed wires, times both corners on them and repairs setup
-to a 2 ps margin and hold to an 8 ps margin. Hold repair keeps the setup margin and takes no setup
-slack that sign-off needs. Cells that kept their master and place are locked while the new and
-resized cells are legalized, and every net whose pins changed or moved is routed again on the
-route stage's layers. Extraction refuses a route with shorts, and the ECO stage then fails rather
-than repair on estimated wires. The make target fails on any signal wire on M1, M8 or M9 in the
-final DEF.
+and sign-off are made. It loads the extracted wires for SS and FF and then makes three changes:
+
+* The two branch buffers of the trunk are tried at the trunk's sizes, and the size that gives the
+  least spread of the four taps over both corners stays.
+* Every net at a lane pin that has a minimum in the lane's functional budgets is held to it
+  (``LANE BUDGETS`` in ``flow/sempach_vrf/eco.tcl``). The stage computes the time outside the lane
+  as the budget check does, from the lane's clock pin and the insertion that the lane's views
+  give, and puts ``BUFx2`` cells next to the pin until both corners clear the minimum by 3 ps. The
+  maxima are not held. Only the budget check sees them.
+* Setup is repaired to a 20 ps margin and hold to 4 ps over the 8 ps of uncertainty. The setup
+  margin covers flat timing, which counts the top's input delays from a mean that includes the
+  lanes' registers, about 14 ps later than the spine's. Hold repair keeps the setup margin.
+
+Cells that kept their master and place are locked while the new and resized cells are legalized, and
+every net whose pins changed or moved is routed again on the route stage's layers. Extraction
+refuses a route with shorts, and the ECO stage then fails rather than repair on estimated wires. The
+make target fails on any signal wire on M1, M8 or M9 in the final DEF.
 
 The GDS is merged by ``flow/sempach_vrf/gds.py`` in KLayout from the final DEF, the cells' GDS and
 the lane's GDS, with the platform's layer map. Only ``fakeregfile_128x64`` may be an empty cell.
@@ -340,3 +357,56 @@ and chain 36 takes the ``pclk`` flops. The second stage of every synchronizer fo
 stage directly, so no chain ends on a first stage and the first stage feeds nothing else. The
 reset synchronizers keep their flops with an asynchronous clear and are on no chain. Chains 0 to
 31 belong to the lanes and pass from the top edge straight to their lane.
+
+Results
+-------
+
+The figures are those of the signed-off run (``make signoff`` at commit ``3465fe9``), from the
+flow's reports in ``build/sempach_vrf`` and from ``build/signoff/sempach_vrf/report.json``. The
+flow and sign-off time the lanes through their Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - area (um2)
+   * - placed
+     - +32.6
+     - +29.6
+     - 137,053 (79%)
+   * - clock tree
+     - +31.7
+     - -8.8
+     - 137,282 (79%)
+   * - global route
+     - +10.0
+     - -9.0
+     - 137,833 (80%)
+   * - ECO, extracted, before repair
+     - -16.1
+     - -6.4
+     - 137,833 (80%)
+   * - ECO, final
+     - +22.6
+     - +4.2
+     - 137,849 (80%)
+   * - sign-off
+     - +23.2
+     - +3.1
+     - 137,849 (79.7%)
+
+Area counts the lanes, cells and taps over the core. The negative hold ahead of the route is
+left on purpose for the ECO stage (see Clock tree). On extracted wires before its repair, setup
+missed by 16.1 ps, and the stage closed it. The ECO stage found the taps 9.6 ps apart and left
+them 3.7 ps apart on the flow's own extraction, put 143 ``BUFx2`` cells on 143 nets for the lane
+budgets' minima, inserted 94 hold buffers and routed 494 nets again.
+
+The final layout has 42,353 placed cells without taps and fill, and sign-off passes its routing,
+DRC and LVS checks. The static drop of the top's grid is 1.85% on ``VSS`` with each lane at its
+own run's power. On sign-off's extraction the own checks read the taps 9.7 ps apart at SS and
+9.9 ps at FF (``build/own_routed/targets_ss.log``, ``targets_ff.log``), within the 10 ps limit
+but further apart than the flow's figure. Flat timing of both levels meets every path in both
+modes, and the lane budgets pass in all eight contexts (:doc:`budgets`).

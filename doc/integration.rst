@@ -5,16 +5,19 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe the block as it stands in its final databases: the top's final DEF, which the
-ECO stage wrote on the route with the balanced clock trunk (commit ``19085b6``), and the lane's
-final layout, rebuilt on the new port budgets (commit ``49bb080``). The sign-off figures come from
-the last whole run of each level:
+These notes describe the block as signed off. ``make signoff`` from a clean checkout of commit
+``3465fe9`` built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
+``sempach_vrf``, and every own check passed on the runs' netlists and parasitics. The figures
+below come from that run unless a row says otherwise:
 
-* the top's second whole run on the final layout (``build/signoff/sempach_vrf``). Every group but
-  ``levels`` passed its own items, DRC included, and five groups failed only on stale rows of the
-  pending list. ``levels`` stayed open, so the top is not yet signed off.
-* the lane's passing run (``build/signoff/vrf_lane``, SIGNOFF PASS, with the configuration of
-  ``91e4c80``).
+* the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
+  (``report.json`` of each),
+* the own checks in ``build/own_routed``,
+* the final databases in ``build/vrf_lane`` and ``build/sempach_vrf``,
+* ``make handoff`` on the same build, in ``build/handoff``.
+
+The release runs (``signoff run --release``) have not been made yet, so the block is not yet
+released.
 
 Outline
 -------
@@ -55,7 +58,8 @@ Outline
      - input and output registers of the top edge's ports
 
 The lanes take 130,784 um2, 75% of the die. The channels between pairs are about 6 um, with no
-cells beside the lanes.
+cells beside the lanes. The lane origins were read from the top's final DEF of the signed-off
+run.
 
 Pins
 ----
@@ -129,9 +133,10 @@ lane meet their 456 pins in one stretch of the long edge:
      - 41.424 to 104.144
 
 On the top edge the pins of one layer are at least 0.5 um apart, except the clock pin, which sits
-on its own M7 track 0.128 um from ``prdata[30]`` and 0.384 um from ``paddr[9]``. The pin figures
-above were read from the top's final DEF (commit ``19085b6``). A band of 1.5 um along the top edge
-has no rows and no M5 or M7 straps, so no supply shape reaches a pin.
+on its own M7 track 0.128 um from ``paddr[2]`` and 0.384 um from ``pwdata[0]``. The pin figures
+above were read from the top's final DEF of the signed-off run (``build/sempach_vrf/final.def``).
+A band of 1.5 um along the top edge has no rows and no M5 or M7 straps, so no supply shape reaches
+a pin.
 
 Clocks
 ------
@@ -141,7 +146,7 @@ one for each pair, and each tap drives the clock pins of its two lanes, so the c
 clock pin. ``pclk`` (100 MHz) is asynchronous to ``clk``. The paths between the two domains are
 held to 1 ns each way, without clock latency.
 
-.. list-table:: Clock figures on extracted wires
+.. list-table:: Clock figures on sign-off's extraction
    :header-rows: 1
    :widths: 50 25 25
 
@@ -149,20 +154,24 @@ held to 1 ns each way, without clock latency.
      - SS (ps)
      - FF (ps)
    * - tap arrivals, pairs 0 to 3
-     - 303.7, 305.3, 298.8, 300.0
-     - 198.2, 199.6, 193.3, 194.5
+     - 301.2, 300.8, 293.5, 291.6
+     - 197.6, 197.2, 189.6, 187.7
    * - tap spread (limit 10)
-     - 6.5
-     - 6.3
+     - 9.7
+     - 9.9
    * - mean insertion at the lanes' registers
-     - 615.3
-     - 382.8
+     - 612.8
+     - 381.5
    * - mean insertion at the spine's registers
-     - 584.8
-     - 361.8
+     - 600.5
+     - 372.6
 
-These are from the own checks (``make check-own-routed``, commit ``83ad388``) on the netlists and
-SPEF of the two sign-off runs above.
+These are from the own checks on the netlists and SPEF of the two sign-off runs
+(``build/own_routed/targets_ss.log`` and ``targets_ff.log``). The top's ECO stage balances the
+trunk's branch buffers on the flow's own extraction, where it left the taps 3.7 ps apart
+(``build/sempach_vrf/eco.log``). Sign-off's extraction puts the taps of pairs 2 and 3 between 7
+and 10 ps ahead of those of pairs 0 and 1, and the spread is within the limit by only 0.3 ps at SS
+and 0.1 ps at FF.
 
 Resets
 ------
@@ -194,6 +203,12 @@ synchronizer sits in a fence across the top of the spine, because its release mu
 readies and valids of the top edge within the cycle. Both pins are timed to the synchronizers'
 clears only (1 ns maximum delay, no hold check). With ``test_mode`` at 1 the pins bypass the
 synchronizers, so scan controls every reset. The four synchronizer flops are on no scan chain.
+
+Each lane forces its pipe and spine valids, readies, done bits and load credit low while
+``spine_rst_n`` is low, and the release comes on an edge at which the registers behind those ports
+already hold 0. Both levels therefore cut the paths from ``spine_rst_n`` through a lane to the
+pipe ports and to the spine registers behind ``spine_st_valid``, ``spine_ld_credit`` and
+``spine_done``. An assertion in the lane checks those registers at every release.
 
 Scan
 ----
@@ -229,8 +244,8 @@ inverted output, so a chain with an odd number of flops inverts.
 
 The lane chains pass from the top edge to their lane without a top flop. The longest chain takes
 2,288 shift cycles, 22.9 us at 10 ns. The lengths are those that the own scan check shifted
-through every chain of the sign-off runs' netlists (``build/own_routed/scan_top.log``, commit
-``83ad388``).
+through every chain of the sign-off runs' netlists (``build/own_routed/scan_top.log``, ``SCAN PASS:
+37 chains``).
 
 Monitor keep-out
 ----------------
@@ -239,9 +254,9 @@ The power team's process and thermal monitor takes 15 by 15 um of the spine, fro
 275.5) to (146.992, 290.5) um, centred on the channel between pairs 1 and 2. The block has routing
 blockages on M1 to M5 over that square and a placement blockage that reaches two rows further up
 and down (y from 274.96 to 291.04 um), because the cut rails would leave cells next to it with one
-supply. In the final DEF no cell overlaps the placement blockage, and no signal or supply shape on
-M1 to M5 lies inside the square. Signal wires on M6 and M7 and the straps of M7 to M9 pass over
-it.
+supply. In the final DEF of the signed-off run no cell overlaps the placement blockage, and no
+signal or supply shape on M1 to M5 lies inside the square. Signal wires on M6 and M7 and the straps
+of M7 to M9 pass over it.
 
 Power
 -----
@@ -300,25 +315,24 @@ The static drop budget is 3% of the supply in all, 2.2% for the top's grid and 0
    * - top grid
      - 2.2%
      - 1.14% / 1.85%
-     - top's second whole run, each lane at the 43.4 mW of its own run
+     - top's sign-off run, each lane at the 43.3 mW of its own run
    * - lane
      - 0.8%
-     - 0.37% / 0.31%
-     - lane's passing run, fed at its M6 pins
+     - 0.29% / 0.31%
+     - lane's sign-off run, fed at its M6 pins
    * - sum
      - 3%
-     - 1.51% / 2.16%
+     - 1.42% / 2.16%
      - the two worst points added, though they lie in different places
 
-The worst point of the top (13.0 mV on ``VSS``) lies in ``u_lane_7``. Both figures are estimates,
-because the register file macros draw what the lane's sign-off configuration states for them (see
-below).
+The worst point of the top (13.0 mV on ``VSS``) lies in ``u_lane_7``, and that of ``VDD`` (7.95 mV)
+in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
+lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 369.4 mW, about 2.1 W/mm2. It is the average over
-that run (67 micro-ops, 352 load beats and 1,216 store beats in 1,777 cycles), not a figure at full
-load.
+The power on the bench's workload run, at TT, is 369.3 mW, about 2.1 W/mm2. It is the average over
+that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
-.. list-table:: Power on the workload run, TT (top's second whole run)
+.. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -326,30 +340,32 @@ load.
      - mW
      - note
    * - eight lanes
-     - 347.0
-     - 43.37 mW each, from the lane's own run
+     - 346.2
+     - 43.27 mW each, from the lane's own run
    * - top's own logic
-     - 22.4
-     - 6.7 mW of it in the clock network
+     - 23.2
+     - 6.4 mW of it in the clock network
    * - block
-     - 369.4
+     - 369.3
      -
 
-Each lane counts with the power of the lane's passing run, from the activity of the lane's own
-bench run, and not with the top's workload. Of the 43.37 mW, 32 mW is the 2.0 mW per macro that the
-lane's sign-off configuration states for the 16 register file macros, and 5.4 mW their Liberty
-figures. The kit has no power model of the macros, so the block's power and drop are estimates.
-Glitch power is left out, since the activity comes from a run without cell delays.
+Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
+bench run, and not with the top's workload. Of the lane's 43.3 mW, 37.4 mW is in the 16 register
+file macros: 32 mW from the 2.0 mW per macro that the lane's sign-off configuration states, and
+5.4 mW from their Liberty figures. The kit has no power model of the macros, so the lane's and the
+block's power and drop are estimates. Glitch power is left out, since the activity comes from a
+run without cell delays.
 
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``, with one folder for
-``sempach_vrf`` and one for ``vrf_lane``. It stops at once if the lane has no routed views yet,
-since the top would otherwise be laid out again on the early ones. Each Liberty view and SPEF is
-written in a session with that corner alone, from the functional constraints without the driving
-cell on the inputs, because the timing model would otherwise count that cell into every arc. The
-top is read from its final DEF, with the lane's Liberty view of the same corner.
+``make handoff`` (``flow/handoff.mk``) writes the hand-off of both levels into ``build/handoff``,
+with one folder for ``sempach_vrf`` and one for ``vrf_lane``. It stops at once if the lane has no
+routed views yet, since the top would otherwise be laid out again on the early ones. Each Liberty
+view and SPEF is written in a session with that corner alone, from the functional constraints
+without the driving cell on the inputs, because the timing model would otherwise count that cell
+into every arc. The top is read from its final DEF, with the lane's Liberty view of the same
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -369,16 +385,78 @@ top is read from its final DEF, with the lane's Liberty view of the same corner.
    * - ``NAME_slow.spef``, ``NAME_typical.spef``, ``NAME_fast.spef``
      - the extracted parasitics of the level's own wires
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - the constraints of the functional and scan shift modes that the level was closed against
+     - the constraints of the functional and scan shift modes that the level was closed against,
+       with every port budget resolved
    * - ``vrf_lane.odb``
      - the lane's partition database in the router's format, for changes to the lane in this
-       flow. The lane's two SDC files beside it are its constraints.
+       flow
+
+Beside the two folders it writes the checks and reports below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``checks/LEVEL/MODE_committed.txt``, ``MODE_handoff.txt``
+     - worst and total slack and the slack at every port (setup at SS, hold at FF) with the
+       committed constraints and with the hand-off SDC read back, with the logs of both sessions
+   * - ``flat_timing/paths_MODE_CORNER.txt`` and ``.rpt``
+     - flat timing of the hand-off netlists and SPEF, the worst path through each port bus of
+       every lane, in both modes at SS and FF
+   * - ``flat_timing/ports_MODE_CORNER.txt`` and ``.rpt``
+     - the lane budgets by instance and port group on the same data
+   * - ``checks/views/model_CORNER.txt``, ``flat_CORNER.txt``
+     - the top's abstract and Liberty views read back in a one-cell wrapper, and flat timing of
+       the same ports, at SS and FF
+   * - ``liberty_vs_flat.rst``
+     - the worst port of each group, Liberty beside flat timing (table below)
 
 The kit has one set of extraction rules, so the three SPEF files of a level differ only in
 rounding. The top's netlist and SPEF stop at the eight lane instances. Flat timing or a netlist
 simulation of the block therefore reads the lane's netlist as well, and the lane's SPEF once for
-each instance. The SDC files take their port budgets from ``at_mean_arrival``, a procedure that
-comes with the sign-off command, so they can only be read where that is installed.
+each instance.
+
+The committed constraints take their port budgets from ``at_mean_arrival``, a procedure that comes
+with the sign-off command. The hand-off SDC files do not need it. The timer writes them on the
+routed level with each budget resolved against its reference register, and a fresh session reads
+them back and must give the same worst and total slack and the same slack at every port. On the
+signed-off build every file passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 15 20
+
+   * - level, mode
+     - setup SS (ps)
+     - hold FF (ps)
+     - ports compared
+     - port delays written
+   * - ``vrf_lane`` func
+     - +11.009
+     - +6.133
+     - 662
+     - 1,320
+   * - ``vrf_lane`` shift
+     - +4313.321
+     - +6.133
+     - 662
+     - 1,320
+   * - ``sempach_vrf`` func
+     - +18.889
+     - +3.195
+     - 4,935
+     - 9,862
+   * - ``sempach_vrf`` shift
+     - +304.689
+     - +3.195
+     - 4,935
+     - 9,858
+
+These slacks are those of the views' extraction, read from ``build/handoff/checks``. The written
+files name the SS buffer library for the port drivers, so a reader needs that library loaded at
+every corner.
 
 What the Liberty views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,95 +464,147 @@ What the Liberty views leave out
 * Exceptions given with ``-to`` or ``-through``: the false paths to ``scan_out``, the false paths
   from the lanes' ``spine_rst_n`` to the outputs, and the maximum delays between ``clk`` and
   ``pclk``. The views time those paths as ordinary ones, which is pessimistic. The lane's SS view,
-  for example, carries combinational arcs from ``spine_rst_n`` to twelve outputs: the four pipe
-  valids and readies, ``spine_done``, ``spine_ld_credit`` and ``spine_st_valid``.
+  for example, carries arcs from ``spine_rst_n`` to twelve outputs: the four pipe valids and
+  readies, ``spine_done``, ``spine_ld_credit`` and ``spine_st_valid``.
 * Power. The lane's views have no power groups, and the top's are written the same way.
 * The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
   views that passes a macro is an estimate, and the top's views inherit it.
+* The derates, on the top's clock-to-output arcs. Read back against flat timing, these arcs come
+  out 34 to 70 ps shorter at SS and 20 to 24 ps longer at FF, a ratio of about 1.05 and 0.95, so
+  the views appear to leave out the 5% derates of the constraints. Setup and hold at the inputs
+  agree with flat timing. Until the views are written with the derates, a clock-to-output
+  figure of the slow view should be taken 5% larger and one of the fast view 5% smaller.
 
-The top's whole run timed the lanes through their Liberty views, not flat. Its slack figures
-(setup +27.4 ps at SS, hold +9.3 ps at FF) therefore rest on that abstract. Flat timing of both
-levels, on the same netlists and SPEF, meets every path.
+The sign-off run of the top timed the lanes through their Liberty views, not flat. Its slack
+figures (setup +23.2 ps at SS, hold +3.1 ps at FF) therefore rest on that abstract. Flat timing of
+both levels on the same netlists and SPEF meets every path in both modes: setup +15.5 ps at SS and
+hold +3.0 ps at FF over the whole design, and through the lane ports at least +22.8 ps of setup
+(``alu_op_ready`` of ``u_lane_7``) and +23.7 ps of hold at FF (``fma_op_c`` of ``u_lane_7``)
+(``build/own_routed/flat_func.log``, ``flat_shift.log``).
 
-.. list-table:: Worst port of each group: Liberty figure beside flat timing (placeholder)
+The views were read back as the hand-off's own check (``build/handoff/liberty_vs_flat.rst``): the
+top's abstract as a macro in a one-cell wrapper, timed with its Liberty views from the clock edge
+at the block's ``clk`` pin, beside flat timing of the hand-off netlists and SPEF in the functional
+mode. The abstract reads back as 294 by 590 um with 4,935 signal pins, the same count as the
+Liberty views and the netlist. The table gives the worst port of each group by the Liberty view,
+and the last column the range of Liberty less flat over every port of the group. Figures marked
+as estimates rest on the lanes' Liberty views or on the register file's typical-only model. The
+only change in the working tree of that hand-off was the run record ``runs/signoff.csv``.
+
+.. list-table:: Worst port of each group: Liberty figure beside flat timing (ps)
    :header-rows: 1
-   :widths: 22 18 15 15 15 15
+   :widths: 20 20 18 14 12 16
 
    * - port group
+     - figure, corner
      - worst port
-     - Liberty, setup SS (ps)
-     - flat, setup SS (ps)
-     - Liberty, hold FF (ps)
-     - flat, hold FF (ps)
-   * - ``fma_*``, ``alu_*`` inputs
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-   * - ``fma_*``, ``alu_*`` outputs
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-   * - ``uop_*``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-   * - ``ld_*``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-   * - ``st_*``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-   * - APB
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
-   * - scan, ``test_mode``
-     - pending
-     - pending
-     - pending
-     - pending
-     - pending
+     - Liberty
+     - flat
+     - Liberty less flat
+   * - pipe inputs
+     - setup, SS
+     - ``alu_op_ready[7]``
+     - -29.4 (estimate)
+     - -29.3
+     - -0.1 to +0.0
+   * - pipe inputs
+     - hold, FF
+     - ``alu_res_data[33]``
+     - 268.2 (estimate)
+     - 268.2
+     - -0.1 to +0.1
+   * - pipe outputs
+     - clock to output, max, SS
+     - ``alu_res_ready[0]``
+     - 1427.4 (estimate)
+     - 1497.4
+     - -70.0 to -34.6
+   * - pipe outputs
+     - clock to output, min, FF
+     - ``fma_op_c[500]``
+     - 407.2 (estimate)
+     - 386.9
+     - +20.2 to +24.1
+   * - micro-op inputs
+     - setup, SS
+     - ``uop_valid``
+     - -118.4
+     - -118.4
+     - -0.1 to +4.3
+   * - micro-op inputs
+     - hold, FF
+     - ``uop_data[41]``
+     - 280.0
+     - 280.0
+     - -4.8 to +0.0
+   * - micro-op output
+     - clock to output, max, SS
+     - ``uop_ready``
+     - 876.6
+     - 919.1
+     - -42.5
+   * - micro-op output
+     - clock to output, min, FF
+     - ``uop_ready``
+     - 458.3
+     - 435.5
+     - +22.8
+   * - load and store inputs
+     - setup, SS
+     - ``st_ready``
+     - -166.7
+     - -166.7
+     - -0.1 to +0.0
+   * - load and store inputs
+     - hold, FF
+     - ``ld_data[412]``
+     - 288.4
+     - 288.4
+     - -0.1 to +0.0
+   * - load and store outputs
+     - clock to output, max, SS
+     - ``ld_ready``
+     - 825.8
+     - 866.2
+     - -40.4 to -33.9
+   * - load and store outputs
+     - clock to output, min, FF
+     - ``st_data[428]``
+     - 400.4
+     - 380.5
+     - +19.9 to +21.9
 
-The table is to be filled from the read-back of the hand-off views against flat timing. Until
-then no figure of the top's Liberty views has been compared with flat timing.
+A setup figure is the time by which an input must arrive ahead of the clock edge at the ``clk`` pin
+(a negative figure allows it after the edge), and a hold figure the time for which it must be held
+after that edge. The APB, scan and reset ports are not in the comparison, since their crossings,
+multicycles and bounds need constraints of their own.
 
 What was run and what was not
 -----------------------------
 
-Run on the final layouts:
+Run on the signed-off build (``make signoff`` at commit ``3465fe9``):
 
-* the whole sign-off run of each level named above,
+* the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
 * the own checks on the sign-off runs' netlists and SPEF: the scan shift through all 37 chains,
   the four-state reset check of both levels, flat timing in both modes at SS and FF, the targets
-  that sign-off does not measure, and the lane budgets in all eight contexts (four rows over at SS,
-  see the Lane port budgets note, section "Figures of the final layouts"),
+  that sign-off does not measure, and the lane budgets in all eight contexts in both modes at SS
+  and FF, every row within budget (see the Lane port budgets note, section "Figures of the
+  signed-off run"),
+* ``make handoff``, which ended with status 0: the views, the hand-off SDC and its read-back, flat
+  timing and budgets on the hand-off data, and the views read back (table above),
 * the pin and keep-out queries of this note, on the top's final DEF.
 
 Not run or not covered:
 
-* a top run with SIGNOFF PASS. The last one read a stale pending list, and its ``levels`` check
-  found the lane's earlier run of the same GDS instead of the passing one.
-* the die area goals of both levels, which were added to the limits after the last runs.
-* the comparison of the hand-off Liberty views with flat timing (table above).
+* the release runs (``signoff run --release``) of both levels.
+* ``make check-handoff-sdc-damage``, the test of the SDC read-back check, on this build.
+* the derates of the top's clock-to-output arcs, which the Liberty views appear to leave out
+  (see What the Liberty views leave out).
 * power at full load. The workload run does not keep every pipe busy, and the lanes count with
   their own run's average.
 * dynamic drop and electromigration. The drop analysis is static, with ideal supplies at the bump
   points.
 * the monitor itself, which draws no power and has no cell in the analysis.
 * device-level LVS, since the kit has no LVS deck. Sign-off traced metal and vias to the cells'
-  pins. The top's DRC ran on 354 of the die's 1,770 windows, and the register file macros have
-  no layout.
+  pins. The top's DRC ran on 354 of the die's 1,770 windows and the lane's on 37 of 182, and the
+  register file macros have no layout.

@@ -63,58 +63,82 @@ the new views.
 On the final layouts
 --------------------
 
-The check was run again on the final layouts: the netlists and SPEF of the top's second whole
-sign-off run (``build/signoff/sempach_vrf``, layout of ``19085b6``) and of the lane's passing run
-(``build/signoff/vrf_lane``, layout of ``49bb080``), with the inputs of ``make check-own-routed``
-and the constraints of ``687e26d``. Its rows are the same as those of the own checks of
-``83ad388``::
+The check was first run on the final layouts as they stood at commit ``f7f0754``: the netlists
+and SPEF of the top's second whole sign-off run (``build/signoff/sempach_vrf``, layout of
+``19085b6``) and of the lane's passing run (``build/signoff/vrf_lane``, layout of ``49bb080``),
+with the constraints of ``687e26d``. It found the pipe output maximum of pairs 2 and 3 over::
 
     u_lane_6  pipe  output    max  ss         534.7     525      -9.7  fma_op_b[41]  OVER
     u_lane_7  pipe  output    max  ss         534.7     525      -9.7  fma_op_b[41]  OVER
     FAIL lane budgets at ss: 4 of 96 rows over budget, 0 unread, worst margin -9.7 ps (u_lane_7 pipe output max)
     PASS lane budgets at ff: 48 rows within budget, worst margin +7.0 ps (u_lane_7 spine output min)
 
+The rows were closed in the top's context and not by a second change of the lane's budgets. The
+top's pipe output buffers became ``BUFx4``, the lane's port buffers became fixed cells, and the
+top's ECO stage now holds its nets at the lane pins to the budgets' minima (run record "Closure
+flow: hold repair, port buffers and one script a stage"). The shift budgets were set at the same
+time (Lane port budgets note, section "Shift budgets").
+
+The signed-off run (``make signoff`` at commit ``3465fe9``) ran the check in both modes at SS and
+FF on the final netlists and SPEF of its two sign-off runs, and every row passed
+(``build/own_routed/budgets_*.log``)::
+
+    PASS lane budgets at ss, mode func: 96 rows within budget, worst margin +7.0 ps (u_lane_6 pipe input max)
+    PASS lane budgets at ff, mode func: 48 rows within budget, worst margin +14.1 ps (u_lane_7 spine output min)
+    PASS lane budgets at ss, mode shift: 96 rows within budget, worst margin +17.0 ps (u_lane_6 spine output min)
+    PASS lane budgets at ff, mode shift: 48 rows within budget, worst margin +14.1 ps (u_lane_7 spine output min)
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * - figure (ps)
      - first budgets, top ``ed72af6``, lane ``e421751``
-     - new budgets, top ``19085b6``, lane ``49bb080``
-   * - rows over budget, SS
+     - new budgets, layouts of ``f7f0754``
+     - new budgets, signed-off run, ``3465fe9``
+   * - rows over budget, ``func`` SS
      - 24 of 96
      - 4 of 96
-   * - rows over budget, FF
+     - 0 of 96
+   * - rows over budget, ``func`` FF
      - 9 of 48
      - 0 of 48
-   * - worst margin, SS
+     - 0 of 48
+   * - rows over budget, ``shift`` SS and FF
+     - not checked
+     - not checked
+     - 0 of 144
+   * - worst margin, ``func`` SS
      - -67.3, ``u_lane_2`` pipe input max
      - -9.7, ``u_lane_6`` and ``u_lane_7`` pipe output max
-   * - worst margin, FF
+     - +7.0, ``u_lane_6`` pipe input max
+   * - worst margin, ``func`` FF
      - -24.6, ``u_lane_3`` spine input min
      - +7.0, ``u_lane_7`` spine output min
+     - +14.1, ``u_lane_6`` and ``u_lane_7`` spine output min
    * - pipe input max, worst (budget)
      - 537.3 (470)
      - 494.6 (500)
+     - 493.0 (500)
    * - pipe output max, worst (budget)
      - 503.1 (470)
      - 534.7 (525)
+     - 481.2 (525)
    * - spine data input min at SS, worst (budget)
      - -31.8 (0)
      - -25.2 (-45)
+     - 11.0 (-45)
    * - spine output min at FF, worst (budget)
      - 5.4 (0)
      - 2.0 (-5)
+     - 9.1 (-5)
 
-The pipe input maximum came down below 500 ps as the rebudget expected, and every minimum now has
-at least 2.4 ps of margin. The pipe output maximum grew in pairs 2 and 3, by about 50 ps in pair 2
-and by 70 to 84 ps in pair 3, and ``fma_op_b[41]`` is over in four contexts. Flat timing of the
-same data meets those paths with at least +310.4 ps of setup at SS. The rows are being closed in
-the top's context and stand in the pending list. The tables of every context and port group are
-in the Lane port budgets note, section "Figures of the final layouts".
+The pipe input maximum stays below 500 ps, as the rebudget expected, and it is now the tightest row
+(+7.0 ps in ``u_lane_6``). The worst pipe output maximum fell from 534.7 to 481.2 ps with the top's
+new output buffers. The tables of every port group in both modes are in the Lane port budgets note,
+section "Figures of the signed-off run".
 
 Not checked:
 
-* the cause of the growth on the pipe outputs, which lies in the top's context,
-* the shift mode, for which the check had no rule when it ran,
-* the top's hold buffer count on the pipe inputs, which was not read again.
+* the top's hold buffer count on the pipe inputs, which was not read again,
+* the damage test of the budget check on the signed-off data.

@@ -192,7 +192,7 @@ check-budgets-damage: $(OWN_LANE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_LANE_SPEF) $(
 	sed 's/-max 625 \$$spine_outputs/-max 100 $$spine_outputs/' constraints/$(LANE)_func.sdc > $(DAMAGE_BUILD)/tight_budget.sdc
 	grep -q -e '-max 100 [$$]spine_outputs' $(DAMAGE_BUILD)/tight_budget.sdc
 	@$(call must_fail,check-budgets-func-ss OWN_BUILD=$(DAMAGE_BUILD)/tight_budget OWN_LANE_SDC=$(DAMAGE_BUILD)/tight_budget.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_budget.log,^u_lane_[0-7] +spine +output +max +ss +func .*OVER)
-	sed 's/-max 4000 \$$other_outputs/-max 100 $$other_outputs/' constraints/$(LANE)_shift.sdc > $(DAMAGE_BUILD)/tight_shift_budget.sdc
-	grep -q -e '-max 100 [$$]other_outputs' $(DAMAGE_BUILD)/tight_shift_budget.sdc
+	sed 's/-max 5000 \$$spine_outputs/-max 100 $$spine_outputs/' constraints/$(LANE)_shift.sdc > $(DAMAGE_BUILD)/tight_shift_budget.sdc
+	grep -q -e '-max 100 [$$]spine_outputs' $(DAMAGE_BUILD)/tight_shift_budget.sdc
 	@$(call must_fail,check-budgets-shift-ss OWN_BUILD=$(DAMAGE_BUILD)/tight_shift_budget OWN_LANE_SDC=$(DAMAGE_BUILD)/tight_shift_budget.sdc OWN_LANE_SPEF=$(abspath $(OWN_LANE_SPEF)) OWN_TOP_SPEF=$(abspath $(OWN_TOP_SPEF)),$(DAMAGE_BUILD)/tight_shift_budget.log,^u_lane_[0-7] +spine +output +max +ss +shift .*OVER)
 	@echo "the budget check failed on its damaged budgets"
