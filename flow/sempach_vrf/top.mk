@@ -148,21 +148,21 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.gds flow/$(TO
 # PICTURE
 # The picture is drawn from the DEF, since the drawing tool cannot read the router's database.
 OPENROAD ?= openroad
-$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/$(TOP)/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/placed.def PNG=$@ \
-		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/lib/picture.tcl
+	env QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(LANE_LEF) OUTLINE_BLOCKAGES=1 RESOLUTION=0.2 PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/placed.def PNG=$@ \
+		$(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/layout.png: $(TOP_BUILD)/final.odb flow/$(TOP)/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
-		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl
+	env QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(LANE_LEF) OUTLINE_BLOCKAGES=1 RESOLUTION=0.2 PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
+		$(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
 
 # The README's picture and a larger one, drawn and scaled as the lane's are (PICTURE_DIR and
 # scale_picture in the Makefile).
-$(PICTURE_DIR)/$(TOP).png: flow/$(TOP)/picture.tcl FORCE
+$(PICTURE_DIR)/$(TOP).png: flow/lib/picture.tcl FORCE
 	@mkdir -p $(@D)
 	test -s $(TOP_BUILD)/final.def
-	env QT_QPA_PLATFORM=offscreen LANE_LEF=$(LANE_LEF) PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ RESOLUTION=0.1 NAMES=0 \
-		$(OPENROAD) -no_splash -exit flow/$(TOP)/picture.tcl > $(PICTURE_DIR)/$(TOP).log 2>&1
+	env QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(LANE_LEF) OUTLINE_BLOCKAGES=1 PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ RESOLUTION=0.1 NAMES=0 \
+		$(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(PICTURE_DIR)/$(TOP).log 2>&1
 
 doc/images/sempach_vrf.png: $(PICTURE_DIR)/$(TOP).png
 	$(call scale_picture,$<,10,$@,top-doc-picture)
