@@ -229,6 +229,14 @@ its own.
      - n/a
      - pass
      - 137,849 (79.7%)
+   * - lane release run on the same build (``signoff run --release``, ``3465fe9``)
+     - SIGNOFF PASS, figures within the record
+     - +13.1
+     - 0
+     - +5.1
+     - n/a
+     - pass
+     - 9,706 (61.1%)
 
 RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
 registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build

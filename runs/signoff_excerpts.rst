@@ -106,6 +106,51 @@ Top (``signoff run signoff/sempach_vrf.toml`` with the lane's views)
     N/A   record       19 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS sempach_vrf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Lane release run
+----------------
+
+``signoff run signoff/vrf_lane.toml --release`` on the same build, after ``make signoff``. With the
+release bars every item must pass and nothing may be open, and ``record`` now compares the run's
+figures with those that ``make signoff`` recorded. The top's release run has not been made.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 77 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  design       14 of 14 items passed, 96 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  lvs          7 of 7 items passed, 354 s
+    PASS  parasitics   3 of 3 items passed, 406 s
+    PASS  equiv        6 of 6 items passed, 406 s
+    PASS  electrical   13 of 13 items passed, 406 s
+    PASS  corners      11 of 11 items passed, 409 s
+    PASS  slack        36 of 36 items passed, 411 s
+    PASS  crossings    2 of 2 items passed, 487 s
+    PASS  macros       7 of 7 items passed, 1042 s
+    PASS  coverage     3 of 3 items passed, 1044 s
+    PASS  routing      6 of 6 items passed, 1145 s
+    PASS  exceptions   3 of 3 items passed, 1284 s
+    PASS  constrained  19 of 19 items passed, 1284 s
+    PASS  clocks       10 of 10 items passed, 1285 s
+    PASS  sdc          20 of 20 items passed, 1286 s
+    PASS  bench        4 of 4 items passed, 1375 s
+    PASS  rtl          6 of 6 items passed, 1579 s
+    PASS  gatesim      2 of 2 items passed, 1714 s
+    PASS  drc          3 of 3 items passed, 1896 s
+    PASS  mutants      2 of 2 items passed, 1957 s
+    PASS  power        3 of 3 items passed, 2132 s
+    PASS  ir           2 of 2 items passed, 2314 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vrf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks on the runs' netlists and parasitics
 -----------------------------------------------
 
