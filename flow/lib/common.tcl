@@ -211,13 +211,13 @@ proc report_corners {name} {
   utl::teeFileEnd
 }
 
-# Late arrival of a rising clock edge at a pin.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+# Arrival of a rising clock edge at a pin, late or early.
+proc clock_arrival {pin corner {side late} {digits 3}} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits $digits $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     utl::error FLW 7 "no clock arrival at $pin"
   }
-  return $late
+  return [set $side]
 }
 
 # Every row is filled, each threshold's rows with fill of their own kind, since the layout checks

@@ -125,10 +125,8 @@ foreach lane [get_cells u_lane_*] {
   set instance [get_full_name $lane]
   set means [dict create]
   foreach corner {slow fast} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $instance/clk]
-    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
-      utl::error FLW 98 "no clock arrival at $instance/clk"
-    }
+    set early [clock_arrival $instance/clk $corner early 4]
+    set late [clock_arrival $instance/clk $corner late 4]
     dict set means $corner [expr {($early + $late) / 2 + [dict get $insertion $corner]}]
   }
   foreach item $minima {
