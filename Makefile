@@ -270,6 +270,25 @@ signoff-top:
 	@$(signoff_build_check)
 	$(call signoff_whole,signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS),$(TOP_RUN))
 
+# RELEASE
+# After make signoff: the release run of both levels on the same build, side by side, the lane's on
+# the cores that the top's run leaves free. Nothing may be open, and each run compares its figures
+# with runs/signoff.csv.
+LANE_RELEASE := $(BUILD)/signoff/$(LANE)_release
+TOP_RELEASE := $(BUILD)/signoff/$(TOP)_release
+
+.PHONY: release
+release:
+	@$(signoff_build_check)
+	@mkdir -p $(BUILD)/signoff; \
+	{ signoff run signoff/$(LANE).toml --release --out $(LANE_RELEASE) -j $(SIGNOFF_SIDE_JOBS) > $(LANE_RELEASE).log 2>&1; } & lane=$$!; \
+	{ signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) --release --out $(TOP_RELEASE) -j $(THREADS) > $(TOP_RELEASE).log 2>&1; } & top=$$!; \
+	wait $$lane; wait $$top; failed=0; \
+	for log in $(LANE_RELEASE).log $(TOP_RELEASE).log; do \
+	  verdict=$$(tail -1 $$log); echo "$$(basename $$log .log): $$verdict"; \
+	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 # Netlists and parasitics as the sign-off runs wrote them. The timing scripts take the FF parasitics
 # from LANE_SPEF_FF and TOP_SPEF_FF.
 check-own-routed:
