@@ -469,11 +469,12 @@ lane's single run, with mutant 23 and with mutant 30 switched on, and both faile
 The present bench is that of commit ``f7f0754`` with the changes of :doc:`../runs/lane_mutants`.
 On it, ``signoff run signoff/vrf_lane.toml --only mutants -j 4`` (folder ``lane_mutants2`` of
 that record, 297 s, before the last change, which the lane's single run does not contain) catches
-27 of 30 over all modules (90%) and 20 of 20 in control logic (100%).
+27 of 30 over all modules (90%) and 20 of 20 in control logic (100%). With the read clock check of
+the macro model (folder ``lane_mutants`` of step 4 in that record, 334 s) it catches 28 of 30 (93.3%) and 20 of 20.
 The same check on the bench of ``f7f0754`` with only the offset cases added gave 26 of 30, as the
 lane's last whole sign-off run did, with mutant 17 surviving beside 11, 25 and 26. The STORE that
 now follows the late reader in ``short_writer`` catches 17. Mutants 11, 25 and 26 change nothing
-that the ports show:
+that the ports show, and the macro model's read clock check catches 11:
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +485,9 @@ that the ports show:
      - status
    * - 11
      - ``vrf_clock_gate`` of bank 1 row 0, read gate enable held at 1
-     - not visible. The row's macros are clocked in every cycle, but their read enable still comes
-       from ``row_read_q`` and their output holds when it is 0, so only clock power changes. A
-       check that sees it must watch the macro pins, which the bench may not do, see below.
+     - caught by the macro model's read clock check. The row's macros are clocked in every
+       cycle, but their read enable still comes from ``row_read_q`` and their output holds when
+       it is 0, so only the macro clock pins show it, see below.
    * - 17
      - ``vrf_lane_seq``, the FMA port's element count for its chained readers read from the load
        port's entry
@@ -527,9 +528,14 @@ after a core reset cuts a read. The RTL passes that edge with the read enable al
 which ``test=reset`` shows three times. The ports do not show the macro clocks. A checker bound to
 the macro model caught a read gate held open, and gates held shut on the read and on the write
 side, but sign-off's design check refuses any bench that reaches inside the design, so the bench
-keeps to the ports. A check in the macro model itself caught mutant 11 in the four-state
-simulator. It is described with its results in :doc:`../runs/lane_mutants` and is not in the
-repository.
+keeps to the ports. The check is therefore in the macro model, which every simulation and
+sign-off's runs use. From the first read on, a read clock edge with ``ren_in`` low is an error,
+except the one edge after ``ren_in`` fell between two edges (a core reset or ``scan_en`` that
+withdraws a latched read) and an edge on which the write clock rose too with ``wen_in`` low (both
+gates held open by ``scan_en``). It is judged at the falling edge, since a zero-delay netlist
+raises the two clocks in different delta cycles. A write clock check is not possible in the
+same way, because a partial group clocks the masked columns of its row. The runs and what the
+check cannot see are in :doc:`../runs/lane_mutants`.
 
 Mutant 30 lets ALU ``b`` read the writer's last group early when the writer has an odd number of
 groups in the lane. A reader taken together with its writer stays on the bypass, and past the

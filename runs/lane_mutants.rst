@@ -4,16 +4,19 @@ Mutant checks of the lane and the top on the present bench
 The lane's mutant check passed its last whole sign-off run with no margin: 26 of 30 over all
 modules against a bar of 26 (86.7%), and 20 of 20 in control logic. The bench is that of commit
 ``f7f0754`` with the bench changes of this record, and the RTL is unchanged. The changes came in
-three steps, and each run below names the step it ran on:
+four steps, and each run below names the step it ran on:
 
 #. the offset cases at the end of ``lone``
 #. a STORE of one element per lane behind the late reader of ``short_writer`` (mutant 17)
 #. a STORE held across a core reset in ``test=reset``, and a store sink that keeps ``st_ready``
    low in reset while a run holds it (top mutant 29)
+#. the read clock check in ``model/fakeregfile_128x64.sv`` (lane mutant 11)
 
 Step 3 changes only ``test=reset``, which the lane's single run does not contain. That run
-simulates the same 29,455 cycles before and after it. Each run has its own folder under
-``/var/cache/sempach-vrf/h_verif``.
+simulates the same 29,455 cycles before and after it. Each run of steps 1 to 3 has its own folder
+under ``/var/cache/sempach-vrf/h_verif``, and each run of step 4 under
+``/var/cache/sempach-vrf/model_check``. Step 4 was run on the netlists of the signed-off build
+(commit ``3465fe9``), whose netlists and DEFs are identical to those of the release build.
 
 Runs
 ----
@@ -84,6 +87,37 @@ Runs
      - 3
      - lines 99.5% (783 of 787), branches 99.4% (361 of 363), 140 s. The same four lines and two
        branches as before are missed.
+   * - ``lane_bench``
+     - ``signoff run signoff/vrf_lane.toml --only design,bench -j 4``
+     - 4
+     - design 14 of 14, bench 4 of 4, 176 s.
+   * - ``top_bench``
+     - ``signoff run signoff/sempach_vrf.toml --only design,bench -j 4``
+     - 4
+     - design 14 of 14, bench 16 of 16, 175 s.
+   * - ``lane_gatesim``
+     - ``signoff run signoff/vrf_lane.toml --only gatesim -j 4``
+     - 4
+     - 2 of 2, 822 s on a loaded machine. No message of the model.
+   * - ``top_gatesim``
+     - ``signoff run signoff/sempach_vrf.toml --only gatesim -j 4``, with the lane views given by
+       ``-D``
+     - 4
+     - 24 of 24, 450 s. No message of the model.
+   * - ``lane_mutants``
+     - ``signoff run signoff/vrf_lane.toml --only mutants -j 4``
+     - 4
+     - 28 of 30 (93.3%), control 20 of 20 (100%), 334 s. Survivors 25 and 26. Mutant 11 is
+       caught at 181 ns.
+   * - ``top_mutants``
+     - ``signoff run signoff/sempach_vrf.toml --only mutants -j 4``, with the lane views
+     - 4
+     - 29 of 30 (96.7%), control 19 of 20 (95%), 858 s. Survivors 6 and 97.
+   * - ``own``
+     - ``make check-scan-lane check-scan-top check-reset-lane check-reset-top`` on the routed
+       netlists, and again on the placed ones
+     - 4
+     - all pass, with no message of the model.
 
 Both lane mutant runs drew the same 50 mutants, and one of each draw was proved equivalent. The
 report lines of the second::
@@ -149,20 +183,36 @@ Sign-off's design check refuses it (``lane_bench``)::
     FAIL  design       13 of 14 items passed, 33 s
             fail bench/inside: 1 places where the bench reaches inside the design: tb/sempach_vrf_tb.sv:213 bind fakeregfile_128x64
 
-The bench must keep to the ports, so the checker was taken out again. A check of the same kind
-fits in the macro model, which sign-off simulates in every run. We tried one in a copy of
-``model/fakeregfile_128x64.sv`` outside the repository (folder ``proto``, with the bound checker
-beside it). From the first read on, an ``rclk`` edge with ``ren_in`` low is an error unless
-``ren_in`` fell after the previous ``rclk`` edge. In the four-state simulator, on the present
-bench, it passed all twelve runs and the single run on the RTL, and failed the single run on
-sign-off's mutated lane netlist with mutant 11 switched on::
+The bench must keep to the ports, so the checker was taken out again, and the check now sits in
+the macro model, which every simulation and sign-off's runs use (step 4). From the first read on,
+a read clock edge with ``ren_in`` low is an error, with two exceptions:
 
-    ERROR: fakeregfile_128x64 sempach_vrf_tb.dut.u_lane_0.g_bank[1].u_bank.g_row[0].g_column[0].u_sram.u_macro: read clock edge without a read
+- the one edge after ``ren_in`` fell between two read clock edges, since a core reset or
+  ``scan_en`` withdraws a read that the gate has already latched (without it, ``test=reset``
+  gives 36 messages in the four-state simulator);
+- an edge on which the write clock rose too with ``wen_in`` low, since ``scan_en`` holds both
+  gates of a row open with both enables low (without it, the lane's scan check gives 30,704).
 
-It has not been run in Verilator or on the netlists. Scan shift clocks every macro with its
-enables low, so the model's own shift simulations would need to expect the message, as they do
-for reads and writes of one word. The write side can be checked only for edges that are missing,
-because a partial group clocks the masked columns of its row too.
+The edge is judged at the falling edge, because a zero-delay netlist raises the two gated clocks
+in different delta cycles of one time step. The check is armed by the first read, because before
+the first reset the gate's latch and ``ren_in`` can disagree: without the arming, the bench
+failed at 0 ns in Verilator from each of three random starts. The edge stamps are now real
+times, since ``$time`` rounds a fall of ``ren_in`` 73 to 310 ps after an edge onto the edge. The
+collision check's guard against start values became ``<`` with that: real stamps start at 0 in
+Verilator, and ``<=`` let an all-ones start report a collision at 0 ns in a test of the model
+alone.
+
+In the whole lane check (``lane_mutants`` of step 4) mutant 11 fails at its first idle edge::
+
+    [181.000 ns] %Error: fakeregfile_128x64.sv:80: Assertion failed in sempach_vrf_tb.dut.u_lane_0.g_bank[1].u_bank.g_row[0].g_column[0].u_sram.u_macro: ... read clock edge with ren_in low
+
+With the read gate enable of bank 1 row 0 of ``u_lane_0`` forced to 1 in a copy of the bench,
+``test=lone`` in the four-state simulator gave 19,164 messages, all from the four macros of that
+row. The scan check's verdict now fails on the message too: with a model copy that lacked both
+exceptions it printed ``SCAN PASS`` and still failed. The write side has no such check. A row's
+write gate opens for any write to the row, and ``wen_in`` also holds the column enable, so a
+partial group clocks its masked columns. The same check on the write side reported 165 to 2,052
+such edges in four of five passing runs.
 
 Top mutant 29
 -------------
@@ -207,7 +257,14 @@ failed with ``offset case FMA +9 ALU: taken 10 cycles apart, bench out of step``
 Not verified
 ------------
 
-* The macro model check is a proposal only. It is not in the repository and was run in one
-  simulator, so mutant 11 still survives.
-* A write clock edge of a row with no column written is not checked anywhere.
+* A stuck-open write gate (the mirror of mutant 11) changes no pin and no check sees it.
+* A spurious read edge in a cycle in which the row's write gate opens for a write that skips the
+  column looks like shift and is not reported. Read and write gates of one row both held open
+  would look like shift in every idle cycle.
+* A macro that a run never reads is never checked. The own scan and reset checks read none, so
+  the check is not armed there.
+* Any fall of ``ren_in`` between two edges excuses the next edge, a glitch included.
+* A reset that falls in the same time step as a clock edge, but after it in delta order, would
+  be reported. The benches change their resets away from the clock edges.
 * The lane's mutant check was not repeated after step 3, which leaves its single run unchanged.
+* The release run (commit ``c617f08``) contains steps 1 to 3 but not step 4.

@@ -26,11 +26,12 @@ sim_files = { cat $(OWN_BUILD)/cells.v.f; echo $(OWN_BUILD)/cells.v; echo model/
 	for file in $(2) $(3); do echo $$file; done; } > $(1)
 
 # SCAN SHIFT
-# In shift the macros' clock gates pass every edge and their enables follow the scan data, so the
-# macro model's read-and-write messages are expected there and only counted. The testbench's own
-# lines decide.
+# In shift the macros' clock gates pass every edge while the bank holds the macro enables low. The
+# model's read-and-write messages are only counted, and its message on a read clock edge with
+# ren_in low fails the check. The testbench's own lines decide the rest.
 scan_verdict = grep -E '^(PASS|FAIL) chain|^SCAN ' $(1); \
 	echo "$$(grep -c 'read and written on one edge' $(1)) macro read-and-write messages during the shift"; \
+	! grep -m 1 'read clock edge with ren_in low' $(1) && \
 	[ $(2) -eq 0 ] && grep -q '^SCAN PASS' $(1) && ! grep -q '^FAIL' $(1)
 
 $(OWN_BUILD)/scan_lane.sv: $(OWN_LANE_NETLIST) scripts/scan_chains.py $(OWN_SCRIPTS)
