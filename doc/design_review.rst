@@ -56,8 +56,8 @@ row R12 from the bench.
      - Each row of four macros gets its ``rclk`` and ``wclk`` through a clock gate enabled by the
        next cycle's access. The drop is split 2.2% top and 0.8% lane, and the top grid uses wide
        M8 and M9 straps fed over each bump.
-     - sign-off power and ir at both levels on the sustained workload: lane 43.4 mW and 0.37% drop,
-       top 1.85% drop with each lane at its own run's power
+     - sign-off power and ir at both levels on the sustained workload: lane 43.8 mW and 0.31% drop,
+       top 1.87% drop with each lane at its own run's power
    * - R6
      - A trunk with taps 140 um apart puts pair 4 about 125 ps after pair 1 at SS, which breaks
        one lane budget and misses hold at FF.

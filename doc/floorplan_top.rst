@@ -405,7 +405,7 @@ them 3.7 ps apart on the flow's own extraction, put 143 ``BUFx2`` cells on 143 n
 budgets' minima, inserted 94 hold buffers and routed 494 nets again.
 
 The final layout has 42,353 placed cells without taps and fill, and sign-off passes its routing,
-DRC and LVS checks. The static drop of the top's grid is 1.85% on ``VSS`` with each lane at its
+DRC and LVS checks. The static drop of the top's grid is 1.87% on ``VSS`` with each lane at its
 own run's power. On sign-off's extraction the own checks read the taps 9.7 ps apart at SS and
 9.9 ps at FF (``build/own_routed/targets_ss.log``, ``targets_ff.log``), within the 10 ps limit
 but further apart than the flow's figure. Flat timing of both levels meets every path in both

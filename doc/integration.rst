@@ -5,19 +5,20 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe the block as signed off. ``make signoff`` from a clean checkout of commit
-``3465fe9`` built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
-``sempach_vrf``, and every own check passed on the runs' netlists and parasitics. The figures
-below come from that run unless a row says otherwise:
+These notes describe release 1.0, commit ``d672e3b``. ``make signoff`` from a clean checkout of
+that commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
+``sempach_vrf``, every own check passed on the runs' netlists and parasitics, and the release runs
+of both levels (``signoff run --release``) on the same build gave SIGNOFF PASS. The earlier
+signed-off runs of commits ``3465fe9`` and ``c617f08`` wrote the same DEF and netlist files at
+both levels, byte for byte. Since ``c617f08`` no file that the layout reads has changed, and the
+runs of ``d672e3b`` gave the same slack, cell counts, drop and power as those of ``c617f08``. The
+figures below come from the runs of ``d672e3b`` unless a row says otherwise:
 
 * the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
   (``report.json`` of each),
 * the own checks in ``build/own_routed``,
 * the final databases in ``build/vrf_lane`` and ``build/sempach_vrf``,
 * ``make handoff`` on the same build, in ``build/handoff``.
-
-The release runs (``signoff run --release``) have not been made yet, so the block is not yet
-released.
 
 Outline
 -------
@@ -314,22 +315,22 @@ The static drop budget is 3% of the supply in all, 2.2% for the top's grid and 0
      - run
    * - top grid
      - 2.2%
-     - 1.14% / 1.85%
-     - top's sign-off run, each lane at the 43.3 mW of its own run
+     - 1.15% / 1.87%
+     - top's sign-off run, each lane at the 43.8 mW of its own run
    * - lane
      - 0.8%
      - 0.29% / 0.31%
      - lane's sign-off run, fed at its M6 pins
    * - sum
      - 3%
-     - 1.42% / 2.16%
+     - 1.44% / 2.18%
      - the two worst points added, though they lie in different places
 
-The worst point of the top (13.0 mV on ``VSS``) lies in ``u_lane_7``, and that of ``VDD`` (7.95 mV)
+The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that of ``VDD`` (8.05 mV)
 in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
 lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 369.3 mW, about 2.1 W/mm2. It is the average over
+The power on the bench's workload run, at TT, is 373.6 mW, about 2.2 W/mm2. It is the average over
 that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
 .. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
@@ -340,19 +341,19 @@ that run (1,852 ns, about 1,778 cycles), not a figure at full load.
      - mW
      - note
    * - eight lanes
-     - 346.2
-     - 43.27 mW each, from the lane's own run
+     - 350.5
+     - 43.81 mW each, from the lane's own run
    * - top's own logic
      - 23.2
      - 6.4 mW of it in the clock network
    * - block
-     - 369.3
+     - 373.6
      -
 
 Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
-bench run, and not with the top's workload. Of the lane's 43.3 mW, 37.4 mW is in the 16 register
+bench run, and not with the top's workload. Of the lane's 43.8 mW, 37.8 mW is in the 16 register
 file macros: 32 mW from the 2.0 mW per macro that the lane's sign-off configuration states, and
-5.4 mW from their Liberty figures. The kit has no power model of the macros, so the lane's and the
+5.8 mW from their Liberty figures. The kit has no power model of the macros, so the lane's and the
 block's power and drop are estimates. Glitch power is left out, since the activity comes from a
 run without cell delays.
 
@@ -582,9 +583,10 @@ multicycles and bounds need constraints of their own.
 What was run and what was not
 -----------------------------
 
-Run on the signed-off build (``make signoff`` at commit ``3465fe9``):
+Run on the build of release 1.0 (``make signoff`` from a clean checkout of ``d672e3b``):
 
 * the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
+* the release runs of both levels on the same build (``make release``), SIGNOFF PASS at each,
 * the own checks on the sign-off runs' netlists and SPEF: the scan shift through all 37 chains,
   the four-state reset check of both levels, flat timing in both modes at SS and FF, the targets
   that sign-off does not measure, and the lane budgets in all eight contexts in both modes at SS
@@ -592,12 +594,12 @@ Run on the signed-off build (``make signoff`` at commit ``3465fe9``):
   signed-off run"),
 * ``make handoff``, which ended with status 0: the views, the hand-off SDC and its read-back, flat
   timing and budgets on the hand-off data, and the views read back (table above),
+* ``make check-handoff-sdc-damage``, the test of the SDC read-back check, which failed on its
+  damaged input as it should,
 * the pin and keep-out queries of this note, on the top's final DEF.
 
 Not run or not covered:
 
-* the release runs (``signoff run --release``) of both levels.
-* ``make check-handoff-sdc-damage``, the test of the SDC read-back check, on this build.
 * the derates of the top's clock-to-output arcs, which the Liberty views appear to leave out
   (see What the Liberty views leave out).
 * power at full load. The workload run does not keep every pipe busy, and the lanes count with

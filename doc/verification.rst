@@ -452,7 +452,7 @@ catch here. The sequence catches them on spans, data and the watchdog.
      - 20 of 30
      - 26 of 30 (one more equivalent)
      - 25 of 30 (one more equivalent)
-     - 27 of 30 (one more equivalent)
+     - 28 of 30 (one more equivalent)
      - 26
    * - control logic
      - 12 of 20
@@ -470,7 +470,9 @@ The present bench is that of commit ``f7f0754`` with the changes of :doc:`../run
 On it, ``signoff run signoff/vrf_lane.toml --only mutants -j 4`` (folder ``lane_mutants2`` of
 that record, 297 s, before the last change, which the lane's single run does not contain) catches
 27 of 30 over all modules (90%) and 20 of 20 in control logic (100%). With the read clock check of
-the macro model (folder ``lane_mutants`` of step 4 in that record, 334 s) it catches 28 of 30 (93.3%) and 20 of 20.
+the macro model (folder ``lane_mutants`` of step 4 in that record, 334 s) it catches 28 of 30
+(93.3%) and 20 of 20, the figures of the table's present bench. The sign-off and release runs of
+release 1.0 (commit ``d672e3b``) gave the same.
 The same check on the bench of ``f7f0754`` with only the offset cases added gave 26 of 30, as the
 lane's last whole sign-off run did, with mutant 17 surviving beside 11, 25 and 26. The STORE that
 now follows the late reader in ``short_writer`` catches 17. Mutants 11, 25 and 26 change nothing

@@ -13,6 +13,12 @@ read the hand-off netlists and the SPEF of each level's views. The own checks of
 the netlists and SPEF of the sign-off runs (``build/own_routed``), and the two sets are compared
 below.
 
+On the build of release 1.0 (``make signoff`` from a clean checkout of ``d672e3b``), ``make
+handoff THREADS=4`` ended with status 0 and gave the same figure in every line and table quoted
+below, and the same own-check figures. ``make check-handoff-sdc-damage`` then moved one budget of
+the lane's hand-off SDC (``alu_op_ready`` max) by 100 ps, and the read-back check failed on it as
+it should (worst figure of that port +11.009 ps against -88.991 ps).
+
 Flat timing in the hand-off
 ---------------------------
 

@@ -238,6 +238,11 @@ sign-off's mutated top netlist with mutant 29 switched on, in the four-state sim
 The whole top check on this bench (``top_mutants3``) catches mutant 29 in ``test=reset`` with the
 same message, and gives 29 of 30 and 19 of 20.
 
+The sign-off runs of release 1.0 (``make signoff`` from a clean checkout of ``d672e3b``) contain
+all four steps. Their mutant groups gave the figures of step 4: 28 of 30 (93.3%) and 20 of 20
+control at the lane, survivors 25 and 26, and 29 of 30 (96.7%) and 19 of 20 control at the top,
+survivors 6 and 97 (``runs/signoff_excerpts.rst``).
+
 Offset cases
 ------------
 
@@ -267,4 +272,3 @@ Not verified
 * A reset that falls in the same time step as a clock edge, but after it in delta order, would
   be reported. The benches change their resets away from the clock edges.
 * The lane's mutant check was not repeated after step 3, which leaves its single run unchanged.
-* The release run (commit ``c617f08``) contains steps 1 to 3 but not step 4.

@@ -13,7 +13,7 @@ sempach_vrf,hold_slack_ns,0.003072
 sempach_vrf,max_delays_ns,1
 sempach_vrf,multicycles,3
 sempach_vrf,period_ns,1.04167
-sempach_vrf,power_mw,369.333
+sempach_vrf,power_mw,373.64
 sempach_vrf,setup_slack_ns,0.023232
 sempach_vrf,synth_cells,21595
 sempach_vrf,timed_endpoints,49006
@@ -30,7 +30,7 @@ vrf_lane,excepted_endpoints,24
 vrf_lane,exceptions,4
 vrf_lane,hold_slack_ns,0.005103
 vrf_lane,period_ns,1.04167
-vrf_lane,power_mw,43.2712
+vrf_lane,power_mw,43.8096
 vrf_lane,setup_slack_ns,0.013061
 vrf_lane,synth_cells,23689
 vrf_lane,timed_endpoints,34102
