@@ -25,6 +25,7 @@ PNR_TOOL := laypnr
 # Hold repair pads only the ends that miss the margin (-hold_missed_only). By default the router
 # also keeps slack in hand at ends that meet it, which took 845 buffers at the top for one end.
 PNR_OPTIONS := PNR_HOOKS=tools/pnr_hooks PNR_OPTIONS_repair_timing_hold=-hold_missed_only
+PNR_HOOK_FILES := $(wildcard tools/pnr_hooks/*.tcl)
 # $(call pnr,script,log,variables)
 pnr = env $(3) $(PNR_OPTIONS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
