@@ -7,7 +7,7 @@ LANE_BUILD := $(BUILD)/$(LANE)
 LANE_DESIGN := designs/$(LANE).json
 LANE_RTL := $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))'))
 LANE_FUNC_SDC := constraints/$(LANE)_func.sdc
-LANE_SETUP := flow/lib/common.tcl flow/$(LANE)/setup.tcl
+LANE_SETUP := flow/lib/common.tcl flow/$(LANE)/setup.tcl $(PNR_HOOK_FILES)
 
 # Cells kept out of the netlist and of repair: flops without a scan twin, latches, asynchronous
 # flops, scan cells (swapped in by the flow), large clock gates and the platform's barred sizes.

@@ -65,6 +65,7 @@ proc open_stage {name {corners {}}} {
   load_libraries $corners
   read_db $build/$name.odb
   read_constraints $func_sdc
+  run_hook settings
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

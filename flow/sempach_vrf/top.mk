@@ -9,7 +9,7 @@ TOP := sempach_vrf
 TOP_BUILD := $(BUILD)/$(TOP)
 TOP_DESIGN := designs/$(TOP).json
 TOP_FUNC_SDC := constraints/$(TOP)_func.sdc
-TOP_SETUP := flow/lib/common.tcl flow/$(TOP)/setup.tcl
+TOP_SETUP := flow/lib/common.tcl flow/$(TOP)/setup.tcl $(PNR_HOOK_FILES)
 
 # The top is synthesized with the lanes as black boxes bound to their Liberty, so the lane's own
 # module file stays out of its sources.
