@@ -13,6 +13,10 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN ORDER
+source flow/scan/reorder.tcl
+estimate_parasitics -placement
+
 # A block's clock file may give a report of the tree's balance, made before and after the repair.
 set balance_report [llength [info procs report_clock_balance]]
 if {$balance_report} {
