@@ -255,20 +255,24 @@ signoff_build_check = [ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] |
 
 # A run judges the layout as it stands and builds nothing. OPEN ends with status 0 while items of
 # the pending list still fail, so only PASS passes here.
-# $(call signoff_whole,configuration and variables,out folder)
+# $(call signoff_whole,configuration and variables,out folder,jobs,options after the jobs)
+signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(3) $(4) > $(2).log 2>&1; \
+	tail -1 $(2).log | grep -q '^SIGNOFF PASS'
+
 # SIGNOFF_RECORD=--record writes each run's figures to runs/signoff.csv, after a change that moves them.
+# The release runs leave it out, because they compare their figures with that record.
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RECORD ?=
-signoff_whole = mkdir -p $(dir $(2)) && signoff run $(1) --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(2).log 2>&1; \
-	tail -3 $(2).log; tail -1 $(2).log | grep -q '^SIGNOFF PASS'
 
 signoff-lane:
 	@$(signoff_build_check)
-	$(call signoff_whole,signoff/$(LANE).toml,$(LANE_RUN))
+	$(call signoff_whole,signoff/$(LANE).toml,$(LANE_RUN),$(SIGNOFF_JOBS),$(SIGNOFF_RECORD)); \
+		status=$$?; tail -3 $(LANE_RUN).log; exit $$status
 
 signoff-top:
 	@$(signoff_build_check)
-	$(call signoff_whole,signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS),$(TOP_RUN))
+	$(call signoff_whole,signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS),$(TOP_RUN),$(SIGNOFF_JOBS),$(SIGNOFF_RECORD)); \
+		status=$$?; tail -3 $(TOP_RUN).log; exit $$status
 
 # RELEASE
 # After make signoff: the release run of both levels on the same build, side by side, the lane's on
@@ -280,14 +284,11 @@ TOP_RELEASE := $(BUILD)/signoff/$(TOP)_release
 .PHONY: release
 release:
 	@$(signoff_build_check)
-	@mkdir -p $(BUILD)/signoff; \
-	{ signoff run signoff/$(LANE).toml --release --out $(LANE_RELEASE) -j $(SIGNOFF_SIDE_JOBS) > $(LANE_RELEASE).log 2>&1; } & lane=$$!; \
-	{ signoff run signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) --release --out $(TOP_RELEASE) -j $(THREADS) > $(TOP_RELEASE).log 2>&1; } & top=$$!; \
-	wait $$lane; wait $$top; failed=0; \
-	for log in $(LANE_RELEASE).log $(TOP_RELEASE).log; do \
-	  verdict=$$(tail -1 $$log); echo "$$(basename $$log .log): $$verdict"; \
-	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed=1; \
-	done; [ $$failed -eq 0 ]
+	@{ $(call signoff_whole,signoff/$(LANE).toml --release,$(LANE_RELEASE),$(SIGNOFF_SIDE_JOBS)); } & lane=$$!; \
+	{ $(call signoff_whole,signoff/$(TOP).toml $(TOP_SIGNOFF_VIEWS) --release,$(TOP_RELEASE),$(THREADS)); } & top=$$!; \
+	failed=0; wait $$lane || failed=1; wait $$top || failed=1; \
+	for run in $(LANE_RELEASE) $(TOP_RELEASE); do echo "$$(basename $$run): $$(tail -1 $$run.log)"; done; \
+	[ $$failed -eq 0 ]
 
 # Netlists and parasitics as the sign-off runs wrote them. The timing scripts take the FF parasitics
 # from LANE_SPEF_FF and TOP_SPEF_FF.

@@ -13,9 +13,10 @@ four steps, and each run below names the step it ran on:
 #. the read clock check in ``model/fakeregfile_128x64.sv`` (lane mutant 11)
 
 Step 3 changes only ``test=reset``, which the lane's single run does not contain. That run
-simulates the same 29,455 cycles before and after it. Each run of steps 1 to 3 has its own folder
-under ``/var/cache/sempach-vrf/h_verif``, and each run of step 4 under
-``/var/cache/sempach-vrf/model_check``. Step 4 was run on the netlists of the signed-off build
+simulates the same 29,455 cycles before and after it. Every run has a folder of its own, named in
+the table. The runs of steps 1 to 3 were kept in a scratch folder for the bench changes and those
+of step 4 in a second one for the macro model, so a name that appears twice in the table stands for
+two runs, which the step column tells apart. Step 4 was run on the netlists of the signed-off build
 (commit ``3465fe9``), whose netlists and DEFs are identical to those of the release build.
 
 Runs
