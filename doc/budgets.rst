@@ -849,7 +849,9 @@ ECO stage holds its nets at the lane pins to the lane budgets' minima (``LANE BU
 ``flow/sempach_vrf/eco.tcl``). It computes the time outside each lane pin as this check does, from
 the lane's clock pin and the insertion written with the lane's views, and puts ``BUFx2`` cells
 next to the pin until both corners clear the minimum by 3 ps. On the signed-off top it put
-143 cells on 143 nets. The maxima are not held in the top's flow, and only this check sees them.
+143 cells on 143 nets. It holds the maxima too: a net over its maximum has the cells of its worst
+path in the top sized up, and where no cell on that path may be sized, as behind the fixed port
+buffers of the pipe inputs, the stage stops with an error that names the pin.
 
 Checking the budgets
 --------------------
@@ -929,8 +931,6 @@ Not covered
 -----------
 
 * A cut output passes, so a top that loses an output delay by mistake is not caught here.
-* The top's flow holds the budget minima but not the maxima. A maximum that the top misses shows
-  only in this check.
 * The spine register distances and the hold buffer counts were read once from the routed top of
   ``ed72af6`` and are not part of the check. They were not read again.
 * The lanes' macros are timed with their typical-only model at SS and FF, so a budget figure

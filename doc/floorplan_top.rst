@@ -11,8 +11,9 @@ The stages run from ``flow/lib``, one script a stage, as for the lane: floorplan
 placement, clock tree, global route, route and an ECO stage on the extracted wires. The top's own
 files are in ``flow/sempach_vrf``: ``floorplan.tcl`` (outline, lanes, keep-out, pins),
 ``trunk.tcl`` (clock trunk), ``pdn.tcl`` (grid), ``place.tcl`` (regions), ``clock.tcl`` (trees
-below the taps), ``scan.tcl`` and ``eco.tcl`` (trunk balance and lane budgets). They find the
-lanes by query, so no instance name is written into them.
+below the taps), ``scan.tcl``, ``eco.tcl`` (trunk balance and lane budgets), and ``taps.tcl``
+with ``tap_report.tcl`` (the taps on sign-off's extraction). They find the lanes by query, so no
+instance name is written into them.
 
 Outline
 -------
@@ -329,13 +330,21 @@ rows are filled with decap and filler cells.
 An ECO stage follows the route and writes the final DEF and netlist, from which the GDS, the views
 and sign-off are made. It loads the extracted wires for SS and FF and then makes three changes:
 
-* The two branch buffers of the trunk are tried at the trunk's sizes, and the size that gives the
-  least spread of the four taps over both corners stays.
-* Every net at a lane pin that has a minimum in the lane's functional budgets is held to it
+* The trunk is balanced on sign-off's extraction of the routed layout, which OpenROAD makes for
+  the stage as sign-off does (``flow/lib/signoff_extract.tcl``), since the router's own extraction
+  reads the taps up to 7 ps closer together. The middle and branch buffers of each side are sized
+  together, then each side's two taps, then each of the eight buffers alone, from ``BUFx4`` to
+  ``BUFx12f`` in both thresholds, to the least spread of the four taps over both corners. No size
+  is wider than the placed ``BUFx12f``. The repair goes on with the same extraction.
+* Every net at a lane pin with a budget in the lane's functional constraints is held to it
   (``LANE BUDGETS`` in ``flow/sempach_vrf/eco.tcl``). The stage computes the time outside the lane
   as the budget check does, from the lane's clock pin and the insertion that the lane's views
-  give, and puts ``BUFx2`` cells next to the pin until both corners clear the minimum by 3 ps. The
-  maxima are not held. Only the budget check sees them.
+  give, with the period and uncertainties that the timer holds from the constraints. It puts
+  ``BUFx2`` cells next to the pin until both corners clear the minimum by 3 ps. A net over its
+  maximum has the cells of its worst path in the top sized up, nearest the pin first, while the
+  minimum still holds. Where the path has no cell that may be sized (port buffers and the trunk are
+  fixed, delay cells and registers keep their size), the stage stops with an error that names the
+  pin.
 * Setup is repaired to a 20 ps margin and hold to 4 ps over the 8 ps of uncertainty. The setup
   margin covers flat timing, which counts the top's input delays from a mean that includes the
   lanes' registers, about 14 ps later than the spine's. Hold repair keeps the setup margin.

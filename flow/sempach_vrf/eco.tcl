@@ -8,52 +8,156 @@ set setup_margin 20   ;# ps, which hold repair keeps too
 set end_reports [list u_core_reset_sync.stage_2*/CLK u_lane_*/spine_rst_n]
 
 # TRUNK BALANCE
-# The four taps are matched by geometry, yet on extracted wires the lower branch's taps came 10 ps
-# ahead of the upper ones at SS. Each branch buffer is tried at the trunk's sizes, and the size that
-# gives the least spread of the taps over both corners stays.
-proc tap_spread {} {
-  set spread 0
-  foreach corner {slow fast} {
-    set arrivals [lmap pair {0 1 2 3} {clock_arrival clock_tap_$pair/Y $corner}]
-    set spread [expr {max($spread, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
-  }
-  return $spread
-}
+# The four taps are matched by geometry, yet on extracted wires the upper branch's taps come late.
+# The router's own extraction reads them up to 7 ps closer together than sign-off's, which is
+# OpenROAD's extractor with the platform's via resistances. The trunk is therefore balanced on that
+# extraction of the routed layout, made as sign-off makes it, and the repair below goes on with
+# it.
+source flow/$block/taps.tcl
 
-set trunk_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-utl::info FLW 95 [format "taps %.1f ps apart before balancing" [tap_spread]]
-foreach branch {clock_lower_branch clock_upper_branch} {
-  set inst [[ord::get_db_block] findInst $branch]
-  $inst setDoNotTouch 0
-  set best [[$inst getMaster] getName]
-  set best_spread [tap_spread]
-  foreach size $trunk_sizes {
-    replace_cell [get_cells $branch] $size
-    set spread [tap_spread]
-    if {$spread < $best_spread - 0.5} {
-      set best $size
-      set best_spread $spread
+# The taps' arrivals for every pair of sizes of two trunk buffers on one side, which leaves the
+# other side's taps alone.
+proc size_pairs {first second sizes pairs} {
+  set masters [lmap name [list $first $second] {get_property [get_cells $name] ref_name}]
+  set table {}
+  foreach first_size $sizes {
+    replace_cell [get_cells $first] $first_size
+    foreach second_size $sizes {
+      replace_cell [get_cells $second] $second_size
+      dict set table [list $first_size $second_size] [tap_arrivals $pairs]
     }
   }
-  replace_cell [get_cells $branch] $best
-  $inst setDoNotTouch 1
-  utl::info FLW 96 [format "%s as %s, taps %.1f ps apart" $branch $best $best_spread]
+  replace_cell [get_cells $first] [lindex $masters 0]
+  replace_cell [get_cells $second] [lindex $masters 1]
+  return $table
 }
+
+# Each ps that the latest tap moves at SS counts as a tenth of a ps of spread, so that of two
+# equal balances the one that keeps the insertion stays.
+proc balance_score {arrivals} {
+  expr {[tap_spread $arrivals] + 0.1 * abs([tcl::mathfunc::max {*}[dict get $arrivals slow]] - $::latest_tap)}
+}
+
+# Sizes the upper side's and the lower side's pair of buffers together.
+proc balance_pairs {upper lower sizes} {
+  set upper_table [size_pairs {*}$upper $sizes {0 1}]
+  set lower_table [size_pairs {*}$lower $sizes {2 3}]
+  set best ""
+  dict for {upper_sizes upper_taps} $upper_table {
+    dict for {lower_sizes lower_taps} $lower_table {
+      set arrivals {}
+      foreach corner {slow fast} {
+        dict set arrivals $corner [concat [dict get $upper_taps $corner] [dict get $lower_taps $corner]]
+      }
+      set score [balance_score $arrivals]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score [concat $upper_sizes $lower_sizes]]
+      }
+    }
+  }
+  foreach name [concat $upper $lower] size [lindex $best 1] {
+    replace_cell [get_cells $name] $size
+  }
+}
+
+# No size is wider than the trunk's BUFx12f, so the fixed buffers keep to their places.
+set pair_sizes {}
+set trunk_sizes {}
+foreach vt {L SL} {
+  foreach size {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f} {
+    lappend pair_sizes ${size}_ASAP7_75t_$vt
+  }
+  foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f} {
+    lappend trunk_sizes ${size}_ASAP7_75t_$vt
+  }
+}
+set trunk_buffers {clock_upper_middle clock_upper_branch clock_lower_middle clock_lower_branch clock_tap_0 clock_tap_1 \
+  clock_tap_2 clock_tap_3}
+
+write_def $build/trunk.def
+signoff_parasitics $build/trunk.def $build/trunk.spef
+read_parasitics $build/trunk.spef
+set arrivals [tap_arrivals]
+set latest_tap [tcl::mathfunc::max {*}[dict get $arrivals slow]]
+utl::info FLW 95 [format "taps %.1f ps apart on sign-off's extraction before balancing" [tap_spread $arrivals]]
+foreach name $trunk_buffers {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
+}
+
+# The middle and branch buffers of each side first, then each side's taps, then every buffer alone.
+balance_pairs {clock_upper_middle clock_upper_branch} {clock_lower_middle clock_lower_branch} $pair_sizes
+balance_pairs {clock_tap_0 clock_tap_1} {clock_tap_2 clock_tap_3} $pair_sizes
+foreach name $trunk_buffers {
+  set best [get_property [get_cells $name] ref_name]
+  set best_score [balance_score [tap_arrivals]]
+  foreach size $trunk_sizes {
+    replace_cell [get_cells $name] $size
+    set score [balance_score [tap_arrivals]]
+    if {$score < $best_score - 0.1} {
+      set best $size
+      set best_score $score
+    }
+  }
+  replace_cell [get_cells $name] $best
+}
+
+set arrivals [tap_arrivals]
+foreach name $trunk_buffers {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+  utl::info FLW 96 "$name as [get_property [get_cells $name] ref_name]"
+}
+foreach corner {slow fast} {
+  utl::info FLW 91 [format "%s taps at %s ps" $corner [join [lmap value [dict get $arrivals $corner] {format %.1f $value}] ", "]]
+}
+utl::info FLW 92 [format "taps %.1f ps apart on sign-off's extraction after balancing" [tap_spread $arrivals]]
+
+# The repair goes on with sign-off's extraction as well. The sizes changed above move no wire, and
+# on the router's own extraction the top edge's input registers read 6 ps more hold than sign-off
+# found there.
+file delete $build/trunk.def
 
 # LANE BUDGETS
 # A lane promises each output only from its budget's minimum after the lane's mean clock arrival,
 # and takes each input from its minimum on, while the top's timer sees the lanes' real outputs,
 # which hold some 45 ps longer. A net that would break the hold of the registers behind it with a
 # lane output changing at its minimum, or that reaches a lane input before its minimum, gets delay
-# cells next to the lane pin. The minima are the lane's functional ones, which shift shares. The
-# lane's mean arrival is its clock pin's plus the insertion that its views give.
+# cells next to the lane pin. The maxima are held as well: an input's latest arrival after the
+# lane's mean, and the setup requirement outside an output, must stay within them. They get no
+# margin, as in the budget check. The pipe inputs come closest to theirs, the flow's extraction
+# reads them within 3 ps of sign-off's either way, and their fixed port buffers leave nothing to
+# size. The budgets are the lane's functional ones, which shift shares. The lane's mean arrival is
+# its clock pin's plus the insertion that its views give.
 set lane_sdc constraints/vrf_lane_func.sdc
-set hold_uncertainty 8   ;# ps, as in both levels' constraints
-set budget_margin 3      ;# ps, for the wires of the new cells until they are extracted
+if {[info exists env(LANE_SDC)]} {
+  set lane_sdc $env(LANE_SDC)
+}
+set budget_margin 3      ;# ps, over the minima, for the wires of the new cells until they are extracted
 set pad_cell BUFx2_ASAP7_75t_L
 
-# {direction pattern minimum} of each port group
-proc lane_minima {sdc} {
+# The clock's period and uncertainties are read back from the timer, as the constraints set them.
+set period [get_property [get_clocks clk] period]
+write_sdc $build/eco.sdc
+set channel [open $build/eco.sdc]
+set written [read $channel]
+close $channel
+set uncertainty [dict create]
+foreach {- side value} [regexp -all -inline -line {^set_clock_uncertainty(?: -(setup|hold))? ([-0-9.]+) clk$} $written] {
+  foreach one [expr {$side eq "" ? {setup hold} : $side}] {
+    dict set uncertainty $one $value
+  }
+}
+foreach side {setup hold} {
+  if {![dict exists $uncertainty $side]} {
+    utl::error FLW 86 "the constraints give clk no $side uncertainty"
+  }
+}
+set setup_uncertainty [dict get $uncertainty setup]
+set hold_uncertainty [dict get $uncertainty hold]
+utl::info FLW 93 [format "clk from the constraints: period %.3f ps, uncertainty %.1f ps setup and %.1f ps hold" \
+  $period $setup_uncertainty $hold_uncertainty]
+
+# {direction side pattern delay} of each port group
+proc lane_budgets {sdc} {
   set channel [open $sdc]
   set text [read $channel]
   close $channel
@@ -61,33 +165,35 @@ proc lane_minima {sdc} {
   foreach {- name patterns} [regexp -all -inline {set (\w+) \[get_ports \{([^\}]*)\}\]} $text] {
     dict set groups $name $patterns
   }
-  set minima {}
-  foreach {- direction value name} [regexp -all -inline {set_(input|output)_delay \{\*\}\$outside -min (-?[0-9.]+) \$(\w+)} $text] {
+  set budgets {}
+  foreach {- direction side value name} [regexp -all -inline {set_(input|output)_delay \{\*\}\$outside -(min|max) (-?[0-9.]+) \$(\w+)} $text] {
     foreach pattern [dict get $groups $name] {
-      lappend minima [list $direction $pattern $value]
+      lappend budgets [list $direction $side $pattern $value]
     }
   }
-  foreach {- direction value patterns} [regexp -all -inline {set_(input|output)_delay \{\*\}\$outside -min (-?[0-9.]+) \[get_ports \{([^\}]*)\}\]} $text] {
-    foreach pattern $patterns {
-      lappend minima [list $direction $pattern $value]
+  foreach {- direction side value braced bare} [regexp -all -inline {set_(input|output)_delay \{\*\}\$outside -(min|max) (-?[0-9.]+) \[get_ports (?:\{([^\}]*)\}|([^\]\s]+))\]} $text] {
+    foreach pattern [concat $braced $bare] {
+      lappend budgets [list $direction $side $pattern $value]
     }
   }
-  if {![llength $minima]} {
-    utl::error FLW 97 "no port minima in $sdc"
+  foreach side {min max} {
+    if {![llength [lsearch -all -index 1 $budgets $side]]} {
+      utl::error FLW 97 "no port ${side}ima in $sdc"
+    }
   }
-  return $minima
+  return $budgets
 }
 
-# Early times of clk's rising edge at a pin, from report_arrival or report_required, one for each
-# data edge.
-proc early_times {command pin corner} {
+# Early or late times of clk's rising edge at a pin, from report_arrival or report_required, one
+# for each data edge.
+proc clock_times {command pin corner side} {
   with_output_to_variable text [list $command -scene $corner -digits 4 $pin]
   set times {}
   foreach line [split $text \n] {
     if {[regexp {^\(clk \^\)} $line]} {
       foreach {edge early late} [regexp -all -inline {[rf] (\S+):(\S+)} $line] {
-        if {[string is double -strict $early]} {
-          lappend times $early
+        if {[string is double -strict [set $side]]} {
+          lappend times [set $side]
         }
       }
     }
@@ -95,21 +201,156 @@ proc early_times {command pin corner} {
   return $times
 }
 
-# Time outside a lane pin as the lane's budgets count it: an output's hold requirement, an input's
-# earliest arrival.
-proc lane_outside {pin direction corner mean} {
+# Cycles from launch to capture of the worst path into a lane input. The top gives the scan inputs
+# two, which the lane's budgets do not count. Only arrivals over half a period are looked at.
+set extra_cycles [dict create]
+proc capture_cycles {pin corner} {
+  with_output_to_variable text [list report_checks -to $pin -path_delay max -scenes $corner -format full -digits 4]
+  set edges [regexp -all -inline -line {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock clk \((?:rise|fall) edge\)$} $text]
+  if {[llength $edges] < 4} {
+    return 1
+  }
+  expr {max(1, round(([lindex $edges 3] - [lindex $edges 1]) / $::period))}
+}
+
+# Time outside a lane pin as the lane's budgets count it: an output's hold or setup requirement, an
+# input's earliest or latest arrival.
+proc lane_outside {pin direction side corner mean} {
   if {$direction eq "output"} {
-    set holds [early_times report_required $pin $corner]
-    if {![llength $holds]} {
+    if {$side eq "min"} {
+      set holds [clock_times report_required $pin $corner early]
+      if {![llength $holds]} {
+        return ""
+      }
+      return [expr {$mean + $::hold_uncertainty - [tcl::mathfunc::max {*}$holds]}]
+    }
+    set setups [clock_times report_required $pin $corner late]
+    if {![llength $setups]} {
       return ""
     }
-    return [expr {$mean + $::hold_uncertainty - [tcl::mathfunc::max {*}$holds]}]
+    return [expr {$mean + $::period - $::setup_uncertainty - [tcl::mathfunc::min {*}$setups]}]
   }
-  set arrivals [early_times report_arrival $pin $corner]
+  if {$side eq "min"} {
+    set arrivals [clock_times report_arrival $pin $corner early]
+    if {![llength $arrivals]} {
+      return ""
+    }
+    return [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+  }
+  set arrivals [clock_times report_arrival $pin $corner late]
   if {![llength $arrivals]} {
     return ""
   }
-  return [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}]
+  set outside [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+  if {$outside > $::period / 2} {
+    set name [get_full_name $pin]
+    if {![dict exists $::extra_cycles $name]} {
+      dict set ::extra_cycles $name [expr {[capture_cycles $pin $corner] - 1}]
+    }
+    set outside [expr {$outside - [dict get $::extra_cycles $name] * $::period}]
+  }
+  return $outside
+}
+
+# Worst time outside a pin over both corners, the least for a minimum and the most for a maximum
+proc worst_outside {pin direction side means} {
+  set worst ""
+  foreach corner {slow fast} {
+    set outside [lane_outside $pin $direction $side $corner [dict get $means $corner]]
+    if {$outside ne "" && ($worst eq "" || ($side eq "min" ? $outside < $worst : $outside > $worst))} {
+      set worst $outside
+    }
+  }
+  return $worst
+}
+
+# Sizes of a cell's function that repair may use, smallest first and the low threshold ahead of the
+# faster one
+proc cell_sizes {master} {
+  if {![regexp {^(\w+?)x[0-9p]+f?_ASAP7_75t_(L|SL)$} $master -> function]} {
+    return {}
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet ${function}x*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::env(DONT_USE) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [regexp {x([0-9]+)f?_ASAP7_75t_(L|SL)$} $name -> drive vt]} {
+      lappend sizes [list $vt $drive $name]
+    }
+  }
+  set sizes [lsort -index 0 [lsort -integer -index 1 [lsort -unique -index 2 $sizes]]]
+  lmap size $sizes {lindex $size 2}
+}
+
+# A net that breaks a maximum has the cells of its worst path in the top sized, nearest the lane pin
+# first, each to the first size that holds the maximum or else to the fastest, while the pin keeps
+# its minimum. Port buffers and the trunk are fixed, and delay cells and registers keep their size.
+# Returns whether the maximum holds, with the cells resized or the reason why it still breaks.
+proc repair_maximum {pin direction maximum minimum means} {
+  set option [expr {$direction eq "input" ? "-to" : "-through"}]
+  set points [get_property [lindex [find_timing_paths $option $pin -path_delay max -scenes slow] 0] points]
+  if {$direction eq "input"} {
+    set points [lreverse $points]
+  }
+  set far [format "%s %s" [expr {$direction eq "input" ? "from" : "to"}] [get_full_name [get_property [lindex $points end] pin]]]
+  set chip [ord::get_db_block]
+  set resized {}
+  set kept {}
+  set seen {}
+  foreach point $points {
+    if {[string first / [get_full_name [get_property $point pin]]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects [get_property $point pin]]
+    set instance [get_full_name $cell]
+    if {[string match u_lane_* $instance] || $instance in $seen} {
+      continue
+    }
+    lappend seen $instance
+    set master [get_property $cell ref_name]
+    set sizes [cell_sizes $master]
+    set odb_instance [$chip findInst $instance]
+    if {$odb_instance eq "NULL" || [$odb_instance isDoNotTouch] || [get_property $cell is_sequential] \
+        || [string match HB* $master] || [llength $sizes] < 2} {
+      lappend kept "$instance ($master)"
+      continue
+    }
+    set best $master
+    set best_outside [worst_outside $pin $direction max $means]
+    foreach size $sizes {
+      replace_cell $cell $size
+      set outside [worst_outside $pin $direction max $means]
+      set held 1
+      if {$minimum ne ""} {
+        set early [worst_outside $pin $direction min $means]
+        set held [expr {$early eq "" || $early >= $minimum + $::budget_margin}]
+      }
+      if {$held && $outside < $best_outside - 0.1} {
+        set best $size
+        set best_outside $outside
+        if {$outside <= $maximum} {
+          break
+        }
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      lappend resized "$instance ($master to $best)"
+    }
+    if {$best_outside <= $maximum} {
+      return [list 1 $resized]
+    }
+  }
+  if {![llength $resized]} {
+    return [list 0 "its worst path $far has no cell that sizing may change, only [join $kept {, }]"]
+  }
+  return [list 0 [format "sizing %s on its worst path %s leaves it at %.1f ps" [join $resized {, }] $far \
+    [worst_outside $pin $direction max $means]]]
 }
 
 set insertion [dict create]
@@ -118,9 +359,11 @@ foreach corner {slow fast} {
   dict set insertion $corner [string trim [read $channel]]
   close $channel
 }
-set minima [lane_minima $lane_sdc]
+set budgets [lane_budgets $lane_sdc]
 set padded 0
 set pads 0
+set repaired 0
+set resized_cells 0
 foreach lane [get_cells u_lane_*] {
   set instance [get_full_name $lane]
   set means [dict create]
@@ -129,19 +372,17 @@ foreach lane [get_cells u_lane_*] {
     set late [clock_arrival $instance/clk $corner late 4]
     dict set means $corner [expr {($early + $late) / 2 + [dict get $insertion $corner]}]
   }
-  foreach item $minima {
-    lassign $item direction pattern minimum
+
+  # MINIMA
+  set minima [dict create]
+  foreach item [lsearch -all -inline -index 1 $budgets min] {
+    lassign $item direction side pattern minimum
     foreach pin [get_pins -quiet $instance/$pattern] {
+      dict set minima [get_full_name $pin] $minimum
       set cells 0
       while {1} {
-        set short 0
-        foreach corner {slow fast} {
-          set outside [lane_outside $pin $direction $corner [dict get $means $corner]]
-          if {$outside ne "" && $outside < $minimum + $budget_margin} {
-            set short 1
-          }
-        }
-        if {!$short || $cells == 4} {
+        set outside [worst_outside $pin $direction min $means]
+        if {$outside eq "" || $outside >= $minimum + $budget_margin || $cells == 4} {
           break
         }
         if {$direction eq "output"} {
@@ -160,5 +401,27 @@ foreach lane [get_cells u_lane_*] {
       }
     }
   }
+
+  # MAXIMA
+  foreach item [lsearch -all -inline -index 1 $budgets max] {
+    lassign $item direction side pattern maximum
+    foreach pin [get_pins -quiet $instance/$pattern] {
+      set name [get_full_name $pin]
+      set outside [worst_outside $pin $direction max $means]
+      if {$outside eq "" || $outside <= $maximum} {
+        continue
+      }
+      set minimum [expr {[dict exists $minima $name] ? [dict get $minima $name] : ""}]
+      lassign [repair_maximum $pin $direction $maximum $minimum $means] held result
+      if {!$held} {
+        utl::error FLW 88 [format "%s is %.1f ps outside against its maximum of %s ps: %s" $name $outside $maximum $result]
+      }
+      utl::info FLW 94 [format "%s was %.1f ps outside against its maximum of %s ps, %.1f ps after sizing %s" $name \
+        $outside $maximum [worst_outside $pin $direction max $means] [join $result ", "]]
+      incr repaired
+      incr resized_cells [llength $result]
+    }
+  }
 }
 utl::info FLW 99 "$pads delay cells on $padded nets hold the lanes' budget minima"
+utl::info FLW 89 "$resized_cells cells resized on $repaired nets hold the lanes' budget maxima"

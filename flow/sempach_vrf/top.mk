@@ -74,6 +74,7 @@ TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow
 TOP_SETTINGS_global_route = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/route.tcl
 TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/eco.tcl flow/$(TOP)/eco.tcl \
+	flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl \
 	$(foreach corner,slow fast,$(dir $(LANE_LEF))$(LANE)_$(corner).insertion) $(LANE_FUNC_SDC)
 TOP_SETTINGS_eco = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 
@@ -125,12 +126,18 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 
 # ECO
 # No signal wire may lie on M1 or above M7. A via from M1 up to a cell pin is one point on M1.
+# The trunk is balanced, and the final layout's taps are reported, on sign-off's extraction, which
+# OpenROAD makes for the stage.
 TOP_WIRE_OFF_LAYERS := '(ROUTED|NEW) (M1|M8|M9)( TAPER)? \( [-0-9* ]+\) (\(|RECT)|(ROUTED|NEW) (M8|M9) '
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
-	$(call pnr,flow/lib/eco.tcl,$(TOP_BUILD)/eco.log,$(TOP_PNR_ENV))
+	$(call pnr,flow/lib/eco.tcl,$(TOP_BUILD)/eco.log,$(TOP_PNR_ENV) OPENROAD_EXE=$(OPENROAD))
 	cat $(TOP_BUILD)/eco_before_repair.timing.rpt $(TOP_BUILD)/final.timing.rpt
 	test -s $(TOP_BUILD)/final.def
 	! awk '/^NETS /,/^END NETS/' $(TOP_BUILD)/final.def | grep -E $(TOP_WIRE_OFF_LAYERS)
+
+$(TOP_BUILD)/final.taps.rpt: $(TOP_BUILD)/final.odb flow/$(TOP)/tap_report.tcl flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl
+	$(call pnr,flow/$(TOP)/tap_report.tcl,$(TOP_BUILD)/tap_report.log,$(TOP_PNR_ENV) OPENROAD_EXE=$(OPENROAD))
+	cat $@
 
 # GDS
 # The lanes' GDS holds the register file macros as empty cells, since the kit has no layout for them.
@@ -181,7 +188,7 @@ top-place: $(TOP_BUILD)/placed.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
-top-eco: $(TOP_BUILD)/final.odb
+top-eco: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.taps.rpt
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/floorplan.png
 top-layout-picture: $(TOP_BUILD)/layout.png
