@@ -123,6 +123,65 @@ proc leaf_order {flops x y} {
   return $order
 }
 
+# SYNCHRONIZERS
+# The second stage of a synchronizer follows its first at once, as the stitch has it, so that the
+# first stage feeds nothing but the second and no chain ends on it.
+proc sync_stage {inst} {
+  if {[regexp {^(.*sync)\.stage_([12])} [string map {\\ {}} [$inst getName]] -> prefix stage]} {
+    return [list $prefix $stage]
+  }
+  return {}
+}
+
+proc order_chain {chain} {
+  set head [lindex $chain 0]
+  set tail [lindex $chain end]
+  set middle [lrange $chain 1 end-1]
+  set firsts [dict create]
+  set seconds [dict create]
+  foreach inst $middle {
+    lassign [sync_stage $inst] prefix stage
+    if {$stage eq "1"} {
+      dict set firsts $prefix $inst
+    } elseif {$stage eq "2"} {
+      dict set seconds $prefix $inst
+    }
+  }
+  set after_head {}
+  set before_tail {}
+  lassign [sync_stage $head] prefix stage
+  if {$stage eq "1" && [dict exists $seconds $prefix]} {
+    set after_head [list [dict get $seconds $prefix]]
+    dict unset seconds $prefix
+  }
+  lassign [sync_stage $tail] prefix stage
+  if {$stage eq "2" && [dict exists $firsts $prefix]} {
+    set before_tail [list [dict get $firsts $prefix]]
+    dict unset firsts $prefix
+  }
+  set attached [dict create]
+  dict for {prefix second} $seconds {
+    if {[dict exists $firsts $prefix]} {
+      dict set attached [dict get $firsts $prefix] $second
+    }
+  }
+  set free {}
+  foreach inst $middle {
+    if {$inst ni $after_head && $inst ni $before_tail && $inst ni [dict values $attached]} {
+      lappend free $inst
+    }
+  }
+  lassign [$head getLocation] x y
+  set order [concat [list $head] $after_head]
+  foreach inst [leaf_order $free $x $y] {
+    lappend order $inst
+    if {[dict exists $attached $inst]} {
+      lappend order [dict get $attached $inst]
+    }
+  }
+  concat $order $before_tail [list $tail]
+}
+
 # RESTITCH
 set loose_nets {}
 set moved 0
@@ -130,8 +189,10 @@ foreach chain $chains {
   if {[llength $chain] < 4} {
     continue
   }
-  lassign [[lindex $chain 0] getLocation] x y
-  set order [concat [lrange $chain 0 0] [leaf_order [lrange $chain 1 end-1] $x $y] [lrange $chain end end]]
+  set order [order_chain $chain]
+  if {[llength $order] != [llength $chain]} {
+    utl::error FLW 35 "a chain of [llength $chain] flops came out with [llength $order]"
+  }
   set previous [lindex $order 0]
   foreach inst [lrange $order 1 end] {
     set si [$inst findITerm SI]
@@ -200,5 +261,17 @@ foreach inst $starts {
 }
 if {$visited != $flop_count} {
   utl::error FLW 32 "the chains hold $visited of $flop_count scan flops after the new order"
+}
+foreach inst [$chip getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [lindex [sync_stage $inst] 1] eq "1" \
+      && ![dict exists $successor $inst]} {
+    utl::error FLW 36 "[$inst getName] ends its chain"
+  }
+}
+dict for {source inst} $successor {
+  lassign [sync_stage $source] prefix stage
+  if {$stage eq "1" && [lindex [sync_stage $inst] 0] ne $prefix} {
+    utl::error FLW 36 "[$source getName] is followed by [$inst getName] on its chain"
+  }
 }
 utl::info FLW 33 "[llength $chains] chains of $flop_count flops in leaf order: $moved scan inputs moved, $removed repeaters removed"
