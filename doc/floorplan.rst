@@ -376,6 +376,12 @@ one chain each, and each strip is walked in 4 um columns from the inner edge out
 has only an inverted output, so every chain inverts at each flop. A chain starts at
 ``scan_in[k]`` and ends at ``scan_out[k]``, which the RTL ties low until then.
 
+Once the clock tree is built, each chain keeps its flops but takes them leaf by leaf, from the
+latest leaf to the earliest in steps of 2 ps at FF and by place within a step
+(``flow/scan/reorder.tcl``). A scan link then never runs to a clock more than 2 ps later than the
+one that launched it. Stitched by place alone, the links crossed leaves at random and took 1,190
+hold buffers in the lane (``runs/area_recovery.rst``).
+
 Floorplan checks
 ----------------
 

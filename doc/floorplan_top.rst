@@ -308,9 +308,10 @@ edge and filled to a quarter like the pair regions:
 The multiplexers in front of the edge registers stand around their fences. Fenced with their
 registers at twice the density, they made the store region the most crowded gcells of the die.
 
-The scan chains are walked one clock gate at a time (``flow/sempach_vrf/scan.tcl``, stitched by ``flow/scan/stitch.tcl``), because a
-chain that changes between gated and free branches at every flop needs a hold buffer at most
-changes. The hold buffers ``HB1xp67`` to ``HB4xp67`` are allowed at the top for hold repair
+The scan chains are walked one clock gate at a time (``flow/sempach_vrf/scan.tcl``, stitched by
+``flow/scan/stitch.tcl``), because a chain that changes between gated and free branches at every
+flop needs a hold buffer at most changes. Behind the clock tree each chain is put in leaf order, as
+in the lane, with each synchronizer's second stage kept right behind its first. The hold buffers ``HB1xp67`` to ``HB4xp67`` are allowed at the top for hold repair
 alone.
 
 Routing
@@ -321,6 +322,11 @@ M1 to M5. Global routing runs with a 25% adjustment on every layer. The most cro
 in the spine beside pair 0 and in the top strip around the store and load regions, where the load
 and store paths turn down the spine. The buses for pairs 2 and 3 pass the monitor without
 overflow.
+
+The repairs buffer the spine's buses for the libraries' slew and capacitance limits only. By
+default the router also cures nets over and into the lanes against crosstalk, which no limit asks
+for, and at global route that took 8,007 buffers. The flow turns the cures off in its settings hook
+(``tools/``), and the class of slew, load and length repair fell from 8,323 cells to 519.
 
 Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose hold
 slack is within 15 ps (5 ps beyond the 10 ps that the repair there leaves to the ECO stage).
@@ -370,8 +376,8 @@ reset synchronizers keep their flops with an asynchronous clear and are on no ch
 Results
 -------
 
-The figures are those of the signed-off run (``make signoff`` at commit ``3465fe9``), from the
-flow's reports in ``build/sempach_vrf`` and from ``build/signoff/sempach_vrf/report.json``. The
+The figures are those of release 1.1 (``make signoff`` from a clean checkout of ``fe265c6``), from
+the flow's reports in ``build/sempach_vrf`` and from ``build/signoff/sempach_vrf/report.json``. The
 flow and sign-off time the lanes through their Liberty views.
 
 .. list-table::
@@ -383,39 +389,42 @@ flow and sign-off time the lanes through their Liberty views.
      - hold FF (ps)
      - area (um2)
    * - placed
-     - +32.6
-     - +29.6
-     - 137,053 (79%)
+     - +3.7
+     - +18.2
+     - 136,842 (79%)
    * - clock tree
-     - +31.7
-     - -8.8
-     - 137,282 (79%)
+     - +34.4
+     - -9.2
+     - 137,208 (79%)
    * - global route
-     - +10.0
-     - -9.0
-     - 137,833 (80%)
+     - +11.0
+     - -8.8
+     - 137,212 (79%)
    * - ECO, extracted, before repair
-     - -16.1
-     - -6.4
-     - 137,833 (80%)
+     - +43.9
+     - -9.1
+     - 137,212 (79%)
    * - ECO, final
-     - +22.6
-     - +4.2
-     - 137,849 (80%)
+     - +44.5
+     - +3.2
+     - 137,227 (79%)
    * - sign-off
-     - +23.2
-     - +3.1
-     - 137,849 (79.7%)
+     - +46.2
+     - +4.2
+     - 136,810 (79.4%)
 
-Area counts the lanes, cells and taps over the core. The negative hold ahead of the route is
-left on purpose for the ECO stage (see Clock tree). On extracted wires before its repair, setup
-missed by 16.1 ps, and the stage closed it. The ECO stage found the taps 9.6 ps apart and left
-them 3.7 ps apart on the flow's own extraction, put 143 ``BUFx2`` cells on 143 nets for the lane
-budgets' minima, inserted 94 hold buffers and routed 494 nets again.
+Area counts the lanes, cells and taps over the core, and for sign-off the lanes and cells. The
+negative hold ahead of the route is left on purpose for the ECO stage (see Clock tree). The
+figures before and after the ECO stage's repair are read on the router's own extraction, while
+the stage repairs on sign-off's. It found the taps 3.6 ps apart on sign-off's extraction and
+balanced them, put 142 ``BUFx2`` cells on 142 nets for the lane budgets' minima, inserted 80 hold
+buffers and routed 451 nets again.
 
-The final layout has 42,353 placed cells without taps and fill, and sign-off passes its routing,
+The final layout has 34,725 placed cells without taps and fill, and sign-off passes its routing,
 DRC and LVS checks. The static drop of the top's grid is 1.87% on ``VSS`` with each lane at its
-own run's power. On sign-off's extraction the own checks read the taps 9.7 ps apart at SS and
-9.9 ps at FF (``build/own_routed/targets_ss.log``, ``targets_ff.log``), within the 10 ps limit
-but further apart than the flow's figure. Flat timing of both levels meets every path in both
-modes, and the lane budgets pass in all eight contexts (:doc:`budgets`).
+own run's power. On sign-off's extraction the own checks read the taps 1.7 ps apart at SS and
+0.6 ps at FF (``build/own_routed/targets_ss.log``, ``targets_ff.log``), as the ECO stage's own
+report does. Flat timing of both levels meets every path in both modes, and the lane budgets pass
+in all eight contexts (:doc:`budgets`). In release 1.0 (``d672e3b``) the top signed off at +23.2 ps
+of setup and +3.1 ps of hold with 42,353 placed cells, and its taps lay 9.7 ps apart at SS and
+9.9 ps at FF on sign-off's extraction.

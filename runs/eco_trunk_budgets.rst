@@ -197,7 +197,9 @@ Not checked
 -----------
 
 * The trial layout had sign-off's slack and electrical groups only, not a whole sign-off. Scan
-  shift, reset and equivalence were not run on it.
+  shift, reset and equivalence were not run on it. Release 1.1 (``fe265c6``) took the stage
+  through the whole sign-off of both levels and the own checks, with the taps 1.7 ps apart at SS
+  and 0.6 ps at FF.
 * The balance is judged on the route before the repair. The resized trunk buffers' nets are routed
   again, which moved the taps from 1.3 ps to 0.3 ps at SS and 1.7 ps at FF.
 * Flat setup came out 4 ps lower than in release 1.0, and flow hold and sign-off setup 0.3 ps

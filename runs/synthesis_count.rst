@@ -66,152 +66,162 @@ Placed cells by class
 ---------------------
 
 The specification's cell budget is about 214,000 placed cells, 25,000 a lane and 14,000 in the
-top's own logic. Synthesis comes within 2% of it, with 211,107 cells (23,689 a lane and 21,595 at
-the top). We counted the final databases of both levels by class with ``make cell-count``
-(``scripts/cell_count.tcl``), on the layouts that ``make signoff`` built from a clean checkout of
-commit ``3465fe9``. Cells that the flow inserts are told apart by the names and the source that
-each step gives them (``hold``, ``budget_pad``, ``rebuffer``, ``remap``, ``input`` and ``output``,
-``load_slew`` and ``max_length``, ``clkbuf_``, and the clock stage's own ``clock_`` and
-``macro_clock_`` buffers), and the rest by their cell. Every instance falls in exactly one class,
-and the count fails on any instance that falls in none. The layouts of ``f7f0754`` are given
-beside them.
+top's own logic. Synthesis comes within 2% of it, with 211,055 cells in release 1.1 (23,689 a lane
+and 21,543 at the top, which reads the lane's views). We counted the final databases of both
+levels by class with ``make cell-count`` (``scripts/cell_count.tcl``). Cells that the flow inserts
+are told apart by the names and the source that each step gives them (``hold``, ``budget_pad``,
+``rebuffer``, ``remap``, ``input`` and ``output``, ``load_slew`` and ``max_length``, ``clkbuf_``,
+and the clock stage's own ``clock_`` and ``macro_clock_`` buffers), and the rest by their cell.
+Every instance falls in exactly one class, and the count fails on any instance that falls in none.
+Release 1.0's columns come from the layouts of ``make signoff`` on a clean checkout of ``3465fe9``,
+which are those of release 1.0 (``d672e3b``) byte for byte. Release 1.1's come from ``make
+signoff`` on a clean checkout of ``fe265c6``.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 11 11 11 11 11 11
 
    * - class
-     - lane
-     - top
-     - core
-     - lane, ``f7f0754``
-     - top, ``f7f0754``
-     - core, ``f7f0754``
+     - lane, 1.0
+     - lane, 1.1
+     - top, 1.0
+     - top, 1.1
+     - core, 1.0
+     - core, 1.1
    * - logic
      - 15,291
+     - 15,284
      - 11,426
+     - 11,308
      - 133,754
-     - 15,213
-     - 10,717
-     - 132,421
+     - 133,580
    * - scan flops
      - 7,167
-     - 9,201
-     - 66,537
      - 7,167
      - 9,201
+     - 9,201
+     - 66,537
      - 66,537
    * - other flops (reset synchronizers)
      - 0
-     - 4
-     - 4
      - 0
+     - 4
+     - 4
      - 4
      - 4
    * - clock gates
      - 1,054
+     - 1,054
+     - 869
      - 869
      - 9,301
-     - 1,054
-     - 981
-     - 9,413
+     - 9,301
    * - tie cells
      - 17
-     - 4
-     - 140
      - 17
      - 4
+     - 4
+     - 140
      - 140
    * - port buffers
      - 659
-     - 4,787
-     - 10,059
      - 659
-     - 4,783
-     - 10,055
+     - 4,787
+     - 4,829
+     - 10,059
+     - 10,101
    * - clock tree buffers
      - 341
+     - 341
      - 1,251
+     - 1,322
      - 3,979
-     - 325
-     - 1,408
-     - 4,008
+     - 4,050
    * - setup repair (rebuffered and remapped)
      - 1,894
+     - 2,009
      - 5,083
+     - 5,620
      - 20,235
-     - 2,102
-     - 4,867
-     - 21,683
+     - 21,692
    * - slew, load and length repair
      - 17
+     - 19
      - 8,323
+     - 568
      - 8,459
-     - 9
-     - 9,392
-     - 9,464
+     - 720
    * - hold repair
      - 1,927
+     - 884
      - 1,262
+     - 858
      - 16,678
-     - 4,372
-     - 3,165
-     - 38,141
+     - 7,930
    * - lane budget minima
      - 0
+     - 0
      - 143
+     - 142
      - 143
-     - 0
-     - 0
-     - 0
+     - 142
    * - **placed cells without taps**
      - **28,367**
+     - **27,434**
      - **42,353**
+     - **34,725**
      - **269,289**
-     - **30,918**
-     - **44,522**
-     - **291,866**
+     - **254,197**
    * - tap and end cells
      - 3,972
-     - 14,297
-     - 46,073
      - 3,972
      - 14,297
+     - 14,297
+     - 46,073
      - 46,073
    * - synthesized cells (synthesis log, without macros and lanes)
      - 23,689
-     - 21,595
-     - 211,107
      - 23,689
-     - 20,938
-     - 210,450
+     - 21,595
+     - 21,543
+     - 211,107
+     - 211,055
 
-The core holds 269,289 placed cells without the taps, 26% over the specification's 214,000, and
-every cell above synthesis was added after it. Logic changes by a few hundred cells, because
-repair removes and rebuilds some of it, and the flops and clock gates stay as synthesized. Scan
-adds no cell of its own, since each flop is swapped for its scan twin. The rest is repair and
-buffering:
+The core holds 254,197 placed cells without the taps in release 1.1, 19% over the specification's
+214,000 and 15,092 fewer than in release 1.0. The release's own target of 240,000 is missed and
+stays open. ``area_recovery.rst`` reads each class at its cause. Two changes made the saving:
 
-* Setup repair adds 20,235 cells, of which about 340 a lane are logic that repair rebuilt
-  (``remap``).
-* Hold repair adds 1,927 buffers a lane and 1,262 at the top, 16,678 in the core against 38,141
-  before (:doc:`closure_flow`). In the lane 1,190 of them sit on scan links between flops and 500
-  between an input buffer and the logic behind it. At the top 1,053 sit before register data
-  inputs, most of them those of the load stage's input registers.
-* The port buffers add 10,059, one for every switching port of each level.
-* Slew, load and length repair adds 8,323 buffers at the top, on the spine's long buses, and 17 in
-  a lane.
-* The clock trees add 3,979 buffers, and the top's ECO stage 143 cells that hold its nets to the
+* The top's slew, load and length repair fell from 8,323 to 568 cells. The router had cured nets
+  over and into the lanes against crosstalk, which no limit asks for, and the flow now turns those
+  cures off.
+* The lane's hold repair fell from 1,927 to 884 cells a lane. The scan chains are put in leaf
+  order behind the clock tree, so that a scan link no longer runs from an early leaf to a late
+  one. The lane's scan links kept about 170 hold buffers, against 1,190.
+
+What stays:
+
+* Setup repair adds 21,692 cells, nearly all put in by the timing-driven placement to buffer loads
+  and fanout (872 drivers in a lane, ``scan_en`` alone with 148 buffers). Placing without them,
+  and planning them again on global routes, saved nothing in the lane and missed setup at the top.
+* Hold repair keeps 884 cells a lane, about 490 of them behind the data inputs, whose budget
+  minimum counts from the reference register's early arrival while the capture registers' late
+  arrival comes 36 to 40 ps later at FF. At the top 771 sit before the load stage's input
+  registers.
+* The port buffers add 10,101, one for every switching port of each level, which sign-off's
+  electrical group asks for. A copy of the top with the strip buffers of ``fma_op_a[0]`` and
+  ``fma_res_data[0]`` taken out failed it (``port_buffers: 2 ports meet logic with no buffer or
+  pad between``).
+* The clock trees add 4,050 buffers, and the top's ECO stage 142 cells that hold its nets to the
   lanes' budget minima.
 
 Tap and end cells (46,073) are not counted among the placed cells. With them the core holds
-315,362.
+300,270.
 
-We also looked for cells that serve no function. Neither level has a cell whose outputs drive
-nothing, a cell that drives only such cells, a buffer whose output is its own input, an input pin
-without a driver, or a scan flop that only the scan chain reads. The only unused pins are one
-output of some full adders that synthesis mapped, 32 in the lane and 54 at the top (such as
-``_25023_/CON``). The cells themselves are in use.
+We also looked for cells that serve no function. Neither level of either release has a cell whose
+outputs drive nothing, a cell that drives only such cells, a buffer whose output is its own input,
+an input pin without a driver, or a scan flop that only the scan chain reads. The only unused pins
+are one output of some full adders that synthesis mapped, 32 in the lane and 54 at the top (such
+as ``_25023_/CON``). The cells themselves are in use.
 
 The count was seen to fail on a copy of the lane database with one extra buffer under a name that
 no step of the flow gives (``eco_spare_0``), on a missing top database, and on the top of
