@@ -5,14 +5,22 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe release 1.0, commit ``d672e3b``. ``make signoff`` from a clean checkout of
-that commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
+These notes describe release 1.1, commit ``fe265c6``. ``make signoff`` from a clean checkout of that
+commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
 ``sempach_vrf``, every own check passed on the runs' netlists and parasitics, and the release runs
-of both levels (``signoff run --release``) on the same build gave SIGNOFF PASS. The earlier
-signed-off runs of commits ``3465fe9`` and ``c617f08`` wrote the same DEF and netlist files at
-both levels, byte for byte. Since ``c617f08`` no file that the layout reads has changed, and the
-runs of ``d672e3b`` gave the same slack, cell counts, drop and power as those of ``c617f08``. The
-figures below come from the runs of ``d672e3b`` unless a row says otherwise:
+of both levels (``signoff run --release``) on the same build gave SIGNOFF PASS. The RTL, the
+constraints, the outline and the supply grid are those of release 1.0 (``d672e3b``). The layouts
+differ from release 1.0's in four ways:
+
+* the router's crosstalk cures on nets over and into the lanes are off,
+* the scan chains are put in leaf order behind the clock tree,
+* the lane's ECO stage gives setup slack beyond its margin back for power,
+* the top's ECO stage balances the clock trunk on sign-off's extraction and repairs hold on it.
+
+The lane holds 27,434 placed cells without taps and the top 34,725, so the core holds 254,197. The
+run records "Area recovery: the cells added after synthesis, class by class" and "ECO stage: the
+trunk balanced on sign-off's extraction, and the budget maxima" describe the changes. The figures
+below come from the runs of ``fe265c6`` unless a row says otherwise:
 
 * the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
   (``report.json`` of each),
@@ -68,7 +76,8 @@ Pins
 Every signal pin sits on the top edge or on one of the two long edges. From left to right the top
 edge holds the load range, the middle range and the store range, and the three pin layers
 alternate within each range. The groups of the middle range are interleaved, and the bits of a bus
-are not in index order along any edge, so the order must be taken from the LEF or the DEF.
+are not in index order along any edge, so the order must be taken from the LEF or the DEF. The
+ranges of the top edge are those of release 1.0, but the order of the pins within them is not.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +143,7 @@ lane meet their 456 pins in one stretch of the long edge:
      - 41.424 to 104.144
 
 On the top edge the pins of one layer are at least 0.5 um apart, except the clock pin, which sits
-on its own M7 track 0.128 um from ``paddr[2]`` and 0.384 um from ``pwdata[0]``. The pin figures
+on its own M7 track 0.128 um from ``pready`` and 0.384 um from ``prdata[1]``. The pin figures
 above were read from the top's final DEF of the signed-off run (``build/sempach_vrf/final.def``).
 A band of 1.5 um along the top edge has no rows and no M5 or M7 straps, so no supply shape reaches
 a pin.
@@ -155,24 +164,29 @@ held to 1 ns each way, without clock latency.
      - SS (ps)
      - FF (ps)
    * - tap arrivals, pairs 0 to 3
-     - 301.2, 300.8, 293.5, 291.6
-     - 197.6, 197.2, 189.6, 187.7
+     - 293.7, 292.5, 293.2, 294.1
+     - 192.3, 192.1, 192.3, 192.7
    * - tap spread (limit 10)
-     - 9.7
-     - 9.9
+     - 1.7
+     - 0.6
    * - mean insertion at the lanes' registers
-     - 612.8
-     - 381.5
+     - 608.9
+     - 380.6
    * - mean insertion at the spine's registers
-     - 600.5
-     - 372.6
+     - 582.6
+     - 362.3
 
 These are from the own checks on the netlists and SPEF of the two sign-off runs
-(``build/own_routed/targets_ss.log`` and ``targets_ff.log``). The top's ECO stage balances the
-trunk's branch buffers on the flow's own extraction, where it left the taps 3.7 ps apart
-(``build/sempach_vrf/eco.log``). Sign-off's extraction puts the taps of pairs 2 and 3 between 7
-and 10 ps ahead of those of pairs 0 and 1, and the spread is within the limit by only 0.3 ps at SS
-and 0.1 ps at FF.
+(``build/own_routed/targets_ss.log`` and ``targets_ff.log``). The top's ECO stage extracts the
+routed top as sign-off does, with OpenROAD's extractor and the platform's via resistances
+(``flow/lib/signoff_extract.tcl``), sizes the trunk's eight buffers on that extraction and makes
+its hold repair on it. It found the taps 3.6 ps apart before the balance and left them at 293.2 to
+293.9 ps at SS and 192.2 to 193.0 ps at FF (``build/sempach_vrf/eco.log``). The repair and the
+route of the changed nets then moved them to the figures above. ``make top-eco`` also writes the
+final taps on that extraction (``build/sempach_vrf/final.taps.rpt``), which ``make signoff`` does not
+build. On the trial build whose final DEF equals the release's byte for byte, it read the same
+arrivals as the own check, 1.7 ps apart at SS and 0.6 ps at FF. Release 1.0 balanced the trunk on
+the flow's own extraction and left the taps 9.7 ps apart at SS and 9.9 ps at FF on sign-off's.
 
 Resets
 ------
@@ -243,10 +257,12 @@ inverted output, so a chain with an odd number of flops inverts.
      - 49
      - yes
 
-The lane chains pass from the top edge to their lane without a top flop. The longest chain takes
-2,288 shift cycles, 22.9 us at 10 ns. The lengths are those that the own scan check shifted
-through every chain of the sign-off runs' netlists (``build/own_routed/scan_top.log``, ``SCAN PASS:
-37 chains``).
+The lane chains pass from the top edge to their lane without a top flop. Each chain keeps the
+flops, the first flop and the last flop that the stitch gave it, and the flops between are put in
+leaf order behind the clock tree, latest leaf first, so that a link runs to a later clock by a few
+ps at most. The longest chain takes 2,288 shift cycles, 22.9 us at 10 ns. The lengths are those
+that the own scan check shifted through every chain of the sign-off runs' netlists
+(``build/own_routed/scan_top.log``, ``SCAN PASS: 37 chains``).
 
 Monitor keep-out
 ----------------
@@ -316,21 +332,21 @@ The static drop budget is 3% of the supply in all, 2.2% for the top's grid and 0
    * - top grid
      - 2.2%
      - 1.15% / 1.87%
-     - top's sign-off run, each lane at the 43.8 mW of its own run
+     - top's sign-off run, each lane at the 43.78 mW of its own run
    * - lane
      - 0.8%
-     - 0.29% / 0.31%
+     - 0.30% / 0.31%
      - lane's sign-off run, fed at its M6 pins
    * - sum
      - 3%
-     - 1.44% / 2.18%
+     - 1.45% / 2.19%
      - the two worst points added, though they lie in different places
 
-The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that of ``VDD`` (8.05 mV)
+The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that of ``VDD`` (8.04 mV)
 in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
 lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 373.6 mW, about 2.2 W/mm2. It is the average over
+The power on the bench's workload run, at TT, is 372.2 mW, about 2.1 W/mm2. It is the average over
 that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
 .. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
@@ -341,17 +357,17 @@ that run (1,852 ns, about 1,778 cycles), not a figure at full load.
      - mW
      - note
    * - eight lanes
-     - 350.5
-     - 43.81 mW each, from the lane's own run
+     - 350.2
+     - 43.78 mW each, from the lane's own run
    * - top's own logic
-     - 23.2
-     - 6.4 mW of it in the clock network
+     - 22.0
+     - 6.6 mW of it in the clock network
    * - block
-     - 373.6
+     - 372.2
      -
 
 Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
-bench run, and not with the top's workload. Of the lane's 43.8 mW, 37.8 mW is in the 16 register
+bench run, and not with the top's workload. Of the lane's 43.78 mW, 37.8 mW is in the 16 register
 file macros: 32 mW from the 2.0 mW per macro that the lane's sign-off configuration states, and
 5.8 mW from their Liberty figures. The kit has no power model of the macros, so the lane's and the
 block's power and drop are estimates. Glitch power is left out, since the activity comes from a
@@ -435,23 +451,23 @@ signed-off build every file passed:
      - ports compared
      - port delays written
    * - ``vrf_lane`` func
-     - +11.009
-     - +6.133
+     - +7.172
+     - +6.225
      - 662
      - 1,320
    * - ``vrf_lane`` shift
-     - +4313.321
-     - +6.133
+     - +4294.738
+     - +6.225
      - 662
      - 1,320
    * - ``sempach_vrf`` func
-     - +18.889
-     - +3.195
+     - +40.125
+     - +3.356
      - 4,935
      - 9,862
    * - ``sempach_vrf`` shift
-     - +304.689
-     - +3.195
+     - +352.880
+     - +3.356
      - 4,935
      - 9,858
 
@@ -471,17 +487,19 @@ What the Liberty views leave out
 * The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
   views that passes a macro is an estimate, and the top's views inherit it.
 * The derates, on the top's clock-to-output arcs. Read back against flat timing, these arcs come
-  out 34 to 70 ps shorter at SS and 20 to 24 ps longer at FF, a ratio of about 1.05 and 0.95, so
+  out 33 to 66 ps shorter at SS and 20 to 24 ps longer at FF, a ratio of about 1.05 and 0.95, so
   the views appear to leave out the 5% derates of the constraints. Setup and hold at the inputs
-  agree with flat timing. Until the views are written with the derates, a clock-to-output
-  figure of the slow view should be taken 5% larger and one of the fast view 5% smaller.
+  agree with flat timing within 0.1 ps, except the setup of ``fma_op_ready``, where the lanes'
+  model asks up to 1.9 ps less than flat timing. Until the views are written with the derates, a
+  clock-to-output figure of the slow view should be taken 5% larger and one of the fast view 5%
+  smaller.
 
 The sign-off run of the top timed the lanes through their Liberty views, not flat. Its slack
-figures (setup +23.2 ps at SS, hold +3.1 ps at FF) therefore rest on that abstract. Flat timing of
-both levels on the same netlists and SPEF meets every path in both modes: setup +15.5 ps at SS and
-hold +3.0 ps at FF over the whole design, and through the lane ports at least +22.8 ps of setup
-(``alu_op_ready`` of ``u_lane_7``) and +23.7 ps of hold at FF (``fma_op_c`` of ``u_lane_7``)
-(``build/own_routed/flat_func.log``, ``flat_shift.log``).
+figures (setup +46.2 ps at SS, hold +4.2 ps at FF) therefore rest on that abstract. Flat timing of
+both levels on the same netlists and SPEF meets every path in both modes: setup +22.3 ps at SS, on
+a path inside the lanes, and hold +4.2 ps at FF over the whole design, and through the lane ports at
+least +26.7 ps of setup (``alu_op_ready`` of ``u_lane_2``) and +25.8 ps of hold at FF
+(``fma_op_c`` of ``u_lane_1``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
 
 The views were read back as the hand-off's own check (``build/handoff/liberty_vs_flat.rst``): the
 top's abstract as a macro in a one-cell wrapper, timed with its Liberty views from the clock edge
@@ -504,76 +522,76 @@ only change in the working tree of that hand-off was the run record ``runs/signo
      - Liberty less flat
    * - pipe inputs
      - setup, SS
-     - ``alu_op_ready[7]``
-     - -29.4 (estimate)
-     - -29.3
-     - -0.1 to +0.0
+     - ``alu_op_ready[4]``
+     - -24.6 (estimate)
+     - -24.6
+     - -1.9 to +0.0
    * - pipe inputs
      - hold, FF
-     - ``alu_res_data[33]``
-     - 268.2 (estimate)
-     - 268.2
+     - ``alu_res_data[165]``
+     - 268.5 (estimate)
+     - 268.5
      - -0.1 to +0.1
    * - pipe outputs
      - clock to output, max, SS
-     - ``alu_res_ready[0]``
-     - 1427.4 (estimate)
-     - 1497.4
-     - -70.0 to -34.6
+     - ``alu_res_ready[6]``
+     - 1353.8 (estimate)
+     - 1420.2
+     - -66.4 to -34.4
    * - pipe outputs
      - clock to output, min, FF
-     - ``fma_op_c[500]``
-     - 407.2 (estimate)
-     - 386.9
-     - +20.2 to +24.1
+     - ``fma_op_c[311]``
+     - 408.9 (estimate)
+     - 388.6
+     - +20.3 to +23.7
    * - micro-op inputs
      - setup, SS
      - ``uop_valid``
-     - -118.4
-     - -118.4
-     - -0.1 to +4.3
+     - -139.6
+     - -139.6
+     - -0.1 to +0.0
    * - micro-op inputs
      - hold, FF
-     - ``uop_data[41]``
-     - 280.0
-     - 280.0
-     - -4.8 to +0.0
+     - ``uop_data[37]``
+     - 296.0
+     - 296.0
+     - -0.1 to +0.0
    * - micro-op output
      - clock to output, max, SS
      - ``uop_ready``
-     - 876.6
-     - 919.1
-     - -42.5
+     - 820.5
+     - 860.6
+     - -40.1
    * - micro-op output
      - clock to output, min, FF
      - ``uop_ready``
-     - 458.3
-     - 435.5
-     - +22.8
+     - 459.5
+     - 436.6
+     - +22.9
    * - load and store inputs
      - setup, SS
-     - ``st_ready``
-     - -166.7
-     - -166.7
+     - ``ld_valid``
+     - -211.8
+     - -211.8
      - -0.1 to +0.0
    * - load and store inputs
      - hold, FF
-     - ``ld_data[412]``
-     - 288.4
-     - 288.4
+     - ``ld_data[511]``
+     - 297.9
+     - 297.9
      - -0.1 to +0.0
    * - load and store outputs
      - clock to output, max, SS
      - ``ld_ready``
-     - 825.8
-     - 866.2
-     - -40.4 to -33.9
+     - 849.7
+     - 890.9
+     - -41.2 to -32.9
    * - load and store outputs
      - clock to output, min, FF
-     - ``st_data[428]``
-     - 400.4
-     - 380.5
-     - +19.9 to +21.9
+     - ``st_data[354]``
+     - 391.2
+     - 371.7
+     - +19.5 to +22.0
 
 A setup figure is the time by which an input must arrive ahead of the clock edge at the ``clk`` pin
 (a negative figure allows it after the edge), and a hold figure the time for which it must be held
@@ -583,20 +601,22 @@ multicycles and bounds need constraints of their own.
 What was run and what was not
 -----------------------------
 
-Run on the build of release 1.0 (``make signoff`` from a clean checkout of ``d672e3b``):
+Run on the build of release 1.1 (``make signoff`` from a clean checkout of ``fe265c6``):
 
 * the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
-* the release runs of both levels on the same build (``make release``), SIGNOFF PASS at each,
 * the own checks on the sign-off runs' netlists and SPEF: the scan shift through all 37 chains,
   the four-state reset check of both levels, flat timing in both modes at SS and FF, the targets
   that sign-off does not measure, and the lane budgets in all eight contexts in both modes at SS
-  and FF, every row within budget (see the Lane port budgets note, section "Figures of the
-  signed-off run"),
-* ``make handoff``, which ended with status 0: the views, the hand-off SDC and its read-back, flat
-  timing and budgets on the hand-off data, and the views read back (table above),
-* ``make check-handoff-sdc-damage``, the test of the SDC read-back check, which failed on its
-  damaged input as it should,
-* the pin and keep-out queries of this note, on the top's final DEF.
+  and FF, every row within budget with a worst margin of +10.5 ps (the check is described in the
+  Lane port budgets note, section "Checking the budgets"),
+* ``make handoff THREADS=4``, which ended with status 0: the views, the hand-off SDC and its
+  read-back, flat timing and budgets on the hand-off data, and the views read back (table above),
+* ``make check-handoff-sdc-damage THREADS=4``, the test of the SDC read-back check. It moved the
+  ``alu_op_ready`` maximum of the lane's functional file by 100 ps, and the check failed on it as
+  it should (that port's worst figure +8.437 ps against -91.563 ps),
+* the pin and keep-out queries of this note, on the top's final DEF,
+* ``make release``: the release runs of both levels on the same build, SIGNOFF PASS at each with
+  the figures within the record.
 
 Not run or not covered:
 

@@ -472,7 +472,7 @@ that record, 297 s, before the last change, which the lane's single run does not
 27 of 30 over all modules (90%) and 20 of 20 in control logic (100%). With the read clock check of
 the macro model (folder ``lane_mutants`` of step 4 in that record, 334 s) it catches 28 of 30
 (93.3%) and 20 of 20, the figures of the table's present bench. The sign-off and release runs of
-release 1.0 (commit ``d672e3b``) gave the same.
+release 1.0 (commit ``d672e3b``) and of release 1.1 (``fe265c6``) gave the same.
 The same check on the bench of ``f7f0754`` with only the offset cases added gave 26 of 30, as the
 lane's last whole sign-off run did, with mutant 17 surviving beside 11, 25 and 26. The STORE that
 now follows the late reader in ``short_writer`` catches 17. Mutants 11, 25 and 26 change nothing

@@ -6,18 +6,23 @@ every lane port, the lane budgets by instance and port group in both modes, cons
 need nothing of the sign-off command, and a comparison of the top's Liberty views with flat timing.
 The budget check covers the shift mode as well.
 
-The excerpts below are from ``make handoff`` on the build of the signed-off run (``make signoff``
-from a clean checkout of commit ``3465fe9``), in ``build/handoff``. It ended with status 0. The
-only change in that working tree was the run record ``runs/signoff.csv``. The hand-off reports
-read the hand-off netlists and the SPEF of each level's views. The own checks of the same run read
-the netlists and SPEF of the sign-off runs (``build/own_routed``), and the two sets are compared
-below.
+The excerpts below are from ``make handoff THREADS=4`` on the build of release 1.1 (``make
+signoff`` from a clean checkout of commit ``fe265c6``), in ``build/handoff``. It ended with status
+0. The only change in that working tree was the run record ``runs/signoff.csv``. The hand-off
+reports read the hand-off netlists and the SPEF of each level's views. The own checks of the same
+run read the netlists and SPEF of the sign-off runs (``build/own_routed``), and the two sets are
+compared below. The hand-offs of the signed-off build of ``3465fe9`` and of release 1.0
+(``d672e3b``) gave the same figures as each other, and they are quoted below as release 1.0's
+where the text compares them.
 
-On the build of release 1.0 (``make signoff`` from a clean checkout of ``d672e3b``), ``make
-handoff THREADS=4`` ended with status 0 and gave the same figure in every line and table quoted
-below, and the same own-check figures. ``make check-handoff-sdc-damage`` then moved one budget of
-the lane's hand-off SDC (``alu_op_ready`` max) by 100 ps, and the read-back check failed on it as
-it should (worst figure of that port +11.009 ps against -88.991 ps).
+``make check-handoff-sdc-damage THREADS=4`` then moved one budget of the lane's hand-off SDC
+(``alu_op_ready`` max) by 100 ps, and the read-back check failed on it as it should (worst figure
+of that port +8.437 ps against -91.563 ps)::
+
+    FAIL hand-off constraints vrf_lane func with one budget moved: 4 figures differ
+    < port alu_op_ready max 8.437
+    > port alu_op_ready max -91.563
+    the hand-off constraint check failed on its damaged input
 
 Flat timing in the hand-off
 ---------------------------
@@ -27,10 +32,10 @@ bus of every lane with its full report, and the budget rows with the figures of 
 runs report and do not judge. Flat timing met in all four::
 
     PASS flat timing, mode func: no negative slack
-    sempach_vrf                        setup ss        11.0  st_ready -> u_store_stage.output_valid$_SDFFE_PP0P_/D
-    sempach_vrf                        hold  ff         3.2  u_scoreboard.issue_count[3]$_DFFE_PP_/QN -> u_broadcast.stage_1_count[3]$_DFFE_PP_/D
-    u_lane_7/alu_op_ready (input)      setup ss        23.6  alu_op_ready[7] -> u_lane_7/g_collector[3].u_collector.count_q[3]$_SDFF_PP0_/D
-    u_lane_7/fma_op_c (output)         hold  ff        21.3  u_lane_7/u_bypass.operand_q[2][52]$_DFFE_PP_/QN -> fma_op_c[500]
+    sempach_vrf                        setup ss        10.7  u_lane_7/u_seq.pointer_queued_q[2][0]$_SDFFE_PP0P_/QN -> u_lane_7/g_stream[1].u_stream.buffered_q[4]$_SDFF_PP0_/D
+    sempach_vrf                        hold  ff         3.4  u_scoreboard.vl_error_tag[7]$_DFFE_PP_/QN -> u_core_regs.error_tag[7]$_SDFFE_PP0P_/D
+    u_lane_4/alu_op_ready (input)      setup ss        23.3  alu_op_ready[4] -> u_lane_4/g_stream[3].u_stream.buffered_q[4]$_SDFF_PP0_/D
+    u_lane_1/fma_op_c (output)         hold  ff        25.9  u_lane_1/u_bypass.operand_q[2][55]$_DFFE_PP_/QN -> fma_op_c[119]
 
 .. list-table::
    :header-rows: 1
@@ -42,24 +47,29 @@ runs report and do not judge. Flat timing met in all four::
      - hold FF (ps)
      - worst setup path
    * - func
-     - +11.0 (+15.5)
-     - +11.1 (+12.9)
-     - +3.2 (+3.0)
-     - ``st_ready`` to ``u_store_stage.output_valid``
+     - +10.7 (+22.3)
+     - +6.2 (+9.1)
+     - +3.4 (+4.2)
+     - inside each lane, ``u_seq.pointer_queued_q`` to ``g_stream[1].u_stream.buffered_q``
    * - shift
-     - +304.7 (+327.8)
-     - +11.1 (+12.9)
-     - +3.2 (+3.0)
+     - +352.9 (+367.7)
+     - +6.2 (+9.1)
+     - +3.4 (+4.2)
      - APB request index to the core event register
 
 The figures in parentheses are those of the own checks on sign-off's extraction
 (``build/own_routed/flat_func.log``, ``flat_shift.log``). The paths through the lane ports keep at
-least +23.6 ps of setup at SS and +21.3 ps of hold at FF on the hand-off data (+22.8 and +23.7 ps
-on sign-off's). The two extractions differ by up to 4.5 ps of setup on the worst path.
+least +23.3 ps of setup at SS and +25.9 ps of hold at FF on the hand-off data (+26.7 and +25.8 ps
+on sign-off's). The worst setup path lies inside the lanes on both sets of data, with the same
+figure in all eight. The two extractions put that figure 11.6 ps apart, and on sign-off's
+extraction the path is another one (``u_arbiter.access_stream_q`` to
+``g_stream[2].u_stream.buffered_q``). In release 1.0 the worst path ran from ``st_ready`` on both
+sets of data (+11.0 and +15.5 ps), 4.5 ps apart.
 
 Flat timing counts the top's budgets from the register nearest the mean of all registers, the
-lanes' included. Its setup figure is therefore below that of the top's sign-off run, which times
-the lanes by their Liberty views (+23.2 ps), and below that of the hand-off constraints.
+lanes' included, and it times the lanes' own paths in place. Its setup figure is therefore below
+that of the top's sign-off run, which times the lanes by their Liberty views (+46.2 ps), and below
+that of the hand-off constraints (+40.125 ps).
 
 Budgets in both modes
 ---------------------
@@ -79,31 +89,33 @@ the group. Every row passed on both sets of data:
      - worst margin (ps), sign-off data
    * - func, SS
      - 96
-     - +4.2, ``u_lane_6`` pipe input max
-     - +7.0, ``u_lane_6`` pipe input max
+     - +7.1, ``u_lane_4`` pipe input max
+     - +10.5, ``u_lane_5`` spine output min
    * - func, FF
      - 48
-     - +11.1, ``u_lane_6`` spine output min
-     - +14.1, ``u_lane_7`` spine output min
+     - +11.7, ``u_lane_1`` scan input min
+     - +10.6, ``u_lane_1`` scan input min
    * - shift, SS
      - 96
-     - +11.4, ``u_lane_1`` spine output min
-     - +17.0, ``u_lane_6`` spine output min
+     - +7.2, ``u_lane_5`` spine output min
+     - +10.5, ``u_lane_5`` spine output min
    * - shift, FF
      - 48
-     - +11.1, ``u_lane_6`` spine output min
-     - +14.1, ``u_lane_7`` spine output min
+     - +11.7, ``u_lane_1`` scan input min
+     - +10.6, ``u_lane_1`` scan input min
 
 The tightest rows of the hand-off data::
 
-    u_lane_6  pipe  input     max  ss     func      495.8     500      +4.2      24.1  alu_res_data[2]
-    u_lane_6  spine output    min  ff     func        6.1      -5     +11.1      25.5  spine_ld_credit
-    u_lane_1  spine output    min  ss     shift       6.4      -5     +11.4      66.1  spine_st_data[35]
+    u_lane_4  pipe  input     max  ss     func      492.9     500      +7.1      23.3  fma_res_data[20]
+    u_lane_1  scan  input     min  ff     func       11.7       0     +11.7      75.2  scan_in[0]
+    u_lane_5  spine output    min  ss     shift       2.2      -5      +7.2      58.2  spine_st_data[27]
 
-The hand-off data reads the tightest rows 3 to 6 ps closer to their budgets than the sign-off data.
-The shift runs read the shift constraints of ``2e1593b``, 5,000 ps at most and the functional
-minimum of each group, with which the pipe and scan maxima keep at least +319.5 ps (sign-off
-data). The derivation is in the Lane port budgets note, section "Shift budgets".
+At SS the hand-off data reads the tightest rows 3.3 to 3.4 ps closer to their budgets than the
+sign-off data, and at FF 1.1 ps further from them. Release 1.0's hand-off read +4.2 ps at SS and
++11.1 ps at FF in ``func``. The shift runs read the shift constraints of ``2e1593b``, 5,000 ps at
+most and the functional minimum of each group, with which the pipe and scan maxima keep at least
++405.8 ps (sign-off data). The derivation is in the Lane port budgets note, section "Shift
+budgets".
 
 Hand-off constraints
 --------------------
@@ -129,20 +141,20 @@ committed file::
      - hold FF (ps)
      - ports compared
    * - ``vrf_lane`` func
-     - +11.009
-     - +6.133
+     - +7.172
+     - +6.225
      - 662
    * - ``vrf_lane`` shift
-     - +4313.321
-     - +6.133
+     - +4294.738
+     - +6.225
      - 662
    * - ``sempach_vrf`` func
-     - +18.889
-     - +3.195
+     - +40.125
+     - +3.356
      - 4,935
    * - ``sempach_vrf`` shift
-     - +304.689
-     - +3.195
+     - +352.880
+     - +3.356
      - 4,935
 
 The written files name the SS buffer library for the port drivers, so a reader needs that library
@@ -153,11 +165,12 @@ Liberty views read back
 
 The top's abstract reads back as 294 by 590 um with 4,935 signal pins, the same count as its
 Liberty views and its netlist. In a one-cell wrapper, with each port timed from the clock edge at
-the block's ``clk`` pin, setup and hold at the inputs agree with flat timing within 0.1 ps on the
-pipe, load and store inputs and within 4.8 ps on the micro-op inputs. The clock-to-output delays
-do not. The Liberty views give 33.9 to 70.0 ps less at SS and 19.9 to 24.1 ps more at FF, a ratio
-of about 1.05 and 0.95, so the views' output arcs appear to leave out the derates. The worst
-ports (``build/handoff/liberty_vs_flat.rst``):
+the block's ``clk`` pin, setup and hold at the inputs agree with flat timing within 0.1 ps, except
+the setup of ``fma_op_ready``, which the Liberty views give up to 1.9 ps lower in every lane.
+Release 1.0's views agreed within 0.1 ps on the pipe inputs and within 4.8 ps on the micro-op
+inputs. The clock-to-output delays do not agree. The Liberty views give 32.9 to 66.4 ps less at SS
+and 19.5 to 23.7 ps more at FF, a ratio of about 1.05 and 0.95, so the views' output arcs appear to
+leave out the derates. The worst ports (``build/handoff/liberty_vs_flat.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -169,29 +182,29 @@ ports (``build/handoff/liberty_vs_flat.rst``):
      - flat (ps)
      - note
    * - pipe outputs, max at SS
-     - ``alu_res_ready[0]``
-     - 1427.4
-     - 1497.4
+     - ``alu_res_ready[6]``
+     - 1353.8
+     - 1420.2
      - estimate, lane model
    * - micro-op output, max at SS
      - ``uop_ready``
-     - 876.6
-     - 919.1
+     - 820.5
+     - 860.6
      -
    * - load and store outputs, max at SS
      - ``ld_ready``
-     - 825.8
-     - 866.2
+     - 849.7
+     - 890.9
      -
    * - pipe outputs, min at FF
-     - ``fma_op_c[500]``
-     - 407.2
-     - 386.9
+     - ``fma_op_c[311]``
+     - 408.9
+     - 388.6
      - estimate, lane model
    * - load and store outputs, min at FF
-     - ``st_data[428]``
-     - 400.4
-     - 380.5
+     - ``st_data[354]``
+     - 391.2
+     - 371.7
      -
 
 The Liberty figures of the pipe ports rest on the lanes' timing models and are marked as
@@ -228,15 +241,15 @@ shift rows were over because a path that passes any cell or wire of the top on i
 port, or starts at a register clocked ahead of the lane, exceeds the top's own shift budget. The
 lane's shift budgets were then set from these figures, and the top's output buffers and ECO stage
 closed the four functional rows (run record "Closure flow: hold repair, port buffers and one
-script a stage"). On that data the Liberty views read back 35 to 64 ps short at SS, as they do
-now.
+script a stage"). On that data the Liberty views read back 35 to 64 ps short at SS, much as they
+do now.
 
 Not checked
 -----------
 
-* ``make check-handoff-sdc-damage`` was not run on the signed-off build. ``make
-  check-budgets-damage`` was, after its shift step was brought to the present shift constraints,
-  and both of its steps failed as they must.
+* ``make check-budgets-damage`` was not run on the build of release 1.1. On the signed-off build of
+  ``3465fe9``, after its shift step was brought to the present shift constraints, both of its
+  steps failed as they must.
 * The APB, scan and reset ports are not in the Liberty comparison, since their crossings,
   multicycles and bounds need constraints of their own. The Liberty views are compared in the
   functional mode only, from which they are written.
