@@ -605,6 +605,14 @@ Every row passed::
     PASS lane budgets at ss, mode shift: 96 rows within budget, worst margin +17.0 ps (u_lane_6 spine output min)
     PASS lane budgets at ff, mode shift: 48 rows within budget, worst margin +14.1 ps (u_lane_7 spine output min)
 
+The same check among the own checks of release 1.1 (``make signoff`` from a clean checkout of
+``fe265c6``) passed every row as well::
+
+    PASS lane budgets at ss, mode func: 96 rows within budget, worst margin +10.5 ps (u_lane_5 spine output min)
+    PASS lane budgets at ff, mode func: 48 rows within budget, worst margin +10.6 ps (u_lane_1 scan input min)
+    PASS lane budgets at ss, mode shift: 96 rows within budget, worst margin +10.5 ps (u_lane_5 spine output min)
+    PASS lane budgets at ff, mode shift: 48 rows within budget, worst margin +10.6 ps (u_lane_1 scan input min)
+
 .. list-table:: Clock of each context, signed-off run
    :header-rows: 1
    :widths: 20 40 40
