@@ -131,7 +131,7 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def $(LANE_BUILD)/layout.lyt
 		-rd in_files='$(LANE_CELL_GDS)' -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(LANE_BUILD)/layout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LANE_BUILD)/gds.log 2>&1
 
-$(LANE_BUILD)/layout.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl
+$(LANE_BUILD)/layout.png: $(LANE_BUILD)/final.def flow/lib/picture.tcl flow/lib/read_def.tcl
 	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \
 		DEF=$< PNG=$@ ROUTED=1 $(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(LANE_BUILD)/picture.log 2>&1
 
@@ -144,7 +144,7 @@ MAGICK ?= magick
 # $(call scale_picture,fine picture,percent,picture,make target)
 scale_picture = $(MAGICK) $(1) -scale $(2)% -colors 64 -define png:exclude-chunks=date,time -set comment 'make $(4)' PNG8:$(3)
 
-$(PICTURE_DIR)/$(LANE).png: flow/lib/picture.tcl FORCE
+$(PICTURE_DIR)/$(LANE).png: flow/lib/picture.tcl flow/lib/read_def.tcl FORCE
 	@mkdir -p $(@D)
 	test -s $(LANE_BUILD)/final.def
 	env QT_QPA_PLATFORM=offscreen PLATFORM=$(PLATFORM) MACRO_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef \

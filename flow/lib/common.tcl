@@ -176,11 +176,16 @@ proc check_constrained {} {
 # read again behind it, so that the port budgets count from the clock arrivals over the extracted
 # tree. A route with shorts stops the stage at extraction.
 proc load_extracted {spef {sdc ""}} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_extracted $spef $sdc
+}
+
+# A SPEF read for each corner, with the constraints behind it.
+proc read_extracted {spef {sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::func_sdc
   }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
   if {$::corners eq ""} {
     read_spef $spef
   }
@@ -212,10 +217,11 @@ proc report_corners {name} {
   utl::teeFileEnd
 }
 
-# Arrival of a rising clock edge at a pin, late or early.
-proc clock_arrival {pin corner {side late} {digits 3}} {
+# Arrival of a rising clock edge at a pin, late or early. The clock is a pattern, so that a caller
+# may take whichever clock reaches the pin.
+proc clock_arrival {pin corner {side late} {digits 3} {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits $digits $pin]
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     utl::error FLW 7 "no clock arrival at $pin"
   }
   return [set $side]

@@ -88,21 +88,12 @@ proc nearest_first {items x y} {
   list $order $x $y
 }
 
-# Late arrival at FF of the rising edge of whichever clock reaches the pin.
-proc leaf_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene fast -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    utl::error FLW 34 "no clock arrival at $pin"
-  }
-  return $late
-}
-
 proc leaf_order {flops x y} {
   set leaves [dict create]
   foreach inst $flops {
     set name [[[$inst findITerm CLK] getNet] getName]
     lassign [$inst getLocation] flop_x flop_y
-    dict lappend leaves $name [list $inst $flop_x $flop_y [leaf_arrival [$inst getName]/CLK]]
+    dict lappend leaves $name [list $inst $flop_x $flop_y [clock_arrival [$inst getName]/CLK fast late 3 {\S+}]]
   }
   set steps [dict create]
   dict for {name members} $leaves {

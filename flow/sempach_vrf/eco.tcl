@@ -76,7 +76,7 @@ set trunk_buffers {clock_upper_middle clock_upper_branch clock_lower_middle cloc
 
 write_def $build/trunk.def
 signoff_parasitics $build/trunk.def $build/trunk.spef
-read_parasitics $build/trunk.spef
+read_extracted $build/trunk.spef
 set arrivals [tap_arrivals]
 set latest_tap [tcl::mathfunc::max {*}[dict get $arrivals slow]]
 utl::info FLW 95 [format "taps %.1f ps apart on sign-off's extraction before balancing" [tap_spread $arrivals]]

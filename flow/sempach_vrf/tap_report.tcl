@@ -6,7 +6,7 @@ source flow/$block/taps.tcl
 # TAPS
 # The final layout's taps on sign-off's extraction, which the own check reads too.
 signoff_parasitics $build/final.def $build/final_signoff.spef
-read_parasitics $build/final_signoff.spef
+read_extracted $build/final_signoff.spef
 set arrivals [tap_arrivals]
 set lines {}
 foreach corner {slow fast} {

@@ -5,14 +5,6 @@ proc signoff_parasitics {def spef} {
     -exit flow/lib/signoff_extract.tcl >& [file rootname $spef].log
 }
 
-proc read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  read_constraints $::func_sdc
-  set_propagated_clock [all_clocks]
-}
-
 # {slow {taps} fast {taps}} for the given taps
 proc tap_arrivals {{pairs {0 1 2 3}}} {
   set arrivals {}

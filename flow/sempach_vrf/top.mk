@@ -74,7 +74,7 @@ TOP_INPUTS_global_route = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow
 TOP_SETTINGS_global_route = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/route.tcl
 TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/eco.tcl flow/$(TOP)/eco.tcl \
-	flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl \
+	flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl flow/lib/read_def.tcl \
 	$(foreach corner,slow fast,$(dir $(LANE_LEF))$(LANE)_$(corner).insertion) $(LANE_FUNC_SDC)
 TOP_SETTINGS_eco = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 
@@ -135,7 +135,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
 	test -s $(TOP_BUILD)/final.def
 	! awk '/^NETS /,/^END NETS/' $(TOP_BUILD)/final.def | grep -E $(TOP_WIRE_OFF_LAYERS)
 
-$(TOP_BUILD)/final.taps.rpt: $(TOP_BUILD)/final.odb flow/$(TOP)/tap_report.tcl flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl
+$(TOP_BUILD)/final.taps.rpt: $(TOP_BUILD)/final.odb flow/$(TOP)/tap_report.tcl flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl flow/lib/read_def.tcl
 	$(call pnr,flow/$(TOP)/tap_report.tcl,$(TOP_BUILD)/tap_report.log,$(TOP_PNR_ENV) OPENROAD_EXE=$(OPENROAD))
 	cat $@
 
@@ -155,17 +155,17 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(LANE_BUILD)/final.gds flow/$(TO
 # PICTURE
 # The picture is drawn from the DEF, since the drawing tool cannot read the router's database.
 OPENROAD ?= openroad
-$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/lib/picture.tcl
+$(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/placed.odb flow/lib/picture.tcl flow/lib/read_def.tcl
 	env QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(LANE_LEF) OUTLINE_BLOCKAGES=1 RESOLUTION=0.2 PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/placed.def PNG=$@ \
 		$(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-$(TOP_BUILD)/layout.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl flow/lib/read_def.tcl
 	env QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(LANE_LEF) OUTLINE_BLOCKAGES=1 RESOLUTION=0.2 PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ ROUTED=1 \
 		$(OPENROAD) -no_splash -exit flow/lib/picture.tcl > $(TOP_BUILD)/layout_picture.log 2>&1
 
 # The README's picture and a larger one, drawn and scaled as the lane's are (PICTURE_DIR and
 # scale_picture in the Makefile).
-$(PICTURE_DIR)/$(TOP).png: flow/lib/picture.tcl FORCE
+$(PICTURE_DIR)/$(TOP).png: flow/lib/picture.tcl flow/lib/read_def.tcl FORCE
 	@mkdir -p $(@D)
 	test -s $(TOP_BUILD)/final.def
 	env QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(LANE_LEF) OUTLINE_BLOCKAGES=1 PLATFORM=$(PLATFORM) DEF=$(TOP_BUILD)/final.def PNG=$@ RESOLUTION=0.1 NAMES=0 \
