@@ -423,6 +423,10 @@ sequence, on ``222570a``, was stopped in the lane's sign-off run when the scan o
 split the top's synchronizer pairs, and the second, on ``67909cc``, in the top's sign-off run when
 the lane's power came out over release 1.0's.
 
+``2d28859``, after the release, only folds repeated flow code into shared procs and scripts. Both
+levels rebuilt with it gave the release's DEF and netlist byte for byte (the top's GDS differs in
+its date stamp only), and ``make ci`` passed on it.
+
 RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
 registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build
 that RTL unchanged.
