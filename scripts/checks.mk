@@ -64,6 +64,13 @@ check-scan-damage: $(TOP_BUILD)/cts.odb tests/cases/damage_scan_pairs.tcl
 	fi; \
 	echo "split pair stopped the scan order as it should"
 
+# GLITCH REPAIR SIZES
+# The size files of the glitch repair (flow/glitch.mk) on a small netlist: one round's sizes go in,
+# and a wrong master, a missing instance or a short row stops the repair.
+.PHONY: check-glitch-sizes
+check-glitch-sizes: scripts/crosstalk.py tests/cases/glitch_sizes.py
+	@python3 tests/cases/glitch_sizes.py $(CHECKS_BUILD)/glitch_sizes
+
 # SIGN-OFF STEPS
 # Each run gets its own folder, because a run empties the folder that it writes to.
 ci-bench:
@@ -79,7 +86,7 @@ ci-early-top: $(TOP_BUILD)/synth.v $(LANE_VIEWS)
 
 # CI
 # Every step runs even after a failure, and the count decides the exit status.
-CI_STEPS := check-pin-tables ci-bench lane-place lane-equiv ci-early-lane ci-early-top check-floorplan-lane check-floorplan-damage
+CI_STEPS := check-pin-tables check-glitch-sizes ci-bench lane-place lane-equiv ci-early-lane ci-early-top check-floorplan-lane check-floorplan-damage
 
 ci:
 	@mkdir -p $(CHECKS_BUILD)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import fnmatch
 import glob
 import gzip
 import json
@@ -1178,6 +1179,169 @@ def slack(args):
     print(f"PASS crosstalk delay, {levels}: {len(figures)} runs without negative slack")
 
 
+# REPAIR
+# Drivers of the victims over their limit on one level's own extraction, each sized to the
+# smallest drive of its kind and threshold whose bound holds the margin at both corners, or else
+# to the one that lowers the bound most. With --buffers, a net whose driver has no such size gets
+# the smallest buffer of the driver's threshold that holds the margin, at the driver, where that
+# lowers the bound more. Ports, blocks and the cells that the flow holds keep their drivers.
+FAMILY = re.compile(r"^(?P<kind>[A-Za-z0-9]+?)x(?P<size>[0-9]+)(?P<tail>f?)_ASAP7_75t_(?P<vt>L|SL)$")
+
+
+def sizes_of(cells, master, pin, barred):
+    match = FAMILY.match(master)
+    if not match:
+        return []
+    found = []
+    for name in cells:
+        other = FAMILY.match(name)
+        if not other or other["kind"] != match["kind"] or other["vt"] != match["vt"] or name == master:
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in barred):
+            continue
+        if pin not in cells[name]:
+            continue
+        if (int(other["size"]), other["tail"]) <= (int(match["size"]), match["tail"]):
+            continue
+        found.append((int(other["size"]), other["tail"], name))
+    return [name for _, _, name in sorted(found)]
+
+
+def read_sizes(paths):
+    """Instance to its newest master, from the size files of earlier rounds in order."""
+    sizes = {}
+    for path in paths:
+        with open(path) as lines:
+            for number, line in enumerate(lines, 1):
+                words = line.split()
+                if not words or words[0].startswith("#"):
+                    continue
+                if len(words) < 3:
+                    raise Unparsed(f"{path}:{number}: {line.strip()}")
+                if words[0] == "buffer":
+                    continue
+                name, master, size = words[:3]
+                if sizes.get(name, master) != master:
+                    raise Unparsed(f"{path}:{number}: {name} is a {sizes[name]}, not a {master}")
+                sizes[name] = size
+    return sizes
+
+
+def sized_netlist(args):
+    """The netlist with the sizes of one round put in, for the next round's timing."""
+    sizes = read_sizes([args.sizes])
+    done = set()
+    with open(args.netlist) as lines, open(args.output, "w") as out:
+        for line in lines:
+            match = re.match(r"^(\s*)(\w+)(\s+)(\\\S+ |\w+)(\s*\(.*)$", line, re.S)
+            if match:
+                name = match.group(4).strip().lstrip("\\")
+                if name in sizes:
+                    line = match.group(1) + sizes[name] + match.group(3) + match.group(4) + match.group(5)
+                    done.add(name)
+            out.write(line)
+    missing = sorted(set(sizes) - done)
+    if missing:
+        raise Unparsed(f"{args.netlist}: no instance {missing[0]} ({len(missing)} of {len(sizes)} sizes not found)")
+    print(f"sized netlist: {len(done)} instances take their new size")
+
+
+def repair(args):
+    thresholds = thresholds_of(args.thresholds)
+    margin = args.margin / 1e3
+    slews = {"ss": read_slews(args.slews_ss), "ff": read_slews(args.slews_ff)}
+    changed = read_sizes(args.changes)
+    held = set()
+    if args.held:
+        with open(args.held) as lines:
+            held = {clean(line.strip()) for line in lines if line.strip()}
+    spef = read_spef(args.spef)
+    cells = {corner: read_liberty(liberty_files(args.platform, corner, [getattr(args, f"lib_{corner}")]))
+             for corner in ("ss", "ff")}
+    weakest = {corner: weakest_driver(cells[corner]) for corner in cells}
+    nets = level_nets(spef, "")
+    for net in nets.values():
+        if net.driver and net.driver[0] == "cell" and net.driver[1] in changed:
+            kind, name, cell, pin = net.driver
+            net.driver = (kind, name, changed[name], pin)
+        net.receivers = [(path, pin, changed.get(path, cell)) for path, pin, cell in net.receivers]
+    drivers = {name: driver_name(net) for name, net in nets.items()}
+
+    def worst(net):
+        rows = [glitch(net, corner, cells[corner], lambda name: slews[corner].get(drivers.get(name)),
+                       thresholds[corner], weakest[corner]) for corner in ("ss", "ff")]
+        return min(row["margin"] for row in rows)
+
+    victims = 0
+    buffered = []
+    resized = []
+    short = []
+    kept = []
+    for net in nets.values():
+        if net.driver is None or (not net.receivers and not net.ports):
+            continue
+        before = worst(net)
+        if before >= 0:
+            continue
+        victims += 1
+        kind, name, cell, pin = net.driver
+        if kind == "cell" and name in held:
+            kept.append((net.name, name, cell, before))
+            continue
+        candidates = sizes_of(cells["ss"], cell, pin, args.dont_use) if kind == "cell" else []
+        candidates = [size for size in candidates if size in cells["ff"]]
+        best = None
+        for size in candidates:
+            net.driver = (kind, name, size, pin)
+            after = worst(net)
+            if best is None or after > best[1] + 1e-6:
+                best = (size, after)
+            if after >= margin:
+                best = (size, after)
+                break
+        net.driver = (kind, name, cell, pin)
+        if kind == "cell" and args.buffers and (best is None or best[1] < margin) and cell in cells["ss"] \
+                and not cell.startswith("vrf_lane"):
+            # no size of its kind holds the margin: a buffer at the driver takes the net over
+            vt = cell.rsplit("_", 1)[-1]
+            found = None
+            for buffer in [b for b in args.buffers if b.endswith("_" + vt)]:
+                net.driver = ("cell", "glitch_buffer", buffer, "Y")
+                after = worst(net)
+                if found is None or after > found[1] + 1e-6:
+                    found = (buffer, after)
+                if after >= margin:
+                    found = (buffer, after)
+                    break
+            net.driver = (kind, name, cell, pin)
+            if found and found[1] > before + 0.005 and (best is None or found[1] > best[1] + 0.005):
+                buffered.append((net.name, found[0], before, found[1], name))
+                if found[1] < 0:
+                    short.append(net.name)
+                continue
+        if best is None or best[1] < before + 0.005:
+            kept.append((net.name, name, cell, before))
+            continue
+        resized.append((name, cell, best[0], before, best[1], net.name))
+        if best[1] < 0:
+            short.append(net.name)
+    with open(args.output, "w") as out:
+        out.write("# generated by scripts/crosstalk.py repair: instance, master, new master, "
+                  "worst margin before and after (mV), victim net\n")
+        for name, cell, size, before, after, victim in resized:
+            out.write(f"{name} {cell} {size} {before * 1e3:+.1f} {after * 1e3:+.1f} {victim}\n")
+        for victim, buffer, before, after, driver in buffered:
+            out.write(f"buffer {victim} {buffer} {before * 1e3:+.1f} {after * 1e3:+.1f} {driver}\n")
+    with open(args.output + ".kept", "w") as out:
+        out.write("# victims over their limit whose driver keeps its size: net, driver, cell, worst margin (mV)\n")
+        for victim, name, cell, before in sorted(kept, key=lambda row: row[3]):
+            out.write(f"{victim} {name} {cell} {before * 1e3:+.1f}\n")
+    print(f"glitch repair: {victims} victims over their limit, {len(resized)} drivers sized and {len(buffered)} "
+          f"buffered ({len(resized) + len(buffered) - len(short)} to within the margin of {args.margin:.0f} mV, "
+          f"{len(short)} still over), "
+          f"{len(kept)} kept (no stronger size of their kind, a port, block or macro, or no gain)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1214,19 +1378,37 @@ def main():
     quiet = commands.add_parser("quiet-clocks")
     quiet.add_argument("--spef", required=True)
     quiet.add_argument("--output", required=True)
+    sized = commands.add_parser("repair")
+    sized.add_argument("--platform", required=True)
+    sized.add_argument("--spef", required=True)
+    sized.add_argument("--lib-ss", default="")
+    sized.add_argument("--lib-ff", default="")
+    sized.add_argument("--slews-ss", nargs="+", required=True)
+    sized.add_argument("--slews-ff", nargs="+", required=True)
+    sized.add_argument("--thresholds", required=True)
+    sized.add_argument("--dont-use", nargs="*", default=[])
+    sized.add_argument("--changes", nargs="*", default=[])
+    sized.add_argument("--held", default="")
+    sized.add_argument("--buffers", nargs="*", default=[])
+    sized.add_argument("--margin", type=float, default=10.0)
+    sized.add_argument("--output", required=True)
+    resized = commands.add_parser("sized-netlist")
+    resized.add_argument("--netlist", required=True)
+    resized.add_argument("--sizes", required=True)
+    resized.add_argument("--output", required=True)
     delays = commands.add_parser("slack")
     delays.add_argument("--logs", nargs="+", required=True)
     delays.add_argument("--signoff-lane")
     delays.add_argument("--signoff-top")
     args = parser.parse_args()
     for name, value in vars(args).items():
-        if isinstance(value, str) and name not in ("signoff_lane", "signoff_top") and ("spef" in name or "lib" in name or name == "report" and args.command == "spice" or name in ("cross", "thresholds", "top_def",
+        if isinstance(value, str) and name not in ("signoff_lane", "signoff_top") and not (args.command == "repair" and name in ("lib_ss", "lib_ff", "held") and not value) and ("spef" in name or "lib" in name or name == "report" and args.command == "spice" or name in ("cross", "thresholds", "top_def",
                                                                                      "lane_def", "tech_lef", "rules")):
             if not os.path.isfile(value):
                 print(f"FAIL crosstalk: no file {value} ({name})")
                 sys.exit(2)
     try:
-        {"cross": cross_coupling, "thresholds": thresholds, "glitch": analyse, "slack": slack, "spice": spice, "quiet-clocks": quiet_clocks}[args.command](args)
+        {"cross": cross_coupling, "thresholds": thresholds, "glitch": analyse, "slack": slack, "spice": spice, "quiet-clocks": quiet_clocks, "repair": repair, "sized-netlist": sized_netlist}[args.command](args)
     except (Unparsed, subprocess.TimeoutExpired) as error:
         print(f"FAIL crosstalk {getattr(args, 'level', args.command)}: {error}")
         sys.exit(2)

@@ -38,6 +38,10 @@ foreach inst [$chip getInsts] {
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 
+# GLITCHES
+# Each block's ECO file applies the driver sizes against glitches where its own changes allow.
+source flow/lib/glitch_repair.tcl
+
 # BLOCK'S OWN CHANGES
 # The block's ECO file sets the setup margin and the paths reported at the end, and makes its own
 # changes ahead of the repair.

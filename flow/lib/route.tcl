@@ -16,6 +16,15 @@ check_antennas -report_file $build/route.antenna.rpt
 # looked at. Extraction, timing and fill are left to the ECO stage, which repairs on extracted wires.
 save_stage route
 write_def $build/route.def
+write_verilog $build/route.v
+# Cells that the flow keeps as they are, which the glitch repair leaves alone (flow/glitch.mk)
+set channel [open $build/route.held w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
 
 # CHECKS
 check_placement

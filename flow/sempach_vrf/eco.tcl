@@ -116,6 +116,11 @@ utl::info FLW 92 [format "taps %.1f ps apart on sign-off's extraction after bala
 # found there.
 file delete $build/trunk.def
 
+# GLITCHES
+# The drivers sized against glitches change once the trunk is balanced, since the trunk's
+# extraction reads the routed wires as they are, and ahead of the lane budgets, which then see them.
+apply_glitch_sizes $build/glitch/repair.tsv
+
 # LANE BUDGETS
 # A lane promises each output only from its budget's minimum after the lane's mean clock arrival,
 # and takes each input from its minimum on, while the top's timer sees the lanes' real outputs,
@@ -123,10 +128,10 @@ file delete $build/trunk.def
 # lane output changing at its minimum, or that reaches a lane input before its minimum, gets delay
 # cells next to the lane pin. The maxima are held as well: an input's latest arrival after the
 # lane's mean, and the setup requirement outside an output, must stay within them. They get no
-# margin, as in the budget check. The pipe inputs come closest to theirs, the flow's extraction
-# reads them within 3 ps of sign-off's either way, and their fixed port buffers leave nothing to
-# size. The budgets are the lane's functional ones, which shift shares. The lane's mean arrival is
-# its clock pin's plus the insertion that its views give.
+# margin, as in the budget check. The pipe inputs come closest to theirs, and the flow's extraction
+# reads them within 3 ps of sign-off's either way. The budgets are the lane's functional ones,
+# which shift shares. The lane's mean arrival is its clock pin's plus the insertion that its views
+# give.
 set lane_sdc constraints/vrf_lane_func.sdc
 if {[info exists env(LANE_SDC)]} {
   set lane_sdc $env(LANE_SDC)
@@ -294,8 +299,10 @@ proc cell_sizes {master} {
 
 # A net that breaks a maximum has the cells of its worst path in the top sized, nearest the lane pin
 # first, each to the first size that holds the maximum or else to the fastest, while the pin keeps
-# its minimum. Port buffers and the trunk are fixed, and delay cells and registers keep their size.
-# Returns whether the maximum holds, with the cells resized or the reason why it still breaks.
+# its minimum. A delay cell may give way to a shorter one or to a plain buffer, and a port buffer,
+# which the flow otherwise holds, to another size of its kind or a plain buffer; it is held again
+# afterwards. The trunk and registers keep their size. Returns whether the maximum holds, with the
+# cells resized or the reason why it still breaks.
 proc repair_maximum {pin direction maximum minimum means} {
   set option [expr {$direction eq "input" ? "-to" : "-through"}]
   set points [get_property [lindex [find_timing_paths $option $pin -path_delay max -scenes slow] 0] points]
@@ -319,9 +326,20 @@ proc repair_maximum {pin direction maximum minimum means} {
     lappend seen $instance
     set master [get_property $cell ref_name]
     set sizes [cell_sizes $master]
+    if {[string match HB* $master]} {
+      set sizes [concat [list BUFx2_ASAP7_75t_L] $::env(HOLD_CELLS)]
+    }
     set odb_instance [$chip findInst $instance]
+    set port_buffer [expr {$odb_instance ne "NULL" && [regexp {^(input|output)[0-9]+$} $instance] \
+      && [$odb_instance isDoNotTouch]}]
+    if {$port_buffer} {
+      $odb_instance setDoNotTouch 0
+    }
     if {$odb_instance eq "NULL" || [$odb_instance isDoNotTouch] || [get_property $cell is_sequential] \
-        || [string match HB* $master] || [llength $sizes] < 2} {
+        || [llength $sizes] < 2} {
+      if {$port_buffer} {
+        $odb_instance setDoNotTouch 1
+      }
       lappend kept "$instance ($master)"
       continue
     }
@@ -344,6 +362,9 @@ proc repair_maximum {pin direction maximum minimum means} {
       }
     }
     replace_cell $cell $best
+    if {$port_buffer} {
+      $odb_instance setDoNotTouch 1
+    }
     if {$best ne $master} {
       lappend resized "$instance ($master to $best)"
     }
