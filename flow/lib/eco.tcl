@@ -26,21 +26,83 @@ proc net_pins {} {
   }
   return $pins
 }
-set pins_before [net_pins]
 
-set chip [ord::get_db_block]
-set placed_cells [dict create]
-foreach inst [$chip getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# Cells placed before the changes, with their master, place and orientation
+proc placed_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
   }
+  return $cells
 }
+
+# Cells that kept their master and place are locked, so that only new, resized and moved cells
+# are legalized. A net whose pins changed or moved then loses its wire and is routed again.
+proc route_changes {pins_before placed_before drc_report} {
+  global signal_layers
+  set chip [ord::get_db_block]
+  set locked {}
+  dict for {name place} $placed_before {
+    set inst [$chip findInst $name]
+    if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq $place} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted 0
+  dict for {name places} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
+      set wire [[$chip findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  utl::info FLW 100 "[llength $locked] cells held, $rerouted nets routed again"
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -verbose 1 {*}[tool_options detailed_route]
+}
+
+set pins_before [net_pins]
+set placed_before [placed_cells]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 
 # GLITCHES
 # Each block's ECO file applies the driver sizes against glitches where its own changes allow.
 source flow/lib/glitch_repair.tcl
+
+# TREES OF CASE-ANALYSED PORTS
+# The router's timer carries no slew through the tree of a port that the constraints hold by case
+# analysis (the scan enable, the test mode), while sign-off measures that tree's slews. Each
+# block's ECO file repairs slew and load once with the case analysis lifted, where its own changes
+# allow, and the case analysis is then set again as the constraints give it.
+proc repair_case_trees {} {
+  set channel [open $::func_sdc]
+  set text [read $channel]
+  close $channel
+  set held [regexp -all -inline {set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}\s]+)\}?\]} $text]
+  if {![llength $held]} {
+    return
+  }
+  foreach {- value port} $held {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  foreach {- value port} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+  utl::info FLW 106 "slew and load repaired with the case analysis of [join [lmap {- value port} $held {set port}] {, }] lifted"
+}
 
 # BLOCK'S OWN CHANGES
 # The block's ECO file sets the setup margin and the paths reported at the end, and makes its own
@@ -52,39 +114,33 @@ source flow/$block/eco.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $setup_margin $hold_margin_extracted
 
-# Cells that kept their master and place are locked, so that only new, resized and moved cells
-# are legalized.
-set locked {}
-dict for {name place} $placed_cells {
-  set inst [$chip findInst $name]
-  if {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq $place} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# A net whose pins changed or moved loses its wire and is routed again.
-set rerouted 0
-dict for {name places} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $places} {
-    set wire [[$chip findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-}
-utl::info FLW 100 "[llength $locked] cells held, $rerouted nets routed again"
-global_route -end_incremental
-
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -verbose 1 {*}[tool_options detailed_route]
+route_changes $pins_before $placed_before $build/eco.drc.rpt
+
+# SLEW, LOAD AND HOLD ON SIGN-OFF'S EXTRACTION
+# A block whose ECO file can extract as sign-off does (signoff_parasitics) repairs slew, load and
+# hold once more on that extraction of the routed result, with the case analysis lifted for slew
+# and load as above. The legalization of the changes moves neighbours and the routes of the
+# changed nets differ, and the router's own extraction, which leaves out the cuts' resistance, read
+# a net that sign-off put at 347 ps of slew at 274 ps.
+if {[info procs signoff_parasitics] ne ""} {
+  write_def $build/eco_routed.def
+  signoff_parasitics $build/eco_routed.def $build/eco_routed.spef
+  read_extracted $build/eco_routed.spef
+  file delete $build/eco_routed.def
+  set pins_before [net_pins]
+  set placed_before [placed_cells]
+  global_route -start_incremental
+  repair_case_trees
+  repair_hold $setup_margin $hold_margin_extracted
+  if {[net_pins] ne $pins_before} {
+    route_changes $pins_before $placed_before $build/eco_signoff.drc.rpt
+  } else {
+    global_route -end_incremental
+    utl::info FLW 107 "nothing to repair on sign-off's extraction of the routed result"
+  }
+}
+
 check_antennas -report_file $build/eco.antenna.rpt
 
 # FILL

@@ -116,10 +116,12 @@ utl::info FLW 92 [format "taps %.1f ps apart on sign-off's extraction after bala
 # found there.
 file delete $build/trunk.def
 
-# GLITCHES
+# GLITCHES AND CASE-ANALYSED TREES
 # The drivers sized against glitches change once the trunk is balanced, since the trunk's
 # extraction reads the routed wires as they are, and ahead of the lane budgets, which then see them.
+# So do the trees of the ports under case analysis.
 apply_glitch_sizes $build/glitch/repair.tsv
+repair_case_trees
 
 # LANE BUDGETS
 # A lane promises each output only from its budget's minimum after the lane's mean clock arrival,
