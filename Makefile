@@ -43,8 +43,7 @@ SETTINGS_cts := $(DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 INPUTS_global_route := $(LANE_BUILD)/cts.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/groute.tcl
 SETTINGS_global_route := $(DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 INPUTS_route := $(LANE_BUILD)/global_route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/route.tcl
-INPUTS_eco := $(LANE_BUILD)/route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/eco.tcl flow/$(LANE)/eco.tcl flow/lib/glitch_repair.tcl \
-	$(LANE_BUILD)/glitch/repair.tsv
+INPUTS_eco := $(LANE_BUILD)/route.odb $(LANE_SETUP) $(LANE_FUNC_SDC) flow/lib/eco.tcl flow/$(LANE)/eco.tcl flow/lib/glitch_repair.tcl
 SETTINGS_eco := $(DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 LANE_CORNERS := slow typical fast
 $(foreach corner,$(LANE_CORNERS),$(eval INPUTS_views_$(corner) := $(LANE_BUILD)/final.odb $(LANE_SETUP) $(LANE_BUILD)/views.sdc flow/lib/views.tcl))

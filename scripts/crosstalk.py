@@ -1184,13 +1184,17 @@ def slack(args):
 # smallest drive of its kind and threshold whose bound holds the margin at both corners, or else
 # to the one that lowers the bound most. With --buffers, a net whose driver has no such size gets
 # the smallest buffer of the driver's threshold that holds the margin, at the driver, where that
-# lowers the bound more. Ports, blocks and the cells that the flow holds keep their drivers.
+# lowers the bound more. Ports, blocks, registers and the cells that the flow holds keep their
+# drivers.
 FAMILY = re.compile(r"^(?P<kind>[A-Za-z0-9]+?)x(?P<size>[0-9]+)(?P<tail>f?)_ASAP7_75t_(?P<vt>L|SL)$")
+# Registers, latches and clock gates keep their size and get no buffer: their clock pins load the
+# clock trees, which are balanced before the repair.
+CLOCKED = ("SDF", "DFF", "DHL", "DLL", "ICG", "ASYNC")
 
 
 def sizes_of(cells, master, pin, barred):
     match = FAMILY.match(master)
-    if not match:
+    if not match or master.startswith(CLOCKED):
         return []
     found = []
     for name in cells:
@@ -1285,7 +1289,7 @@ def repair(args):
             continue
         victims += 1
         kind, name, cell, pin = net.driver
-        if kind == "cell" and name in held:
+        if kind == "cell" and (name in held or cell.startswith(CLOCKED)):
             kept.append((net.name, name, cell, before))
             continue
         candidates = sizes_of(cells["ss"], cell, pin, args.dont_use) if kind == "cell" else []

@@ -5,10 +5,6 @@ set setup_margin 10   ;# ps, which hold repair keeps too
 # {from pins, to pins} pairs whose paths are listed at the end of the stage
 set end_reports {}
 
-# GLITCHES AND CASE-ANALYSED TREES
-apply_glitch_sizes $build/glitch/repair.tsv
-repair_case_trees
-
 # POWER
 # The lane's repairs spend slack that the routed lane no longer needs, mostly on SLVT swaps. Slack
 # beyond the margin is given back for power before the repairs below, which took the lane from
