@@ -5,7 +5,8 @@ Sign-off has no noise check, and the router's crosstalk cures on the nets over a
 are off (see the area recovery record). We wrote our own check and ran it first on the layouts,
 netlists and extraction of release 1.1's sign-off runs, which the sections up to Release 1.2
 describe. It fails at all three levels, on glitch bounds and on timing with the coupling doubled,
-on release 1.1 and on release 1.2 (section Release 1.2).
+on release 1.1, on the first build of release 1.2 (section Release 1.2) and on release 1.2 with the
+glitch repair that the flow now runs (section Release 1.2 with the glitch repair).
 
 The check runs as ``make check-crosstalk-lane``, ``check-crosstalk-top`` and
 ``check-crosstalk-flat``. They are part of ``make check-own``, so ``make check-own-routed`` gives
@@ -351,6 +352,7 @@ Not checked
 Release 1.2
 -----------
 
+These are the figures of the first build of release 1.2, at ``e77256f``, before the glitch repair.
 The check ran in ``make check-own-routed`` of release 1.2's ``make signoff`` (clean checkout of
 ``e77256f``), on sign-off's netlists, extraction and layouts of that run, and failed at all three
 levels. The pins are now placed from the plan and the clock nets above the registers are on the
@@ -599,4 +601,171 @@ both parts of the check, and the lane's routing could not take it. None of the f
 check near a pass. A bound that lets every neighbour switch against a quiet net at once
 approaches the supply times the coupled share when the driver is weak, and the long runs of both
 levels keep 70 to 84% of their capacitance to neighbours. The check stays failed in
-``signoff/pending``, with the release layouts' figures.
+``signoff/pending``, with the release layouts' figures. A fifth attempt, the glitch repair that the
+flow now keeps, sizes the victims' drivers on the check's own bound (``glitch_repair.rst``).
+
+Release 1.2 with the glitch repair
+----------------------------------
+
+The glitch repair (``glitch_repair.rst``) sizes and buffers, between the route and the ECO stage
+of the top, the drivers of the top's nets over their limit. The lane is that of the first build,
+byte for byte. The check ran in ``make check-own-routed`` of ``make signoff`` from a clean
+checkout of ``91fd4e6``, on that run's netlists, extraction and layouts, and failed at all three
+levels. The coupling between the levels came to 41.5 fF in 13,449 pairs, 34.6 fF of it from top
+M7 wires over the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - level, corner
+     - victims
+     - over the limit
+     - worst margin (mV)
+     - largest coupled share
+     - over 30% coupled
+     - first build of 1.2, over the limit
+   * - lane, SS
+     - 29,060
+     - 175
+     - -110.1
+     - 77.1%
+     - 4,234
+     - 175
+   * - lane, FF
+     - 29,060
+     - 157
+     - -132.4
+     - 76.2%
+     - 3,739
+     - 157
+   * - top, SS
+     - 40,292
+     - 875
+     - -210.3
+     - 83.8%
+     - 10,229
+     - 2,189
+   * - top, FF
+     - 40,292
+     - 1,119
+     - -259.9
+     - 83.4%
+     - 9,625
+     - 2,321
+   * - flat, SS
+     - 267,483
+     - 2,289
+     - -210.3
+     - 83.8%
+     - 42,907
+     - 3,603
+   * - flat, FF
+     - 267,483
+     - 2,383
+     - -259.9
+     - 83.4%
+     - 38,337
+     - 3,589
+
+The worst flat victims at FF are now all outputs of the load stage's first-stage flops, which the
+repair leaves at their size (see Glitch repair in the flow)::
+
+    victim     peak mV  margin   total fF  coupled  driver
+    _04196_      493.2  -259.9      21.97    72.5%  u_load_stage.stage_1_data[316] (SDFHx1)
+    _04331_      482.0  -248.7      17.63    72.8%  u_load_stage.stage_1_data[390] (SDFHx1)
+    _04342_      464.1  -230.8      19.69    70.9%  u_load_stage.stage_1_data[401] (SDFHx1)
+    _04366_      449.0  -215.7      15.62    73.7%  u_load_stage.stage_1_data[425] (SDFHx1)
+    _04183_      447.6  -214.3      19.53    68.5%  u_load_stage.stage_1_data[303] (SDFHx1)
+
+Named classes, worst member in the flat design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - class
+     - members
+     - worst margin
+   * - asynchronous resets
+     - 10
+     - +164.7 mV at SS (``_21732_``)
+   * - reset synchronizer inputs
+     - 6
+     - +166.2 mV at SS (``_10657_``)
+   * - scan_en
+     - 2,868
+     - -9.4 mV at FF (``net13838``)
+   * - clock gate enables (ENA)
+     - 2,638
+     - -48.8 mV at SS (``u_lane_0/_10199_``, inside the lane)
+   * - clock gate test enables (SE)
+     - 2,568
+     - -9.4 mV at FF (``net13838``)
+   * - clock nets
+     - 26,762
+     - +118.0 mV at SS (``_09873_``)
+   * - lane inputs
+     - 3,748
+     - -34.8 mV at FF (``_10986_``), from -125.2 mV
+
+Timed with every coupling doubled late and dropped early (slack in ps, sign-off's figure of the
+same run beside it):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - level, mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - sign-off setup SS
+     - sign-off hold FF
+   * - lane, func
+     - -37.6
+     - -5.7
+     - +122.1
+     - -26.5
+     - +11.0
+     - +5.1
+   * - lane, shift
+     - +4229.1
+     - -5.7
+     - +4574.8
+     - -26.5
+     - +4278.9
+     - +5.1
+   * - top, func
+     - -106.9
+     - -145.6
+     - +126.2
+     - -98.1
+     - +44.9
+     - +3.5
+   * - top, shift
+     - +173.7
+     - -145.6
+     - +540.6
+     - -98.1
+     - +347.2
+     - +3.5
+   * - flat, func
+     - -124.7
+     - -130.7
+     - +109.9
+     - -90.1
+     - +44.9 (top)
+     - +3.5 (top)
+   * - flat, shift
+     - +173.7
+     - -130.7
+     - +540.6
+     - -90.0
+     - +347.2 (top)
+     - +3.5 (top)
+
+Against the first build the top's setup loss on the check fell from 224 to 152 ps and the flat
+design's from 242 to 170 ps, since the sized drivers take their doubled coupling faster. Hold with
+the coupling dropped early lost about as much as before, most of it in the clock trees.

@@ -1,5 +1,5 @@
-Release figures 1.0 and 1.1
-===========================
+Release figures 1.0, 1.1 and the first build of 1.2
+===================================================
 
 The README gives release 1.2's figures beside release 1.1's. This table keeps release 1.0's
 beside 1.1's, as the README gave them at release 1.1 (commit ``2cd1c41``). Each figure comes from the
@@ -122,4 +122,104 @@ runs of its release, recorded in ``runs/signoff.csv`` at that release, unless th
      - 93.3%, 100%
      - 93.3%, 100%
      - 96.7%, 95%
+     - 96.7%, 95%
+
+Release 1.2, first build
+------------------------
+
+Release 1.2 was first built and signed off at ``e77256f``, without the glitch repair
+(``glitch_repair.rst``), and the README gave these figures for it. The build of ``91fd4e6``, with
+the glitch repair at the top, replaced it. Its lane is the same, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - target
+     - limit
+     - lane, ``e77256f``
+     - top, ``e77256f``
+   * - setup slack at SS, 960 MHz, 5% OCV, 30 ps uncertainty
+     - at least 0
+     - +11.0 ps
+     - +38.9 ps
+   * - hold slack at FF, 8 ps uncertainty
+     - at least 0
+     - +5.1 ps
+     - +3.2 ps
+   * - shift mode at 100 MHz, setup at SS and hold at FF
+     - at least 0
+     - +4.28 ns, +5.1 ps
+     - +0.29 ns, +3.2 ps
+   * - flat timing across both levels, every port of all eight lanes, both modes and corners
+     - at least 0
+     - n/a
+     - setup +22.6 ps at SS, hold +4.2 ps at FF
+   * - lane budgets in all eight contexts, both modes
+     - within the lane's constraints
+     - n/a
+     - every row; worst margin +8.3 ps
+   * - pins against the pin tables, on each level's abstract
+     - every pin at its place
+     - 662 of 662
+     - 4,935 of 4,935
+   * - crosstalk: victims over the receivers' noise margin at FF (own check)
+     - none
+     - **157, worst -132.4 mV**
+     - **2,321 at the top and 3,589 flat, worst -245.9 mV**
+   * - crosstalk: slack with coupling doubled late and dropped early, func, SS and FF (own check)
+     - at least 0
+     - **setup -37.6 ps, hold -26.5 ps**
+     - **setup -185.0 ps, hold -149.7 ps; flat -203.5 and -137.5 ps**
+   * - chain of four 256-element instructions
+     - 32 cycles
+     - 32
+     - 32
+   * - read latency, equal in every lane
+     - at most 12 cycles
+     - 12
+     - 12
+   * - static IR drop per rail
+     - 0.8% lane, 2.2% top
+     - 0.28%
+     - 1.88%
+   * - power at full load (the bench's workload, TT)
+     - none (0.8 W estimated)
+     - 43.85 mW, 37.8 mW of it in the macros at the estimated 2.0 mW each
+     - 373.05 mW with the eight lanes
+   * - cell area (standard cells)
+     - none
+     - 5,103.83 um2
+     - 6,106.79 um2
+   * - SLVT share of cells
+     - at most 25%
+     - 6.0%
+     - 11.1%
+   * - placed cells without taps (synthesized)
+     - 25,000 lane, 14,000 top (estimates); release 1.1's own target: 240,000 in the core
+     - 27,648 (23,689)
+     - 35,248 (21,602), **256,432 in the core, target missed** (``runs/synthesis_count.rst``)
+   * - outline, starting utilization
+     - lane 16,100 to 16,750 um2 at 53%; top at most 177,000 um2, about 2 to 1
+     - the same
+     - the same
+   * - monitor keep-out
+     - 15 by 15 um, no cells, no routing below M6
+     - n/a
+     - held
+   * - clock tap skew at the top, on sign-off's extraction
+     - within 10 ps
+     - n/a
+     - 0.6 ps at SS, 0.5 ps at FF
+   * - router markers, DRC, LVS
+     - none
+     - 0, pass, pass
+     - 0, pass, pass
+   * - coverage of lines and branches
+     - at least 90%
+     - 98.9%, 99.4%
+     - 99.5%, 99.4%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 93.3%, 100%
      - 96.7%, 95%

@@ -235,9 +235,10 @@ serve.
 Release 1.2
 -----------
 
-Release 1.2 places the pins from the plan and routes the clock nets above the registers on the
-double-spacing rule. Its columns come from ``make signoff`` on a clean checkout of ``e77256f``
-(``make cell-count`` on that build).
+Release 1.2 places the pins from the plan, routes the clock nets above the registers on the
+double-spacing rule and runs the glitch repair at the top. Its columns come from ``make signoff``
+on a clean checkout of ``91fd4e6`` (``make cell-count`` on that build). The glitch repair sizes
+2,412 of the top's cells in place and adds 88 buffers (glitch buffers).
 
 .. list-table::
    :header-rows: 1
@@ -310,30 +311,37 @@ double-spacing rule. Its columns come from ``make signoff`` on a clean checkout 
      - 19
      - 14
      - 568
-     - 882
+     - 884
      - 720
-     - 994
+     - 996
    * - hold repair
      - 884
      - 822
      - 858
-     - 889
+     - 914
      - 7,930
-     - 7,465
+     - 7,490
    * - lane budget minima
      - 0
      - 0
      - 142
-     - 129
+     - 130
      - 142
-     - 129
+     - 130
+   * - glitch buffers
+     - 0
+     - 0
+     - 0
+     - 88
+     - 0
+     - 88
    * - **placed cells without taps**
      - **27,434**
      - **27,648**
      - **34,725**
-     - **35,248**
+     - **35,364**
      - **254,197**
-     - **256,432**
+     - **256,548**
    * - tap and end cells
      - 3,972
      - 3,972
@@ -349,8 +357,10 @@ double-spacing rule. Its columns come from ``make signoff`` on a clean checkout 
      - 211,055
      - 211,114
 
-The core holds 256,432 placed cells without the taps, 2,235 more than in release 1.1, and the
+The core holds 256,548 placed cells without the taps, 2,351 more than in release 1.1, and the
 release 1.1 target of 240,000 stays missed. The lane's setup repair rose by 448 cells and its
-logic fell by 173, and the top's slew, load and length repair rose by 314. Both levels were placed
+logic fell by 173, and the top's slew, load and length repair rose by 316. Both levels were placed
 anew on the planned pins, and the top was synthesized again on the new lane views (59 cells more).
-Which change cost which cells was not traced.
+Which change cost which cells was not traced. The first build of release 1.2 (``e77256f``), without
+the glitch repair, had the same lane and 35,248 cells in the top (882 slew, load and length
+repair, 889 hold repair and 129 budget cells), 256,432 in the core.

@@ -17,6 +17,7 @@ set classes {
   design_rules "slew, load and length repair"
   hold_repair  "hold repair"
   budget       "lane budget minima"
+  glitch       "glitch buffers"
   macro        "macros and lanes"
   fill         "fill"
   decap        "decap"
@@ -35,6 +36,7 @@ set rules {
   {design_rules {^(load_slew|max_cap|max_length|wire)[0-9]+$} TIMING {^(BUF|HB)}}
   {hold_repair  {^hold[0-9]+$}                                TIMING {^(BUF|HB)}}
   {budget       {^budget_pad[0-9]+$}                          TIMING {^BUF}}
+  {glitch       {^glitch_buffer[0-9]+$}                       TIMING {^BUF}}
   {logic        {^_[0-9]+_$|[.$]}                             NONE   {}}
 }
 
