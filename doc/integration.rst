@@ -5,25 +5,36 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe release 1.2, commit ``e77256f``. ``make signoff`` from a clean checkout of
+These notes describe release 1.2, commit ``91fd4e6``. ``make signoff`` from a clean checkout of
 that commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
 ``sempach_vrf``. Every own check passed on the runs' netlists, parasitics and layouts except the
 three crosstalk checks, which fail and are listed open (see Crosstalk), so the make target ended
 with an error. The release runs of both levels (``signoff run --release``) on the same build gave
 SIGNOFF PASS. The RTL, the constraints, the outline and the supply grid are those of release 1.1
-(``fe265c6``). The layouts differ from release 1.1's in two ways:
+(``fe265c6``). The layouts differ from release 1.1's in three ways:
 
 * every signal pin of both levels has a fixed place from the pin plan (see Pins),
 * the clock trunk, the taps and every clock net above the registers of both levels are routed at
-  twice each layer's spacing.
+  twice each layer's spacing,
+* between the route and the ECO stage, the top's flow sizes up the driver of every net whose
+  glitch bound exceeds its noise limit (2,412 cells) and buffers 88 nets whose driver has no
+  stronger size. Registers, latches and clock gates keep their size. The top's ECO stage repairs
+  slew and load on the ``scan_en`` and ``test_mode`` trees with their case analysis lifted, and
+  repairs slew, load and hold once more on sign-off's extraction of its routed result. Its repair
+  of the lane budgets' maxima may now swap delay cells and size port buffers, and on this build
+  it had nothing to repair (run record "Glitch repair in the flow").
+
+The third came with a rebuild of the top. Release 1.2 was first built at ``e77256f``, and the lane
+is that build's lane. Its database, netlist, views and hand-off constraints are unchanged byte for
+byte, and its GDS differs only in the date stamps.
 
 The scan order now finds the two stages of each synchronizer as the scan flops of a ``vrf_sync``
 instance rather than by their register names. On release 1.1's design it gave the same chains
-and the same layouts. The lane holds 27,648 placed cells without taps and the top 35,248, so the
-core holds 256,432 (254,197 in release 1.1). The lane floorplan note (sections Pin plan and Clock
-routing rule) and the run records "Clock routing rule" and "Synchronizer pairs by their wrapper"
-describe the changes. The figures below come from the runs of ``e77256f`` unless a row says
-otherwise:
+and the same layouts. The lane holds 27,648 placed cells without taps and the top 35,364, the 88
+glitch buffers included, so the core holds 256,548 (254,197 in release 1.1). The lane floorplan
+note (sections Pin plan and Clock routing rule) and the run records "Clock routing rule" and
+"Synchronizer pairs by their wrapper" describe the changes. The figures below come from the runs
+of ``91fd4e6`` unless a row says otherwise:
 
 * the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
   (``report.json`` of each),
@@ -205,27 +216,28 @@ their coupling to other nets lower (Lane floorplan, section Clock routing rule).
      - SS (ps)
      - FF (ps)
    * - tap arrivals, pairs 0 to 3
-     - 284.9, 285.4, 285.0, 284.8
-     - 186.7, 187.2, 187.0, 186.8
+     - 284.4, 285.2, 285.6, 285.5
+     - 186.4, 187.2, 187.4, 187.3
    * - tap spread (limit 10)
-     - 0.6
-     - 0.5
+     - 1.2
+     - 1.0
    * - mean insertion at the lanes' registers
-     - 590.6
-     - 369.5
+     - 590.7
+     - 369.6
    * - mean insertion at the spine's registers
-     - 564.7
-     - 351.5
+     - 564.3
+     - 351.4
 
 These are from the own checks on the netlists and SPEF of the two sign-off runs
 (``build/own_routed/targets_ss.log`` and ``targets_ff.log``). The top's ECO stage extracts the
 routed top as sign-off does, with OpenROAD's extractor and the platform's via resistances
 (``flow/lib/signoff_extract.tcl``), sizes the trunk's eight buffers on that extraction and makes
 its hold repair on it. It found the taps 3.1 ps apart before the balance and left them at 284.8 to
-285.1 ps at SS and 186.5 to 187.0 ps at FF (``build/sempach_vrf/eco.log``). The repair and the
-route of the changed nets then moved them to the figures above. ``make top-eco`` also writes the
-final taps on that extraction (``build/sempach_vrf/final.taps.rpt``), but ``make signoff`` does
-not build it, and the signed-off build has none. Release 1.1 left the taps 1.7 ps apart at SS and
+285.1 ps at SS and 186.5 to 187.0 ps at FF (``build/sempach_vrf/eco.log``). The glitch sizes, the
+repairs behind them, the route of the 5,193 nets that these changed and the last round on
+sign-off's extraction then moved them to the figures above. ``make top-eco`` also writes the final
+taps on that extraction (``build/sempach_vrf/final.taps.rpt``), but ``make signoff`` does not
+build it, and the signed-off build has none. Release 1.1 left the taps 1.7 ps apart at SS and
 0.6 ps at FF on sign-off's extraction. Release 1.0, which balanced the trunk on the flow's own
 extraction, left them 9.7 and 9.9 ps apart.
 
@@ -315,9 +327,9 @@ The power team's process and thermal monitor takes 15 by 15 um of the spine, fro
 275.5) to (146.992, 290.5) um, centred on the channel between pairs 1 and 2. The block has routing
 blockages on M1 to M5 over that square and a placement blockage that reaches two rows further up
 and down (y from 274.96 to 291.04 um), because the cut rails would leave cells next to it with one
-supply. In the final DEF of the signed-off run no cell overlaps the placement blockage, and no
-signal or supply shape on M1 to M5 lies inside the square. Signal wires on M6 and M7 and the straps
-of M7 to M9 pass over it.
+supply. In the final layout of the signed-off run no cell overlaps the placement blockage, and no
+shape on M1 to M5, or on the vias between them, lies inside the square. Signal wires on M6 and M7
+and the straps of M7 to M9 pass over it.
 
 Power
 -----
@@ -390,7 +402,7 @@ The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that o
 in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
 lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 373.1 mW, about 2.15 W/mm2. It is the average over
+The power on the bench's workload run, at TT, is 373.3 mW, about 2.15 W/mm2. It is the average over
 that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
 .. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
@@ -404,10 +416,10 @@ that run (1,852 ns, about 1,778 cycles), not a figure at full load.
      - 350.8
      - 43.85 mW each, from the lane's own run
    * - top's own logic
-     - 22.3
+     - 22.5
      - 6.3 mW of it in the clock network
    * - block
-     - 373.1
+     - 373.3
      -
 
 Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
@@ -417,7 +429,8 @@ file macros: 32 mW from the 2.0 mW per macro that the lane's sign-off configurat
 block's power and drop are estimates. Glitch power is left out, since the activity comes from a
 run without cell delays. The lane draws 0.07 mW more than in release 1.1, because on the clock
 rule's route its ECO stage gave no slack back for power (run record "Clock routing rule", section
-Lane power).
+Lane power). The top's own logic draws 0.2 mW more than on the first build, whose top had no glitch
+repair.
 
 Crosstalk
 ---------
@@ -433,13 +446,46 @@ between the top's wires and the lanes' from the two layouts. It judges two thing
 * setup and hold with every coupling capacitance counted twice for late arrivals and not at all
   for early ones.
 
-Both fail on release 1.2 at every level, and they are listed open. Most of the nets over the
-margin are long parallel runs of the spine's buses, and of the lanes' wiring between the macro
-rows, behind weak drivers. The bound takes no timing windows, so it is pessimistic wherever
-neighbours cannot switch together, but the analysis cannot show where that is. The block is
-closed on coupling counted once, as sign-off times it. Wires of the chip outside the block are
-not in the analysis. The run record "Crosstalk" gives the method, the noise
-margins and the figures of releases 1.1 and 1.2.
+Both fail on release 1.2 at every level, and they are listed open. The top's glitch repair sizes
+the drivers that the top's own extraction puts over the limit, and the lane has no such repair. On
+the final layouts the check reads:
+
+.. list-table:: Crosstalk on sign-off's extraction, functional mode
+   :header-rows: 1
+   :widths: 16 24 18 18 24
+
+   * - level
+     - victims over the limit, FF (SS)
+     - worst margin (mV)
+     - setup at SS (ps)
+     - worst hold (ps)
+   * - lane
+     - 157 (175)
+     - -132.4
+     - -37.6
+     - -26.5 at FF
+   * - top
+     - 1,119 (875)
+     - -259.9
+     - -106.9
+     - -145.6 at SS
+   * - flat
+     - 2,383 (2,289)
+     - -259.9
+     - -124.7
+     - -130.7 at SS
+
+The slacks count every coupling twice late and never early. The shift mode has the same worst hold
+and a positive setup slack. In the lane most of the nets over the margin are long runs between the
+macro rows behind weak drivers. At the top about a quarter of them are outputs of ``SDFHx1``
+flops, most of them in the load and store stages, which the repair keeps at their size. The worst
+victim, at -259.9 mV, is one of these. Most of the rest are spine nets behind inverters and
+buffers, and the repair had already sized the drivers of many of them. The bound takes no timing
+windows, so it is pessimistic wherever neighbours cannot switch together, but the analysis cannot
+show where that is. The block is closed on coupling counted once, as sign-off times it. Wires of
+the chip outside the block are not in the analysis. The run record "Crosstalk" gives the method
+and the noise margins, and the run record "Glitch repair in the flow" gives the repair and why the
+top keeps part of its victims.
 
 Hand-off views
 --------------
@@ -529,13 +575,13 @@ signed-off build every file passed:
      - 662
      - 1,320
    * - ``sempach_vrf`` func
-     - +28.871
-     - +2.587
+     - +35.898
+     - +3.873
      - 4,935
      - 9,862
    * - ``sempach_vrf`` shift
-     - +269.240
-     - +2.587
+     - +319.735
+     - +3.873
      - 4,935
      - 9,858
 
@@ -555,17 +601,17 @@ What the Liberty views leave out
 * The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
   views that passes a macro is an estimate, and the top's views inherit it.
 * The derates, on the top's clock-to-output arcs. Read back against flat timing, these arcs come
-  out 32.5 to 70.4 ps shorter at SS and 19.3 to 24.7 ps longer at FF, a ratio of about 1.05 and
+  out 32.6 to 70.6 ps shorter at SS and 19.4 to 24.8 ps longer at FF, a ratio of about 1.05 and
   0.95, so the views appear to leave out the 5% derates of the constraints. Setup and hold at
   every input agree with flat timing within 0.1 ps. Until the views are written with the derates, a
   clock-to-output figure of the slow view should be taken 5% larger and one of the fast view 5%
   smaller.
 
 The sign-off run of the top timed the lanes through their Liberty views, not flat. Its slack
-figures (setup +38.9 ps at SS, hold +3.2 ps at FF) therefore rest on that abstract. Flat timing of
+figures (setup +44.9 ps at SS, hold +3.5 ps at FF) therefore rest on that abstract. Flat timing of
 both levels on the same netlists and SPEF meets every path in both modes: setup +22.6 ps at SS, on
-a path inside the lanes, and hold +4.2 ps at FF over the whole design, and through the lane ports at
-least +31.4 ps of setup (``alu_op_ready`` of ``u_lane_1``) and +25.1 ps of hold at FF
+a path inside the lanes, and hold +4.3 ps at FF over the whole design, and through the lane ports at
+least +31.8 ps of setup (``alu_op_ready`` of ``u_lane_1``) and +25.1 ps of hold at FF
 (``spine_done`` of ``u_lane_6``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
 
 The views were read back as the hand-off's own check (``build/handoff/liberty_vs_flat.rst``): the
@@ -590,75 +636,75 @@ only change in the working tree of that hand-off was the run record ``runs/signo
    * - pipe inputs
      - setup, SS
      - ``alu_op_ready[1]``
-     - -12.1 (estimate)
-     - -12.0
+     - -13.4 (estimate)
+     - -13.3
      - -0.1 to +0.0
    * - pipe inputs
      - hold, FF
      - ``alu_res_data[480]``
-     - 264.3 (estimate)
-     - 264.3
+     - 264.6 (estimate)
+     - 264.6
      - -0.1 to +0.1
    * - pipe outputs
      - clock to output, max, SS
      - ``alu_res_ready[7]``
-     - 1440.5 (estimate)
-     - 1510.9
-     - -70.4 to -34.2
+     - 1443.2 (estimate)
+     - 1513.8
+     - -70.6 to -34.3
    * - pipe outputs
      - clock to output, min, FF
      - ``alu_op_a[104]``
-     - 401.2 (estimate)
-     - 381.2
-     - +20.0 to +24.7
+     - 402.3 (estimate)
+     - 382.3
+     - +20.0 to +24.8
    * - micro-op inputs
      - setup, SS
      - ``uop_valid``
-     - -125.9
-     - -125.9
+     - -124.6
+     - -124.5
      - -0.1 to +0.0
    * - micro-op inputs
      - hold, FF
      - ``uop_data[46]``
-     - 290.7
-     - 290.7
+     - 291.8
+     - 291.9
      - -0.1 to +0.0
    * - micro-op output
      - clock to output, max, SS
      - ``uop_ready``
-     - 808.2
-     - 847.7
-     - -39.5
+     - 794.5
+     - 833.3
+     - -38.8
    * - micro-op output
      - clock to output, min, FF
      - ``uop_ready``
-     - 433.0
-     - 411.4
-     - +21.6
+     - 434.5
+     - 412.8
+     - +21.7
    * - load and store inputs
      - setup, SS
      - ``ld_valid``
-     - -195.5
-     - -195.5
+     - -195.4
+     - -195.3
      - -0.1 to +0.0
    * - load and store inputs
      - hold, FF
-     - ``ld_data[87]``
-     - 291.3
-     - 291.3
+     - ``ld_data[428]``
+     - 292.2
+     - 292.2
      - -0.1 to +0.0
    * - load and store outputs
      - clock to output, max, SS
      - ``ld_ready``
-     - 841.5
-     - 882.7
-     - -41.2 to -32.5
+     - 841.0
+     - 882.2
+     - -41.2 to -32.6
    * - load and store outputs
      - clock to output, min, FF
      - ``st_data[364]``
-     - 386.8
-     - 367.5
-     - +19.3 to +22.4
+     - 388.3
+     - 368.9
+     - +19.4 to +21.9
 
 A setup figure is the time by which an input must arrive ahead of the clock edge at the ``clk`` pin
 (a negative figure allows it after the edge), and a hold figure the time for which it must be held
@@ -668,7 +714,7 @@ multicycles and bounds need constraints of their own.
 What was run and what was not
 -----------------------------
 
-Run on the build of release 1.2 (``make signoff`` from a clean checkout of ``e77256f``):
+Run on the build of release 1.2 (``make signoff`` from a clean checkout of ``91fd4e6``):
 
 * the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
 * the own checks on the sign-off runs' netlists, SPEF and layouts, which passed: the scan shift
@@ -682,15 +728,18 @@ Run on the build of release 1.2 (``make signoff`` from a clean checkout of ``e77
   after SIGNOFF PASS at both levels,
 * ``make handoff THREADS=4``, which ended with status 0: the views, the hand-off SDC and its
   read-back, flat timing and budgets on the hand-off data, and the views read back (table above),
-* ``make check-handoff-sdc-damage``, the test of the SDC read-back check, at two threads. It moved
-  the ``alu_op_ready`` maximum of the lane's functional file by 100 ps, and the check failed on it
-  as it should (that port's worst figure +13.160 ps against -86.840 ps),
-* the keep-out queries of this note, on the top's final DEF,
+* the keep-out queries of this note, on the top's final GDS,
 * ``make release``: the release runs of both levels on the same build, SIGNOFF PASS at each with
   the figures within the record.
 
 Not run or not covered:
 
+* the test of the SDC read-back check (``make check-handoff-sdc-damage``) on this build. It ran at
+  two threads on the first build's hand-off, where it moved the ``alu_op_ready`` maximum of the
+  lane's functional file by 100 ps and the check failed on it as it should (that port's worst
+  figure +13.160 ps against -86.840 ps). The lane's hand-off files that it reads are unchanged.
+* the repair of the lane budgets' maxima by swapping delay cells and sizing port buffers, which had
+  nothing to repair on this build.
 * the derates of the top's clock-to-output arcs, which the Liberty views appear to leave out
   (see What the Liberty views leave out).
 * power at full load. The workload run does not keep every pipe busy, and the lanes count with

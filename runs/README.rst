@@ -620,6 +620,30 @@ its own.
      - n/a
      - 0
      - 137,412 (79%)
+   * - lane sign-off run of release 1.2 (``make signoff`` on a clean checkout of ``91fd4e6``)
+     - SIGNOFF PASS; the lane of ``e77256f`` byte for byte
+     - +11.0
+     - 0
+     - +5.1
+     - n/a
+     - pass
+     - n/a
+   * - top sign-off run of release 1.2 (the same ``make signoff``)
+     - SIGNOFF PASS; own checks 14 passed, the 3 crosstalk checks failed
+     - +44.9
+     - 0
+     - +3.5
+     - n/a
+     - pass
+     - 137,412 (79.5%)
+   * - lane and top release runs on the same build (``make release``, ``91fd4e6``)
+     - SIGNOFF PASS at both, figures within the record
+     - +11.0, +44.9
+     - 0
+     - +5.1, +3.5
+     - n/a
+     - pass
+     - n/a
 
 The clean runs of ``3465fe9`` and ``c617f08`` wrote the same DEF and netlist files at both levels,
 byte for byte. Only the bench changed between them, and with it the workload's power. The machine
@@ -658,6 +682,16 @@ the ``scan_in[31]`` wire, since the check followed only cells named ``BUF``, ``I
 check now follows ``CKINV`` cells too and passes 9 of 9 on the placed tops of releases 1.1 and 1.2,
 and its damaged lane copy still fails its four items. The routed chains were never in doubt: the
 scan shift simulation passed through all 37 chains of the release's netlists.
+
+Release 1.2 was rebuilt at ``91fd4e6`` with the glitch repair at the top: ``make signoff`` from a
+clean checkout took 60 min and ended with an error, since the three crosstalk checks of its
+own-check step failed; ``make release`` on its build took 41 min and ``make handoff
+THREADS=4`` 3 min, both started once the top's sign-off run had passed. Its lane equals that of
+``e77256f`` byte for byte, and its top equals the last ``glitch_repair`` trial of the top alone.
+Two earlier launches of this rebuild were stopped: that of ``40348ef`` when the trial of the same
+flow failed sign-off's electrical group, and that of ``dad778d`` after its top sign-off run failed
+the clocks group (the row above). The ``glitch_repair`` trials were built from ``408f389`` in
+folders of their own.
 
 RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
 registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build
