@@ -1194,7 +1194,7 @@ CLOCKED = ("SDF", "DFF", "DHL", "DLL", "ICG", "ASYNC")
 
 def sizes_of(cells, master, pin, barred):
     match = FAMILY.match(master)
-    if not match or master.startswith(CLOCKED):
+    if not match:
         return []
     found = []
     for name in cells:
@@ -1276,6 +1276,20 @@ def repair(args):
                        thresholds[corner], weakest[corner]) for corner in ("ss", "ff")]
         return min(row["margin"] for row in rows)
 
+    def first_holding(net, choices, driver_of):
+        """The first choice whose bound holds the margin, or else the one that lowers it most."""
+        original = net.driver
+        best = None
+        for choice in choices:
+            net.driver = driver_of(choice)
+            after = worst(net)
+            if best is None or after > best[1] + 1e-6 or after >= margin:
+                best = (choice, after)
+            if after >= margin:
+                break
+        net.driver = original
+        return best
+
     victims = 0
     buffered = []
     resized = []
@@ -1294,30 +1308,13 @@ def repair(args):
             continue
         candidates = sizes_of(cells["ss"], cell, pin, args.dont_use) if kind == "cell" else []
         candidates = [size for size in candidates if size in cells["ff"]]
-        best = None
-        for size in candidates:
-            net.driver = (kind, name, size, pin)
-            after = worst(net)
-            if best is None or after > best[1] + 1e-6:
-                best = (size, after)
-            if after >= margin:
-                best = (size, after)
-                break
-        net.driver = (kind, name, cell, pin)
+        best = first_holding(net, candidates, lambda size: (kind, name, size, pin))
         if kind == "cell" and args.buffers and (best is None or best[1] < margin) and cell in cells["ss"] \
                 and not cell.startswith("vrf_lane"):
             # no size of its kind holds the margin: a buffer at the driver takes the net over
             vt = cell.rsplit("_", 1)[-1]
-            found = None
-            for buffer in [b for b in args.buffers if b.endswith("_" + vt)]:
-                net.driver = ("cell", "glitch_buffer", buffer, "Y")
-                after = worst(net)
-                if found is None or after > found[1] + 1e-6:
-                    found = (buffer, after)
-                if after >= margin:
-                    found = (buffer, after)
-                    break
-            net.driver = (kind, name, cell, pin)
+            found = first_holding(net, [b for b in args.buffers if b.endswith("_" + vt)],
+                                  lambda buffer: ("cell", "glitch_buffer", buffer, "Y"))
             if found and found[1] > before + 0.005 and (best is None or found[1] > best[1] + 0.005):
                 buffered.append((net.name, found[0], before, found[1], name))
                 if found[1] < 0:
