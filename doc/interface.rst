@@ -253,7 +253,8 @@ pin rises as R1, R2 and R3:
 - every register of the domain takes its reset value on each edge up to and including R2
 - the first transfer on a port of that domain can complete on R3
 
-All eight lanes and the spine leave reset on the same R2.
+All eight lanes and the spine leave reset on the same R2. ``pclk`` may be stopped while
+``presetn`` is low; the core domain does not need it.
 
 .. list-table::
    :header-rows: 1

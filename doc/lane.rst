@@ -328,7 +328,7 @@ enables of the columns it holds.
    * - load queue
      - ``vrf_pkg::LD_CREDITS`` entries. An entry is pushed for every ``spine_ld_valid`` and popped by the
        active LOAD when its write buffer has room, or at once for the beat that it discards.
-       ``spine_ld_credit`` pulses once for every pop, on the edge after it.
+       ``spine_ld_credit`` pulses once for every pop, from a register loaded on the pop edge.
    * - load beats
      - beat ``b`` of a LOAD is kept as element ``b`` when ``b < n(k)`` and discarded otherwise
 
@@ -345,8 +345,9 @@ lane starts with ``ST_CREDITS`` (8) credits, spends one on every entry and gets 
 Completion
 ----------
 
-A port retires its active instruction on the first edge at which the instruction is finished, and
-the ``spine_done`` bit is 1 in the cycle after that edge. The port's queued instruction becomes
+A port retires its active instruction on the edge after the one that finishes it, which is the edge
+that completes its last operand transfer, loads its last store entry or commits its last group, and
+the ``spine_done`` bit is 1 in the cycle after the retiring edge. The port's queued instruction becomes
 active on the same edge, and chain pointers to a retiring writer move on it.
 
 .. list-table::
@@ -374,7 +375,7 @@ While ``spine_rst_n`` is low, ``fma_op_valid``, ``alu_op_valid``, ``fma_res_read
 ``alu_res_ready``, ``spine_st_valid``, ``spine_ld_credit`` and every bit of ``spine_done`` are 0 at
 once, without a clock edge, because the lane ANDs each of them with ``spine_rst_n``. The state takes
 its synchronous reset on the next edge and stays reset while the signal is low: every queue entry,
-collector, write buffer, load queue and count is emptied, credits return to 12 and the frame counter
+collector, write buffer, load queue and count is emptied, store credits return to 8 and the frame counter
 to 0. ``spine_uop_valid``, ``spine_ld_valid`` and ``spine_st_credit`` are ignored while it is low.
 Register contents in the banks are kept, and are undefined in any word whose write was cut by the
 reset. Data registers (collector entries, operand port data, write data and addresses) have no

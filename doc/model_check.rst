@@ -240,8 +240,9 @@ Collector depth
 rules to full-length streams (32 elements per lane) with no stalls, for each frame phase at the
 start and pipe latencies 2 to 19. The cases are the lone ALU, the lone FMA, an FMA and an ALU of one
 register taken one cycle apart in both orders, the same FMA and ALU with a STORE of that register
-one cycle later (B4), and the chain LOAD -> FMA -> ALU -> STORE with the micro-ops arriving one
-cycle apart. It prints the worst span over the four phases for depths 4 to 8, the least depth at
+one cycle later (B4), and the chain of bench case B5 (LOAD v1, FMA v2 = v1 * v3 + v4, ALU v5 = v2 +
+v6, STORE v5) with the micro-ops arriving one cycle apart and the load beats one a cycle from the
+LOAD's arrival. It prints the worst span over the four phases for depths 4 to 8, the least depth at
 which every stream spans 32, and at depth 8 the edge at which each port with only unchained sources
 presents its first element. A case fails unless that edge is E12.
 

@@ -104,7 +104,9 @@ Fields
      - 1 while the core domain is in reset, as seen through a two-stage synchronizer in ``pclk``
    * - ``BUSY``
      - 1 while the link holds a micro-op or any instruction is in flight in the scoreboard, through
-       a two-stage synchronizer. It is 0 when the core has drained.
+       a two-stage synchronizer. Load beats waiting in the lanes for their LOAD and store beats in
+       the spine's store buffers, output stage or on ``st_data`` do not set it, so 0 does not mean
+       that the core holds no data.
    * - ``ERR_VL``
      - set when a micro-op with ``vl`` above 256 issues. Writing 1 clears it and ``ERR_TAG``. When a
        flagged micro-op issues on the edge that clears, the new error is kept.

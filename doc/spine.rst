@@ -227,10 +227,10 @@ register (T + 3) to the edge that loads its ``spine_ld_credit`` register:
 - 1 edge to the next transfer
 
 so ``R = 7 + L``. The lane pushes a beat into its load queue on T + 3 and pops it on the next
-edge when the LOAD's write buffer has room, and loads its credit register on the edge after the pop
-(see :doc:`lane`), so ``L = 2`` and ``R = 9``. At full rate the write buffer always has room,
+edge when the LOAD's write buffer has room, and loads its credit register on the pop edge itself
+(see :doc:`lane`), so ``L = 1`` and ``R = 8``. At full rate the write buffer always has room,
 because it holds two groups and each group is written in the load slot within four edges of
-being complete. The ``LD_CREDITS`` of 12 therefore give one beat per cycle with three edges to
+being complete. The ``LD_CREDITS`` of 12 therefore give one beat per cycle with four edges to
 spare, which cover a write buffer that is briefly full.
 
 Store data
