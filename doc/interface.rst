@@ -250,7 +250,9 @@ synchronizer of two registers on its own clock. Counting the rising edges of tha
 pin rises as R1, R2 and R3:
 
 - the synchronizer's output rises just after R2
-- every register of the domain takes its reset value on each edge up to and including R2
+- every register of the domain that has a reset takes its reset value on each edge up to and
+  including R2, except that the core side's acknowledge to the APB slave stays up while the slave's
+  request is seen up (:doc:`spine`, section APB registers)
 - the first transfer on a port of that domain can complete on R3
 
 All eight lanes and the spine leave reset on the same R2. ``pclk`` may be stopped while

@@ -153,11 +153,12 @@ Core reset
    * - core-domain access whose setup phase ends while ``CORE_RESET`` is 1
      - ends with no wait states, ``pslverr = 1`` and read data 0. A write has no effect.
    * - ``CORE_RESET`` rises while a core-domain access waits
-     - ends in the next cycle with ``pslverr = 1`` and read data 0
+     - ends in the next cycle with ``pslverr = 1`` and read data 0, unless the core's answer from
+       before its reset is seen on the same edge, as in the next row
    * - ``rst_n`` falls during a core-domain access, after its request has started
-     - ends either normally, when the core side answered before its reset, or with ``pslverr = 1``
-       and read data 0. Either way a write is undone, because the reset sets every core-domain
-       register to its reset value.
+     - ends either normally with the answer that the core side gave before its reset, or with
+       ``pslverr = 1`` and read data 0. Either way a write is undone, because the reset sets ``CTRL``, ``ERROR``
+       and the counters to their reset values.
    * - ``rst_n`` falls in the setup phase, before the request starts
      - see the reset table of :doc:`interface`. The core side performs a request only once it has
        seen the request low on two edges after its reset, so a request raised before the core

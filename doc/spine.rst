@@ -275,18 +275,23 @@ with a four-phase request and acknowledge:
 - the slave sees the acknowledge through two ``pclk`` registers, takes the read data and drops the
   request, and the core side drops the acknowledge when it sees the request low
 
-The address, write data and read data are held in registers that do not change while the
-request or acknowledge is up, so only the two handshake bits need synchronizers. A new request
-waits until the acknowledge of the previous one is seen low.
+The address and write data are held in registers that do not change while the request is up. The
+core side loads the read data and the error flag on the edge that raises the acknowledge, and the
+acknowledge falls only once the core side sees the request low, in a core reset too, so the
+answer stays unchanged until the slave has taken it or refused it. Only the two handshake bits
+therefore need synchronizers. A new request waits until the acknowledge of the previous one is
+seen low.
 
 The core side takes a request only if it has seen the request low since its own reset. A request
-that was already up when the core domain left reset is answered with an error and no access, so
-an access that overlaps a core reset never hangs and never writes after the reset.
+that was already up when the core domain left reset and had no answer is answered with an error
+and no access, so an access that overlaps a core reset never hangs and never writes after the
+reset. A request answered before a core reset, of any length, keeps that answer: the core side
+gives a request one answer.
 
 ``STATUS.CORE_RESET`` is the core synchronizer's output brought into ``pclk`` through ``vrf_sync``,
 and ``STATUS.BUSY`` is a core-domain register brought over the same way. The slave refuses a
 core-domain access at once while ``CORE_RESET`` is 1, and abandons one that is waiting when
-``CORE_RESET`` rises. The register map, the wait states and the outcomes are in
+``CORE_RESET`` rises before the answer is seen. The register map, the wait states and the outcomes are in
 :doc:`registers`.
 
 Resets and synchronizers

@@ -222,7 +222,9 @@ The bench has twelve runs. Sign-off adds ``+period_ns=1.041667`` to each.
      - writers never wait for readers
    * - ``+test=reset``
      - four core resets, two kinds of APB reset trial, core resets that cut APB accesses in their
-       setup and access phases, and test mode, as listed below
+       setup and access phases, a ``CTRL`` read cut by a core reset of 4 or 45 cycles at 24
+       offsets from the rise of its request to past the end of the access, and test mode, as
+       listed below
      - R4
    * - ``+test=apb``
      - every register of :doc:`registers`: ``ID`` and ``STATUS`` without wait states, unmapped

@@ -60,6 +60,12 @@ module vrf_core_regs
   // request needs two edges through its synchronizer, so the core arms only once it has seen the
   // request low on two edges in a row. Armed on the first, it performed a request raised just
   // before the release, which the slave had already answered with an error.
+  //
+  // The answer registers cross into pclk unsynchronized, so they change only where the acknowledge
+  // rises, and the acknowledge falls only once the request has fallen, in reset too. The slave
+  // drops the request only after it has taken the answer or refused it, so an answer given before
+  // a core reset of any length stays as it was until then, and the request is answered once: the
+  // core gives no second answer to a request that it has answered.
   assign access = request_seen & ~acknowledge & armed;
   assign write_access = access & request_write;
 
@@ -67,9 +73,9 @@ module vrf_core_regs
     if (!rst_n) begin
       request_low <= 1'b0;
       armed <= 1'b0;
-      acknowledge <= 1'b0;
-      acknowledge_error <= 1'b0;
-      acknowledge_rdata <= 32'd0;
+      if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
     end else begin
       request_low <= ~request_seen;
       if (!request_seen) begin
@@ -77,9 +83,16 @@ module vrf_core_regs
         acknowledge <= 1'b0;
       end else if (!acknowledge) begin
         acknowledge <= 1'b1;
-        acknowledge_error <= ~armed;
-        acknowledge_rdata <= armed ? read_value : 32'd0;
       end
+    end
+  end
+
+  // ANSWER
+  // No reset: they are loaded with the acknowledge's rise, and read only behind it.
+  always_ff @(posedge clk) begin
+    if (rst_n && request_seen && !acknowledge) begin
+      acknowledge_error <= ~armed;
+      acknowledge_rdata <= armed ? read_value : 32'd0;
     end
   end
 

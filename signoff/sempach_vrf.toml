@@ -62,7 +62,7 @@ reason = "the handshake's request and acknowledge, the busy flag and the core re
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_write", "u_apb_regs.request_index", "u_apb_regs.request_wdata", "u_core_regs.acknowledge_error", "u_core_regs.acknowledge_rdata"]
-reason = "held unchanged while the request or acknowledge they travel with is up, and taken only after it has passed its synchronizer"
+reason = "the request fields are held unchanged while the request is up; the answer is loaded where the acknowledge rises, and the acknowledge falls only after the request, in a core reset too; each is taken only after its handshake bit has passed its synchronizer"
 
 [power]
 mode = "func"

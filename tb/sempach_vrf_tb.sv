@@ -1760,6 +1760,38 @@ module sempach_vrf_tb;
       apb_expect(REG_CTRL, 32'h1, '1, 1'b0, "CTRL after a core reset cut its write");
     end
 
+    // A CTRL read cut by a core reset that falls at one of 24 offsets from the raise of its request
+    // to past the end of the access, with CTRL at 1 before the reset and after it. A read that ends
+    // normally returns what the core answered before its reset, which is 1, and a refused one
+    // reads 0.
+    for (int trial = 0; trial < 24 && which != "apb"; trial++) begin
+      bit done;
+      logic [31:0] data;
+      logic refused;
+      int result_waits;
+      real offset;
+
+      apb_write(REG_CTRL, 32'h1, 1'b0);
+      offset = 15.5 + 1.5 * trial;
+      u_apb.access_queue(0, REG_CTRL, 32'h0, 64);
+      #(offset);
+      rst_n = 1'b0;
+      forget_core();
+      wait_cycles((trial % 2 == 0) ? 4 : 45);
+      @(posedge clk);
+      #(0.45 * period_ns);
+      rst_n = 1'b1;
+      u_apb.wait_result(done, data, refused, result_waits);
+      if (!done || (refused === 1'b1 && data !== 32'h0) || (refused === 1'b0 && data !== 32'h1)) begin
+        fail($sformatf("core reset %0.1f ns into a CTRL read: ended %b, pslverr %b, data %h",
+                       offset, done, refused, data));
+      end
+      value = 1;
+      for (int i = 0; i < 20 && value[0] !== 1'b0; i++) begin
+        apb_access(0, REG_STATUS, 32'h0, value, error, waits);
+      end
+    end
+
     // SETUP PHASE CUTS
     // A fall is paired only with the release edges that come at least a clk period after it when
     // edge 0 lies a whole period before the end of the setup phase, so every pair holds at any
