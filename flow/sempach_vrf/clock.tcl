@@ -69,6 +69,60 @@ foreach nets [list $gated_nets $root_nets] {
     -max_skew 30 -max_slew 60 -no_gate_clones -apply_ndr none
 }
 
+# PORT REGISTERS
+# Sign-off holds the clock of every register behind a port of the link, load or store data within
+# 5% of the period of the mean arrival at the top's registers. The tree builder hung some of the
+# link's input registers on leaves of pair 1's tap that came 65 ps ahead of that mean. A leaf whose
+# port registers come more than 20 ps early gets a clock buffer ahead of it, one a round, until
+# they are within that margin.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_register_early 20.0
+set register_clocks [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set port_registers {}
+set port_inputs [get_ports {uop_valid uop_data* ld_valid ld_data* st_ready}]
+set port_outputs [get_ports {uop_ready ld_ready st_valid st_data*}]
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+                [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {[dict exists $register_clocks $name]} {
+    lappend port_registers [dict get $register_clocks $name]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set arrivals [lmap pin [dict values $register_clocks] {clock_arrival [get_full_name $pin] slow}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set added 0
+for {set round 1} {$round <= 8} {incr round} {
+  set early_leaves [dict create]
+  foreach pin $port_registers {
+    set deviation [expr {[clock_arrival [get_full_name $pin] slow] - $mean}]
+    if {$deviation < -$port_register_early} {
+      set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      dict set early_leaves [$leaf getName] $leaf
+    }
+  }
+  if {[dict size $early_leaves] == 0} {
+    break
+  }
+  dict for {name leaf} $early_leaves {
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$input getNet] getName] \
+      -load_pins [list $name/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_port_${round}_$name -net_name clknet_port_${round}_$name
+    incr added
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 108 "$added clock buffers ahead of the leaves of [llength $port_registers] port registers, [expr {$round - 1}] rounds"
+if {$round > 8} {
+  utl::error FLW 109 "port registers still more than $port_register_early ps ahead of the mean after 8 rounds"
+}
+
 # BALANCE REPORT
 # Insertion delay of the lane's view at a corner, over the range of its clock slew table.
 proc lane_insertion {corner} {
