@@ -116,6 +116,67 @@ utl::info FLW 92 [format "taps %.1f ps apart on sign-off's extraction after bala
 # found there.
 file delete $build/trunk.def
 
+# PORT REGISTERS
+# Sign-off holds the clock at every register behind a port of the link, the load or store data or
+# a scan chain within 5% of the period of the mean arrival at the top's registers. The tree builder
+# balances each tap's sinks, but not every leaf against that mean: on the top of the mended core
+# registers some of the link's input registers hung on leaves of pair 1's tap 62 ps ahead of it. A
+# leaf whose port registers come more than 20 ps early on sign-off's extraction gets a clock buffer
+# ahead of it, a round at a time. Done in the tree stage instead, the buffers changed every later
+# repair and this stage stopped at a lane budget's maximum.
+set port_register_early 20.0
+set register_clocks [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
+    dict set register_clocks $name $pin
+  }
+}
+set port_registers {}
+set port_inputs [get_ports {uop_valid uop_data* ld_valid ld_data* st_ready scan_in*}]
+set port_outputs [get_ports {uop_ready ld_ready st_valid st_data* scan_out*}]
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
+                [get_fanin -to $port_outputs -startpoints_only -only_cells]] {
+  set name [get_full_name $cell]
+  if {[dict exists $register_clocks $name]} {
+    lappend port_registers [dict get $register_clocks $name]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+set arrivals [lmap pin [dict values $register_clocks] {clock_arrival [get_full_name $pin] slow}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set added 0
+for {set round 1} {$round <= 8} {incr round} {
+  set early_leaves [dict create]
+  set earliest 0.0
+  foreach pin $port_registers {
+    set deviation [expr {[clock_arrival [get_full_name $pin] slow] - $mean_arrival}]
+    set earliest [expr {min($earliest, $deviation)}]
+    if {$deviation < -$port_register_early} {
+      set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+      dict set early_leaves [$leaf getName] $leaf
+    }
+  }
+  utl::info FLW 108 [format "round %d: port registers at most %.1f ps ahead of the mean arrival %.1f ps, %d leaves more than %.0f ps" \
+    $round [expr {-$earliest}] $mean_arrival [dict size $early_leaves] $port_register_early]
+  if {[dict size $early_leaves] == 0} {
+    break
+  }
+  dict for {name leaf} $early_leaves {
+    lassign [$leaf getLocation] x y
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[[$leaf findITerm A] getNet] getName] \
+      -load_pins [list $name/A] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_port -net_name clknet_port]
+    set net [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm Y] getNet]
+    assign_ndr -ndr [clock_rule] -net [$net getName]
+    incr added
+  }
+}
+if {$round > 8} {
+  utl::error FLW 109 "port registers still more than $port_register_early ps ahead of the mean arrival after 8 rounds"
+}
+utl::info FLW 110 "$added clock buffers ahead of the leaves of [llength $port_registers] port registers"
+
 # GLITCHES AND CASE-ANALYSED TREES
 # The drivers sized against glitches change once the trunk is balanced, since the trunk's
 # extraction reads the routed wires as they are, and ahead of the lane budgets, which then see them.
