@@ -340,7 +340,10 @@ the register and instruction that last wrote the value seen.
      - of the sixteen cut accesses, the write ends with ``pslverr`` in four and the read behind it
        in ten. Every read that ends normally reads 1. Of the forty setup phase cuts, the accesses
        released after edge -4 or -2 end normally and the others with ``pslverr`` (16 writes and 16
-       reads). In test mode the LOAD is taken on the second edge.
+       reads). Of the 24 ``CTRL`` reads cut by a core reset, the two whose reset fell before the
+       core's answer end with ``pslverr`` and the other 22 read 1 (a probe line in a copy of the
+       bench, run record ``runs/core_reset_answer.rst``). In test mode the LOAD is taken on the
+       second edge.
    * - ``chain_queue``
      - each reader of a queued writer ends 2 cycles after its writer's last result
 
@@ -415,8 +418,10 @@ Coverage
 --------
 
 Sign-off's coverage check over all twelve runs reaches 99.5% of the RTL's lines (783 of 787) and
-99.4% of its branches (361 of 363), in folder ``top_coverage`` of :doc:`../runs/lane_mutants`.
-What is left cannot be reached from the ports:
+99.4% of its branches (361 of 363), in folder ``top_coverage`` of :doc:`../runs/lane_mutants`. On
+release 1.3's RTL, with the mended core registers, the top's sign-off run of ``make signoff`` on
+``3596487`` reached 784 of 788 lines and 365 of 367 branches, missing the same four lines and two
+branches. What is left cannot be reached from the ports:
 
 - ``vrf_lane_seq``, the branch that queues a new read instruction in the cycle its port takes up
   the queued one (four lines and one branch). A port's third instruction issues only after the

@@ -1,7 +1,7 @@
 Release figures 1.0, 1.1 and the first build of 1.2
 ===================================================
 
-The README gives release 1.2's figures beside release 1.1's. This table keeps release 1.0's
+The README gives release 1.3's figures beside release 1.2's. This table keeps release 1.0's
 beside 1.1's, as the README gave them at release 1.1 (commit ``2cd1c41``). Each figure comes from the
 runs of its release, recorded in ``runs/signoff.csv`` at that release, unless the row says otherwise.
 

@@ -364,3 +364,101 @@ anew on the planned pins, and the top was synthesized again on the new lane view
 Which change cost which cells was not traced. The first build of release 1.2 (``e77256f``), without
 the glitch repair, had the same lane and 35,248 cells in the top (882 slew, load and length
 repair, 889 hold repair and 129 budget cells), 256,432 in the core.
+
+Release 1.3
+-----------
+
+Release 1.3 synthesizes the top again from the mended core registers and adds 16 clock buffers
+ahead of early leaves in the top's ECO stage. The lane is release 1.2's. The columns of 1.3 come
+from ``make signoff`` on a clean checkout of ``3596487`` (``make cell-count`` on that build). The
+glitch repair sizes 2,437 of the top's cells in place and adds 78 buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - top, 1.2
+     - top, 1.3
+     - core, 1.2
+     - core, 1.3
+   * - logic
+     - 11,407
+     - 11,414
+     - 132,295
+     - 132,302
+   * - scan flops
+     - 9,201
+     - 9,201
+     - 66,537
+     - 66,537
+   * - other flops (reset synchronizers)
+     - 4
+     - 4
+     - 4
+     - 4
+   * - clock gates
+     - 869
+     - 869
+     - 9,301
+     - 9,301
+   * - tie cells
+     - 4
+     - 4
+     - 140
+     - 140
+   * - port buffers
+     - 4,832
+     - 4,830
+     - 10,104
+     - 10,102
+   * - clock tree buffers
+     - 1,302
+     - 1,390
+     - 4,078
+     - 4,166
+   * - setup repair (rebuffered and remapped)
+     - 5,729
+     - 5,401
+     - 25,385
+     - 25,057
+   * - slew, load and length repair
+     - 884
+     - 931
+     - 996
+     - 1,043
+   * - hold repair
+     - 914
+     - 1,089
+     - 7,490
+     - 7,665
+   * - lane budget minima
+     - 130
+     - 232
+     - 130
+     - 232
+   * - glitch buffers
+     - 88
+     - 78
+     - 88
+     - 78
+   * - **placed cells without taps**
+     - **35,364**
+     - **35,443**
+     - **256,548**
+     - **256,627**
+   * - tap and end cells
+     - 14,297
+     - 14,297
+     - 46,073
+     - 46,073
+   * - synthesized cells (synthesis log, without macros and lanes)
+     - 21,602
+     - 21,641
+     - 211,114
+     - 211,153
+
+The core holds 256,627 placed cells without the taps, 79 more than in release 1.2. The top's setup
+repair fell by 328 cells and its hold repair and budget cells rose by 175 and 102. Synthesis of the
+mended core registers gave 39 more cells and the same 869 clock gates. Which repair moved for
+which cause was not traced.
