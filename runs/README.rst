@@ -678,7 +678,7 @@ its own.
      - 0
      - 137,438 (80%)
    * - lane sign-off run of release 1.3 (``make signoff`` on a clean checkout of ``3596487``)
-     - SIGNOFF PASS; the lane of release 1.2 byte for byte
+     - SIGNOFF PASS; release 1.2's lane figures
      - +11.0
      - 0
      - +5.1
@@ -754,7 +754,7 @@ folders of their own.
 Release 1.3 is ``3596487``: ``make signoff`` from a clean checkout took 79 min and ended with an
 error, since the lane budgets at SS and the three crosstalk checks of its own-check step failed;
 ``make release`` on its build took 51 min and ``make handoff THREADS=4`` 3 min, both
-started once the top's sign-off run had passed. Its lane equals release 1.2's byte for byte, and
+started once the top's sign-off run had passed. Its lane gave release 1.2's sign-off figures, and
 its top equals the last ``port_register_skew`` trial. The first launch, on ``cbbce58``, was stopped
 after its top sign-off run failed the clocks group (the row above). The ``port_register_skew``
 trials were built on that launch's layouts in folders of their own.

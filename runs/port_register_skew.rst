@@ -16,7 +16,7 @@ The top sign-off run of the clean build of ``cbbce58``::
             fail port_skew/func/SS/clk: 0.062006 ns (at most 0.052084), u_link.link_data[17]$_DFFE_PP_/CLK at 0.4841, mean 0.5461; 36 of 1117 port registers over
 
 The run was stopped there. Only the top's synthesis had changed, and its lane was release 1.2's
-byte for byte (same sign-off figures).
+in its sign-off figures.
 
 Cause
 -----
