@@ -5,36 +5,35 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe release 1.2, commit ``91fd4e6``. ``make signoff`` from a clean checkout of
+These notes describe release 1.3, commit ``3596487``. ``make signoff`` from a clean checkout of
 that commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
-``sempach_vrf``. Every own check passed on the runs' netlists, parasitics and layouts except the
-three crosstalk checks, which fail and are listed open (see Crosstalk), so the make target ended
-with an error. The release runs of both levels (``signoff run --release``) on the same build gave
-SIGNOFF PASS. The RTL, the constraints, the outline and the supply grid are those of release 1.1
-(``fe265c6``). The layouts differ from release 1.1's in three ways:
+``sempach_vrf``. The own checks on the runs' netlists, parasitics and layouts ended with 12 passed
+and 5 failed. Three of the failures are the crosstalk checks, which fail and are listed open (see
+Crosstalk). The other two are the lane budgets at SS in both modes, where rows of ``u_lane_7`` are
+over budget (see What was run and what was not). The make target therefore ended with an error. The
+release runs of both levels (``make release``, ``signoff run --release``) on the same build gave
+SIGNOFF PASS at each, with the figures within the record. The lane is release 1.2's. Its RTL and
+flow are unchanged, and its sign-off figures and hand-off constraint figures are those of release
+1.2 (``91fd4e6``). The constraints, the outline, the pin plan and the supply grid are unchanged as
+well.
 
-* every signal pin of both levels has a fixed place from the pin plan (see Pins),
-* the clock trunk, the taps and every clock net above the registers of both levels are routed at
-  twice each layer's spacing,
-* between the route and the ECO stage, the top's flow sizes up the driver of every net whose
-  glitch bound exceeds its noise limit (2,412 cells) and buffers 88 nets whose driver has no
-  stronger size. Registers, latches and clock gates keep their size. The top's ECO stage repairs
-  slew and load on the ``scan_en`` and ``test_mode`` trees with their case analysis lifted, and
-  repairs slew, load and hold once more on sign-off's extraction of its routed result. Its repair
-  of the lane budgets' maxima may now swap delay cells and size port buffers, and on this build
-  it had nothing to repair (run record "Glitch repair in the flow").
+Release 1.3 changes the top in two ways:
 
-The third came with a rebuild of the top. Release 1.2 was first built at ``e77256f``, and the lane
-is that build's lane. Its database, netlist, views and hand-off constraints are unchanged byte for
-byte, and its GDS differs only in the date stamps.
+* In ``vrf_core_regs`` the core domain's answer to an APB request (acknowledge, error flag and
+  read data) survives a core reset. The acknowledge falls only once the request is seen low, in
+  reset too, and the error flag and read data have no reset and load only on the edge that raises
+  the acknowledge. A core-domain read cut by a core reset after the core has answered now ends
+  normally with that answer, or is refused with ``pslverr`` 1 and data 0. In release 1.2 it could
+  end with ``pslverr`` 0 and data 0 (run record "Core reset against an answered APB read"). The
+  top was synthesized and laid out again from this RTL.
+* The top's ECO stage holds the clock of the port registers within 20 ps of the mean clock
+  arrival at the top's registers, with clock buffers ahead of early leaves (see Clocks, and run
+  record "Port registers' clock at the top"). Sign-off's port register skew is 18.0 ps at SS,
+  against 40.0 ps in release 1.2 and a limit of 52.1 ps.
 
-The scan order now finds the two stages of each synchronizer as the scan flops of a ``vrf_sync``
-instance rather than by their register names. On release 1.1's design it gave the same chains
-and the same layouts. The lane holds 27,648 placed cells without taps and the top 35,364, the 88
-glitch buffers included, so the core holds 256,548 (254,197 in release 1.1). The lane floorplan
-note (sections Pin plan and Clock routing rule) and the run records "Clock routing rule" and
-"Synchronizer pairs by their wrapper" describe the changes. The figures below come from the runs
-of ``91fd4e6`` unless a row says otherwise:
+The lane holds 27,648 placed cells without taps and the top 35,443, with its 78 glitch buffers and
+16 clock buffers of the port registers, so the core holds 256,627 (256,548 in release 1.2). The
+figures below come from the runs of ``3596487`` unless a row says otherwise:
 
 * the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
   (``report.json`` of each),
@@ -216,30 +215,54 @@ their coupling to other nets lower (Lane floorplan, section Clock routing rule).
      - SS (ps)
      - FF (ps)
    * - tap arrivals, pairs 0 to 3
-     - 284.4, 285.2, 285.6, 285.5
-     - 186.4, 187.2, 187.4, 187.3
+     - 284.4, 284.1, 285.4, 286.2
+     - 186.0, 185.6, 185.5, 185.7
    * - tap spread (limit 10)
-     - 1.2
-     - 1.0
+     - 2.1
+     - 0.4
    * - mean insertion at the lanes' registers
-     - 590.7
-     - 369.6
+     - 599.2
+     - 373.9
    * - mean insertion at the spine's registers
-     - 564.3
-     - 351.4
+     - 583.1
+     - 360.6
+   * - port register skew (limit 52.1)
+     - 18.0
+     - 9.4
 
 These are from the own checks on the netlists and SPEF of the two sign-off runs
-(``build/own_routed/targets_ss.log`` and ``targets_ff.log``). The top's ECO stage extracts the
-routed top as sign-off does, with OpenROAD's extractor and the platform's via resistances
+(``build/own_routed/targets_ss.log`` and ``targets_ff.log``), and the port register skew from the
+clocks group of the top's sign-off run. The top's ECO stage extracts the routed top as sign-off
+does, with OpenROAD's extractor and the platform's via resistances
 (``flow/lib/signoff_extract.tcl``), sizes the trunk's eight buffers on that extraction and makes
-its hold repair on it. It found the taps 3.1 ps apart before the balance and left them at 284.8 to
-285.1 ps at SS and 186.5 to 187.0 ps at FF (``build/sempach_vrf/eco.log``). The glitch sizes, the
-repairs behind them, the route of the 5,193 nets that these changed and the last round on
-sign-off's extraction then moved them to the figures above. ``make top-eco`` also writes the final
-taps on that extraction (``build/sempach_vrf/final.taps.rpt``), but ``make signoff`` does not
-build it, and the signed-off build has none. Release 1.1 left the taps 1.7 ps apart at SS and
-0.6 ps at FF on sign-off's extraction. Release 1.0, which balanced the trunk on the flow's own
-extraction, left them 9.7 and 9.9 ps apart.
+its hold repair on it. It found the taps 9.0 ps apart before the balance and left them at 283.3 to
+284.2 ps at SS and 184.2 to 185.4 ps at FF (``build/sempach_vrf/eco.log``).
+
+Sign-off holds the clock of every register behind the micro-op link, the load and store data and
+the scan ports within 5% of the period of the mean arrival at the top's registers. The tree
+builder balances each tap's sinks but not each leaf against that mean, so after the balance the
+ECO stage measures these port registers on the same extraction. Each leaf whose port registers
+come more than 20 ps ahead of the mean gets a ``BUFx4`` ahead of it, on the clock rule, and the
+step repeats until no leaf does. On this build the earliest port register came 65.0 ps ahead of
+the mean, then 43.4 ps and 17.9 ps after two rounds of 8 buffers each. The step delays early
+leaves only.
+
+The port register buffers, the glitch sizes, the repairs behind them, the route of the 5,241 nets
+that these changed and the last round on sign-off's extraction then moved the taps to the figures
+above. ``make top-eco`` also writes the final taps on that extraction
+(``build/sempach_vrf/final.taps.rpt``), but ``make signoff`` does not build it, and the signed-off
+build has none. Release 1.2 left the taps 1.2 ps apart at SS and 1.0 ps at FF, with the mean
+insertion at 590.7 ps in the lanes and 564.3 ps in the spine at SS.
+
+The two lanes of pair 3 are clocked later than the others. At SS the budget check puts the clock
+pin of ``u_lane_7`` at 348.0 ps and that of ``u_lane_6`` at 329.2 ps, against 312.0 to 314.0 ps for
+lanes 0 to 5 (``build/own_routed/budgets_func-ss.log``). Both lanes hang on one leaf net of pair
+3's tap, whose route to ``u_lane_7``'s pin makes a detour of about 130 um (run record "Port
+registers' clock at the top"). The own check of the targets finds the register farthest from the
+mean arrival of the design in ``u_lane_7``, 49.7 ps after it at SS, within its limit of 52.1 ps
+(16.1 ps in release 1.2). The lane budget rows that fail at SS are those of ``u_lane_7`` (see What
+was run and what was not). Why the router made the detour, and why the ECO stage's budget repair
+gave lane 7's inputs no delay cells, has not been traced.
 
 Resets
 ------
@@ -402,7 +425,7 @@ The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that o
 in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
 lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 373.3 mW, about 2.15 W/mm2. It is the average over
+The power on the bench's workload run, at TT, is 373.5 mW, about 2.15 W/mm2. It is the average over
 that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
 .. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
@@ -416,10 +439,10 @@ that run (1,852 ns, about 1,778 cycles), not a figure at full load.
      - 350.8
      - 43.85 mW each, from the lane's own run
    * - top's own logic
-     - 22.5
-     - 6.3 mW of it in the clock network
+     - 22.7
+     - 6.5 mW of it in the clock network
    * - block
-     - 373.3
+     - 373.5
      -
 
 Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
@@ -427,10 +450,7 @@ bench run, and not with the top's workload. Of the lane's 43.85 mW, 37.8 mW is i
 file macros: 32 mW from the 2.0 mW per macro that the lane's sign-off configuration states, and
 5.8 mW from their Liberty figures. The kit has no power model of the macros, so the lane's and the
 block's power and drop are estimates. Glitch power is left out, since the activity comes from a
-run without cell delays. The lane draws 0.07 mW more than in release 1.1, because on the clock
-rule's route its ECO stage gave no slack back for power (run record "Clock routing rule", section
-Lane power). The top's own logic draws 0.2 mW more than on the first build, whose top had no glitch
-repair.
+run without cell delays. The top's own logic draws 0.2 mW more than in release 1.2.
 
 Crosstalk
 ---------
@@ -446,9 +466,11 @@ between the top's wires and the lanes' from the two layouts. It judges two thing
 * setup and hold with every coupling capacitance counted twice for late arrivals and not at all
   for early ones.
 
-Both fail on release 1.2 at every level, and they are listed open. The top's glitch repair sizes
-the drivers that the top's own extraction puts over the limit, and the lane has no such repair. On
-the final layouts the check reads:
+Both fail on release 1.3 at every level, and they are listed open. Between the route and the ECO
+stage the top's flow sizes up the driver of every net whose glitch bound on the top's own
+extraction exceeds its noise limit, and buffers the nets whose driver has no stronger size. On
+this build it sized 2,437 drivers and buffered 78 nets (``build/sempach_vrf/eco.log``). The lane
+has no such repair. On the final layouts the check reads:
 
 .. list-table:: Crosstalk on sign-off's extraction, functional mode
    :header-rows: 1
@@ -461,25 +483,26 @@ the final layouts the check reads:
      - worst hold (ps)
    * - lane
      - 157 (175)
-     - -132.4
+     - -132.0
      - -37.6
      - -26.5 at FF
    * - top
-     - 1,119 (875)
-     - -259.9
-     - -106.9
-     - -145.6 at SS
+     - 1,230 (903)
+     - -269.1
+     - -106.1
+     - -175.1 at SS
    * - flat
-     - 2,383 (2,289)
-     - -259.9
-     - -124.7
-     - -130.7 at SS
+     - 2,490 (2,314)
+     - -269.1
+     - -104.2
+     - -147.4 at SS
 
 The slacks count every coupling twice late and never early. The shift mode has the same worst hold
 and a positive setup slack. In the lane most of the nets over the margin are long runs between the
-macro rows behind weak drivers. At the top about a quarter of them are outputs of ``SDFHx1``
-flops, most of them in the load and store stages, which the repair keeps at their size. The worst
-victim, at -259.9 mV, is one of these. Most of the rest are spine nets behind inverters and
+macro rows behind weak drivers. At the top about a fifth of them (240 of 1,230 at FF) are outputs
+of ``SDFHx1`` flops, most of them in the load and store stages, which the repair keeps at their
+size because their clock pins load the balanced trees. The worst victim, at -269.1 mV, is one of
+these. Most of the rest are spine nets behind inverters and
 buffers, and the repair had already sized the drivers of many of them. The bound takes no timing
 windows, so it is pessimistic wherever neighbours cannot switch together, but the analysis cannot
 show where that is. The block is closed on coupling counted once, as sign-off times it. Wires of
@@ -575,13 +598,13 @@ signed-off build every file passed:
      - 662
      - 1,320
    * - ``sempach_vrf`` func
-     - +35.898
-     - +3.873
+     - +29.452
+     - +3.000
      - 4,935
      - 9,862
    * - ``sempach_vrf`` shift
-     - +319.735
-     - +3.873
+     - +293.716
+     - +3.000
      - 4,935
      - 9,858
 
@@ -601,18 +624,18 @@ What the Liberty views leave out
 * The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
   views that passes a macro is an estimate, and the top's views inherit it.
 * The derates, on the top's clock-to-output arcs. Read back against flat timing, these arcs come
-  out 32.6 to 70.6 ps shorter at SS and 19.4 to 24.8 ps longer at FF, a ratio of about 1.05 and
-  0.95, so the views appear to leave out the 5% derates of the constraints. Setup and hold at
-  every input agree with flat timing within 0.1 ps. Until the views are written with the derates, a
-  clock-to-output figure of the slow view should be taken 5% larger and one of the fast view 5%
-  smaller.
+  out 33.5 to 65.7 ps shorter at SS and 19.4 to 26.3 ps longer at FF, a ratio of about 1.05 and
+  0.95, so the views appear to leave out the 5% derates of the constraints. Setup at every input
+  agrees with flat timing within 0.1 ps and hold within 0.4 ps. Until the views are written with
+  the derates, a clock-to-output figure of the slow view should be taken 5% larger and one of the
+  fast view 5% smaller.
 
 The sign-off run of the top timed the lanes through their Liberty views, not flat. Its slack
-figures (setup +44.9 ps at SS, hold +3.5 ps at FF) therefore rest on that abstract. Flat timing of
+figures (setup +33.8 ps at SS, hold +3.2 ps at FF) therefore rest on that abstract. Flat timing of
 both levels on the same netlists and SPEF meets every path in both modes: setup +22.6 ps at SS, on
-a path inside the lanes, and hold +4.3 ps at FF over the whole design, and through the lane ports at
-least +31.8 ps of setup (``alu_op_ready`` of ``u_lane_1``) and +25.1 ps of hold at FF
-(``spine_done`` of ``u_lane_6``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
+a path inside the lanes, and hold +4.1 ps at FF over the whole design, and through the lane ports at
+least +27.1 ps of setup (``alu_op_ready`` of ``u_lane_1``) and +16.1 ps of hold at FF
+(``alu_res_data`` of ``u_lane_7``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
 
 The views were read back as the hand-off's own check (``build/handoff/liberty_vs_flat.rst``): the
 top's abstract as a macro in a one-cell wrapper, timed with its Liberty views from the clock edge
@@ -636,75 +659,75 @@ only change in the working tree of that hand-off was the run record ``runs/signo
    * - pipe inputs
      - setup, SS
      - ``alu_op_ready[1]``
-     - -13.4 (estimate)
-     - -13.3
-     - -0.1 to +0.0
+     - -17.9 (estimate)
+     - -17.8
+     - -0.1 to +0.1
    * - pipe inputs
      - hold, FF
-     - ``alu_res_data[480]``
-     - 264.6 (estimate)
-     - 264.6
-     - -0.1 to +0.1
+     - ``alu_res_data[450]``
+     - 294.1 (estimate)
+     - 294.2
+     - -0.1 to +0.0
    * - pipe outputs
      - clock to output, max, SS
-     - ``alu_res_ready[7]``
-     - 1443.2 (estimate)
-     - 1513.8
-     - -70.6 to -34.3
+     - ``alu_res_ready[6]``
+     - 1344.8 (estimate)
+     - 1410.5
+     - -65.7 to -34.3
    * - pipe outputs
      - clock to output, min, FF
      - ``alu_op_a[104]``
-     - 402.3 (estimate)
-     - 382.3
-     - +20.0 to +24.8
+     - 401.6 (estimate)
+     - 381.6
+     - +20.0 to +26.3
    * - micro-op inputs
      - setup, SS
      - ``uop_valid``
-     - -124.6
-     - -124.5
-     - -0.1 to +0.0
+     - -150.1
+     - -150.1
+     - -0.1 to +0.1
    * - micro-op inputs
      - hold, FF
      - ``uop_data[46]``
-     - 291.8
-     - 291.9
-     - -0.1 to +0.0
+     - 301.3
+     - 301.3
+     - -0.4 to +0.0
    * - micro-op output
      - clock to output, max, SS
      - ``uop_ready``
-     - 794.5
-     - 833.3
-     - -38.8
+     - 853.6
+     - 894.9
+     - -41.3
    * - micro-op output
      - clock to output, min, FF
      - ``uop_ready``
-     - 434.5
-     - 412.8
-     - +21.7
+     - 462.2
+     - 439.1
+     - +23.1
    * - load and store inputs
      - setup, SS
      - ``ld_valid``
-     - -195.4
-     - -195.3
+     - -182.1
+     - -182.0
      - -0.1 to +0.0
    * - load and store inputs
      - hold, FF
-     - ``ld_data[428]``
-     - 292.2
-     - 292.2
-     - -0.1 to +0.0
+     - ``ld_data[224]``
+     - 302.4
+     - 302.4
+     - -0.3 to +0.0
    * - load and store outputs
      - clock to output, max, SS
-     - ``ld_ready``
-     - 841.0
-     - 882.2
-     - -41.2 to -32.6
+     - ``st_valid``
+     - 891.0
+     - 934.1
+     - -43.1 to -33.5
    * - load and store outputs
      - clock to output, min, FF
-     - ``st_data[364]``
-     - 388.3
-     - 368.9
-     - +19.4 to +21.9
+     - ``st_data[1]``
+     - 393.5
+     - 374.1
+     - +19.4 to +22.0
 
 A setup figure is the time by which an input must arrive ahead of the clock edge at the ``clk`` pin
 (a negative figure allows it after the edge), and a hold figure the time for which it must be held
@@ -714,32 +737,46 @@ multicycles and bounds need constraints of their own.
 What was run and what was not
 -----------------------------
 
-Run on the build of release 1.2 (``make signoff`` from a clean checkout of ``91fd4e6``):
+Run on the build of release 1.3 (``make signoff`` from a clean checkout of ``3596487``):
 
 * the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
 * the own checks on the sign-off runs' netlists, SPEF and layouts, which passed: the scan shift
   through all 37 chains, the four-state reset check of both levels, flat timing in both modes at
   SS and FF, the targets that sign-off does not measure, the lane budgets in all eight contexts in
-  both modes at SS and FF, every row within budget with a worst margin of +8.3 ps (the check is
-  described in the Lane port budgets note, section "Checking the budgets"), and each level's
-  abstract against its pin table (662 lane pins and 4,935 top pins in place),
+  both modes at FF, every row within budget with a worst margin of +6.1 ps (``u_lane_7`` pipe input
+  minimum), and each level's abstract against its pin table (662 lane pins and 4,935 top pins in
+  place),
+* the lane budgets in both modes at SS in the same run, which failed (the check is described in
+  the Lane port budgets note, section "Checking the budgets"). In ``func`` two of 96 rows are over
+  budget, the pipe input minimum of ``u_lane_7`` (-12.0 ps at ``fma_res_data[27]``) and its pipe
+  output maximum (-6.8 ps at ``alu_op_b[8]``). In ``shift`` the same minimum is the one row over.
+  Flat timing through both port groups meets, with 54.6 and 40.0 ps of slack
+  (``build/own_routed/budgets_func-ss.log``). The cause is lane 7's later clock (see Clocks), and
+  the two checks are open,
 * the crosstalk checks of the lane, the top and the flat design in the same run, which failed on
   glitch and on timing at all three (see Crosstalk). ``make signoff`` therefore ended with an error
   after SIGNOFF PASS at both levels,
+* the repair of the lane budgets' maxima in the top's ECO stage, which swapped two delay cells of
+  ``u_lane_7`` for ``BUFx2``. It brought ``alu_op_ready`` from 513.5 to 476.2 ps and
+  ``alu_res_data[32]`` from 515.8 to 476.9 ps against their maximum of 500 ps
+  (``build/sempach_vrf/eco.log``),
 * ``make handoff THREADS=4``, which ended with status 0: the views, the hand-off SDC and its
-  read-back, flat timing and budgets on the hand-off data, and the views read back (table above),
-* the keep-out queries of this note, on the top's final GDS,
+  read-back, flat timing and budgets on the hand-off data, and the views read back (table above).
+  Its budget runs on the hand-off data fail at SS as well, with four rows over in ``func`` (the
+  two of ``u_lane_7`` and the spine input maxima of ``u_lane_0`` and ``u_lane_1``, by 1.4 ps at
+  most) and one in ``shift`` (run record "Flat timing reports and hand-off checks"),
+* the keep-out queries of this note, on the top's final GDS and DEF,
 * ``make release``: the release runs of both levels on the same build, SIGNOFF PASS at each with
-  the figures within the record.
+  the figures within the record. The record is ``runs/signoff.csv`` as the sign-off runs of the
+  same build had rewritten it.
 
 Not run or not covered:
 
 * the test of the SDC read-back check (``make check-handoff-sdc-damage``) on this build. It ran at
-  two threads on the first build's hand-off, where it moved the ``alu_op_ready`` maximum of the
-  lane's functional file by 100 ps and the check failed on it as it should (that port's worst
-  figure +13.160 ps against -86.840 ps). The lane's hand-off files that it reads are unchanged.
-* the repair of the lane budgets' maxima by swapping delay cells and sizing port buffers, which had
-  nothing to repair on this build.
+  two threads on the hand-off of release 1.2's first build (``e77256f``), where it moved the
+  ``alu_op_ready`` maximum of the lane's functional file by 100 ps and the check failed on it as it
+  should (that port's worst figure +13.160 ps against -86.840 ps). The lane's hand-off figures that
+  it reads are unchanged since.
 * the derates of the top's clock-to-output arcs, which the Liberty views appear to leave out
   (see What the Liberty views leave out).
 * power at full load. The workload run does not keep every pipe busy, and the lanes count with
