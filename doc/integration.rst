@@ -261,8 +261,11 @@ lanes 0 to 5 (``build/own_routed/budgets_func-ss.log``). Both lanes hang on one 
 registers' clock at the top"). The own check of the targets finds the register farthest from the
 mean arrival of the design in ``u_lane_7``, 49.7 ps after it at SS, within its limit of 52.1 ps
 (16.1 ps in release 1.2). The lane budget rows that fail at SS are those of ``u_lane_7`` (see What
-was run and what was not). Why the router made the detour, and why the ECO stage's budget repair
-gave lane 7's inputs no delay cells, has not been traced.
+was run and what was not). Why the router made the detour was not traced. The ECO stage's budget
+repair gave lane 7's inputs no delay cells, most likely because it counts each lane's mean clock
+as the pin's arrival plus one insertion from the lane's views, while the lane's tree behind the
+99 ps slew at lane 7's pin is 10 ps slower (run record "Port registers' clock at the top", section
+Lane budgets).
 
 Resets
 ------

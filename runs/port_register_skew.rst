@@ -98,10 +98,37 @@ pin at y = 73 um, about 130 um more than the straight way, with 20 fF of wire. L
 
 The ECO stage read the same wire: on the route stage's layout with the stage's own extraction of
 it, lane 7's pin is reached 20.7 ps after lane 6's. Its budget repair nevertheless put none of its
-232 delay cells on lane 7's inputs, while lanes 0, 1, 4, 5 and 6 got 63, 62, 54, 22 and 31. Why it
-read lane 7's inputs as within their minimum was not traced, and neither was the router's detour.
-A repair would either route that leaf net again or have the budget repair see lane 7 as the check
-does, and either needs a new layout and sign-off.
+232 delay cells on lane 7's inputs, while lanes 0, 1, 4, 5 and 6 got 63, 62, 54, 22 and 31. The
+likely cause is in how the two count a lane's mean clock arrival. The ECO stage takes the lane's
+clock pin plus one insertion per corner from the lane's views (229.4 ps at SS). The budget check
+times the lanes' registers flat, and its log gives the mean behind each pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, budget check
+     - lanes 0 to 5
+     - lane 6
+     - lane 7
+   * - clock pin (ps)
+     - 312.0 to 314.0
+     - 329.2
+     - 348.0
+   * - mean register arrival (ps)
+     - 547.4 to 549.4
+     - 570.1
+     - 593.4
+   * - insertion behind the pin (ps)
+     - 235.4
+     - 240.9
+     - 245.4
+
+The lane's tree is slower behind the 99 ps slew at lane 7's pin, so the check puts lane 7's mean
+16 ps later than the ECO stage's count does, about the distance between the check's -62 ps and the
+-47 ps at which the stage stops padding. This was read from the two logs and not tried in a run,
+and the router's detour was not traced either. A repair would route that leaf net again, or have
+the budget repair count each lane's insertion at its own pin's slew, and either needs a new layout
+and sign-off.
 
 Not checked
 -----------
