@@ -353,15 +353,15 @@ and sign-off are made. It loads the extracted wires for SS and FF and then makes
   together, then each side's two taps, then each of the eight buffers alone, from ``BUFx4`` to
   ``BUFx12f`` in both thresholds, to the least spread of the four taps over both corners. No size
   is wider than the placed ``BUFx12f``. The repair goes on with the same extraction.
-* The registers behind the link, load and store data and scan ports are held within 20 ps of the mean clock
-  arrival at the top's registers, against sign-off's limit of 5% of the period (52.1 ps). The tree
-  builder balances each tap's sinks to its 30 ps target but not every leaf against that mean, and
-  on the build of release 1.3 six leaves of pair 1's tap clocked 35 of the link's input registers
-  64.7 ps ahead of it. A leaf whose port registers come more than 20 ps early gets a ``BUFx4`` ahead
-  of it on the clock rule, a round at a time, and the stage stops with an error after eight
-  rounds. That build took two rounds and 12 buffers. The step stands here rather than in the tree
-  stage, where the same buffers changed every later repair and a trial stopped at a lane budget's
-  maximum.
+* The registers behind the link, load and store data and scan ports are held within 20 ps of the
+  mean clock arrival at the top's registers, against sign-off's limit of 5% of the period
+  (52.1 ps). The tree builder balances each tap's sinks to its 30 ps target but not every leaf
+  against that mean, and on the build of release 1.3 the earliest port register came 65.0 ps
+  ahead of it, behind leaves of pair 1's tap among others. A leaf whose port registers come more than 20 ps early
+  gets a ``BUFx4`` ahead of it on the clock rule, a round at a time, and the stage stops with an
+  error after eight rounds. That build took two rounds and 16 buffers on 8 leaves, which left the
+  earliest 17.9 ps ahead. The step stands here rather than in the tree stage, where the same
+  buffers changed every later repair and a trial stopped at a lane budget's maximum.
 * Every net at a lane pin with a budget in the lane's functional constraints is held to it
   (``LANE BUDGETS`` in ``flow/sempach_vrf/eco.tcl``). The stage computes the time outside the lane
   as the budget check does, from the lane's clock pin and the insertion that the lane's views
