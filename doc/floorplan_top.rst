@@ -357,9 +357,9 @@ and sign-off are made. It loads the extracted wires for SS and FF and then makes
   mean clock arrival at the top's registers, against sign-off's limit of 5% of the period
   (52.1 ps). The tree builder balances each tap's sinks to its 30 ps target but not every leaf
   against that mean, and on the build of release 1.3 the earliest port register came 65.0 ps
-  ahead of it, behind leaves of pair 1's tap among others. A leaf whose port registers come more than 20 ps early
-  gets a ``BUFx4`` ahead of it on the clock rule, a round at a time, and the stage stops with an
-  error after eight rounds. That build took two rounds and 16 buffers on 8 leaves, which left the
+  ahead of it, behind leaves of pair 1's tap among others. A leaf whose port registers come more
+  than 20 ps early gets a ``BUFx4`` ahead of it on the clock rule, a round at a time, and the
+  stage stops with an error after eight rounds. That build took two rounds and 16 buffers on 8 leaves, which left the
   earliest 17.9 ps ahead. The step stands here rather than in the tree stage, where the same
   buffers changed every later repair and a trial stopped at a lane budget's maximum.
 * Every net at a lane pin with a budget in the lane's functional constraints is held to it
