@@ -116,7 +116,7 @@ $(LANE_VIEWS_DIR)/$(LANE)_%.lib: $(LANE_BUILD)/views_%.inputs
 	$(call pnr,flow/lib/views.tcl,$(LANE_BUILD)/views_$*.log,$(LANE_PNR_ENV) CORNER=$* VIEWS_DIR=$(LANE_VIEWS_DIR) VIEWS_SDC=$(LANE_BUILD)/views.sdc)
 
 $(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib ;
-$(LANE_VIEWS_DIR)/$(LANE)_%.insertion: $(LANE_VIEWS_DIR)/$(LANE)_%.lib ;
+$(LANE_VIEWS_DIR)/$(LANE)_%.insertion_slew: $(LANE_VIEWS_DIR)/$(LANE)_%.lib ;
 
 # The digests of the views are kept, or every call would make the views again.
 .SECONDARY: $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views_$(corner).inputs)

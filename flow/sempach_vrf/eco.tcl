@@ -193,8 +193,9 @@ repair_case_trees
 # lane's mean, and the setup requirement outside an output, must stay within them. They get no
 # margin, as in the budget check. The pipe inputs come closest to theirs, and the flow's extraction
 # reads them within 3 ps of sign-off's either way. The budgets are the lane's functional ones,
-# which shift shares. The lane's mean arrival is its clock pin's plus the insertion that its views
-# give.
+# which shift shares. The lane's mean arrival is its clock pin's plus the mean behind the pin that
+# the lane's table gives at the pin's slew, as the budget check finds it when it times the lanes'
+# registers flat.
 set lane_sdc constraints/vrf_lane_func.sdc
 if {[info exists env(LANE_SDC)]} {
   set lane_sdc $env(LANE_SDC)
@@ -442,12 +443,53 @@ proc repair_maximum {pin direction maximum minimum means} {
     [worst_outside $pin $direction max $means]]]
 }
 
+# {slew mean} rows of the lane's mean clock arrival by the slew at its clock pin, for each corner
 set insertion [dict create]
 foreach corner {slow fast} {
-  set channel [open $env(LANE_VIEWS_DIR)/vrf_lane_$corner.insertion]
-  dict set insertion $corner [string trim [read $channel]]
+  set file $env(LANE_VIEWS_DIR)/vrf_lane_$corner.insertion_slew
+  set channel [open $file]
+  set rows {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^([0-9.]+) ([-0-9.]+)$} $line -> slew mean]} {
+      utl::error FLW 111 "$file: unread line '$line'"
+    }
+    lappend rows [list $slew $mean]
+  }
   close $channel
+  if {[llength $rows] < 2} {
+    utl::error FLW 112 "$file gives fewer than two slews"
+  }
+  dict set insertion $corner [lsort -real -index 0 $rows]
 }
+
+# The lane's mean behind a slew at its clock pin, between the table's two nearest slews
+proc insertion_at {corner slew} {
+  set rows [dict get $::insertion $corner]
+  if {$slew < [lindex $rows 0 0] || $slew > [lindex $rows end 0]} {
+    utl::error FLW 113 [format "a lane clock slew of %.1f ps at %s lies outside the lane's table (%s to %s ps)" \
+      $slew $corner [lindex $rows 0 0] [lindex $rows end 0]]
+  }
+  foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+    lassign $low low_slew low_mean
+    lassign $high high_slew high_mean
+    if {$slew <= $high_slew} {
+      return [expr {$low_mean + ($high_mean - $low_mean) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+    }
+  }
+}
+
+# Early and late slews of the clock's rising edge at a pin
+proc rising_slews {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 114 "no rising clock slew at $pin at $corner"
+  }
+  list $early $late
+}
+
 set budgets [lane_budgets $lane_sdc]
 set padded 0
 set pads 0
@@ -459,7 +501,11 @@ foreach lane [get_cells u_lane_*] {
   foreach corner {slow fast} {
     set early [clock_arrival $instance/clk $corner early 4]
     set late [clock_arrival $instance/clk $corner late 4]
-    dict set means $corner [expr {($early + $late) / 2 + [dict get $insertion $corner]}]
+    lassign [rising_slews $instance/clk $corner] early_slew late_slew
+    set behind [expr {([insertion_at $corner $early_slew] + [insertion_at $corner $late_slew]) / 2}]
+    dict set means $corner [expr {($early + $late) / 2 + $behind}]
+    utl::info FLW 115 [format "%s at %s: clock pin %.1f ps, slew %.1f to %.1f ps, mean %.1f ps behind it" \
+      $instance $corner [expr {($early + $late) / 2}] $early_slew $late_slew $behind]
   }
 
   # MINIMA

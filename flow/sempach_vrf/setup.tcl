@@ -28,6 +28,9 @@ set signal_layers M2-M7
 set pin_depth 0.5
 set pin_band 1.5                       ;# along the top edge, without rows or straps
 set pin_table doc/pins/sempach_vrf.csv
+# A leaf net of the lanes' clock pins whose global route strays from them gets straight guides in
+# the global route stage, in a row on M4, the pins' layer, and a column on M5 (flow/lib/groute.tcl).
+set block_clock_guides {M4 M5}
 
 # CLOCK TRUNK
 set trunk_buffer BUFx12f_ASAP7_75t_L

@@ -78,7 +78,7 @@ TOP_INPUTS_route = $(TOP_BUILD)/global_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) fl
 TOP_INPUTS_eco = $(TOP_BUILD)/route.odb $(LANE_LIB_SS) $(LANE_LIB_FF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/lib/eco.tcl flow/$(TOP)/eco.tcl \
 	flow/lib/glitch_repair.tcl $(TOP_BUILD)/glitch/repair.tsv \
 	flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl flow/lib/read_def.tcl \
-	$(foreach corner,slow fast,$(dir $(LANE_LEF))$(LANE)_$(corner).insertion) $(LANE_FUNC_SDC)
+	$(foreach corner,slow fast,$(dir $(LANE_LEF))$(LANE)_$(corner).insertion_slew) $(LANE_FUNC_SDC)
 TOP_SETTINGS_eco = $(TOP_DONT_USE) $(HOLD_CELLS) $(PNR_OPTIONS)
 
 $(TOP_BUILD)/%.inputs: $$(TOP_INPUTS_$$*) FORCE
