@@ -19,6 +19,9 @@ NOTE_GROUPS = ("slack", "drc", "mutants")
 STEP_LINE = re.compile(r"^(step logs in |\S+\s+(passed|FAILED)\s+\d+ min|\d+ passed, \d+ failed$)")
 OWN_LINE = re.compile(r"^(PASS|FAIL) ")
 RELEASE_LINE = re.compile(r"^\S+_release: ")
+# The record names no folder outside the checkout, such as the one that sign-off looks in for the
+# locked limits.
+OUTSIDE_PATH = re.compile(r"(?<![\w./])\.\./\S*[\w/]")
 
 
 def fail(message):
@@ -109,6 +112,7 @@ def release_excerpt(path):
 
 
 def block(lines):
+    lines = [OUTSIDE_PATH.sub("<folder outside the checkout>", line) for line in lines]
     return "::\n\n" + "".join(f"    {line}\n" for line in lines) + "\n"
 
 
