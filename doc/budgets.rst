@@ -855,9 +855,11 @@ tightest rows are now the pipe input maximum of pairs 2 and 3 (+7.0 to +9.5 ps) 
 output minimum of pair 3 (+17.0 ps at SS, +14.1 ps at FF). The latter holds because the top's
 ECO stage holds its nets at the lane pins to the lane budgets' minima (``LANE BUDGETS`` in
 ``flow/sempach_vrf/eco.tcl``). It computes the time outside each lane pin as this check does, from
-the lane's clock pin and the insertion written with the lane's views, and puts ``BUFx2`` cells
-next to the pin until both corners clear the minimum by 3 ps (30 ps for the scan inputs, see
-below). On the signed-off top it put 143 cells on 143 nets. It holds the maxima too: a net over
+the lane's mean clock arrival, which it takes as the clock pin's arrival plus the mean behind the
+pin that the lane's views stage tabulates by the slew at the lane's clock port, read at the pin's
+own slew. It puts ``BUFx2`` cells next to the pin until both corners clear the minimum by 3 ps
+(30 ps for the scan inputs, see below). On the top of release 1.4 it put 126 cells on 126 nets.
+It holds the maxima too: a net over
 its maximum has the cells of its worst path in the top sized up, and where no cell on that path
 may be sized, as behind the fixed port buffers of the pipe inputs, the stage stops with an error
 that names the pin.

@@ -339,6 +339,16 @@ default the router also cures nets over and into the lanes against crosstalk, wh
 for, and at global route that took 8,007 buffers. The flow turns the cures off in its settings hook
 (``tools/``), and the class of slew, load and length repair fell from 8,323 cells to 519.
 
+A lane's clock pin lies on the lane's edge, where the global router counts only a track or so into
+the pin's gcell, shared with the lane's other pins there, and it may then reach the pin the long
+way round, down the spine, along the bottom edge and up over the lane on M7. The global route stage
+(``flow/lib/groute.tcl``) therefore gives a net that feeds only lane clock pins in one row of
+gcells, and whose guides stray more than four gcells beyond the box of its pins, straight guides:
+the driver's gcell, a column on M5 to the pins' row and that row on M4, the pins' layer. It does so
+after the first global route and again after the incremental one that ends the stage. Each pair's
+leaf then runs straight across the spine on M6, and the four leaves reach their two lane pins each
+at 308 to 320 ps with a slew of 24 to 35 ps at SS on the ECO stage's extraction.
+
 Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose hold
 slack is within 15 ps (5 ps beyond the 10 ps that the repair there leaves to the ECO stage).
 ``SETUP_LIMIT`` widens the setup limit for a route whose misses lie in the RTL. After routing the
@@ -356,16 +366,20 @@ and sign-off are made. It loads the extracted wires for SS and FF and then makes
 * The registers behind the link, load and store data and scan ports are held within 20 ps of the
   mean clock arrival at the top's registers, against sign-off's limit of 5% of the period
   (52.1 ps). The tree builder balances each tap's sinks to its 30 ps target but not every leaf
-  against that mean, and on the build of release 1.3 the earliest port register came 65.0 ps
-  ahead of it, behind leaves of pair 1's tap among others. A leaf whose port registers come more
-  than 20 ps early gets a ``BUFx4`` ahead of it on the clock rule, a round at a time, and the
-  stage stops with an error after eight rounds. That build took two rounds and 16 buffers on 8 leaves, which left the
-  earliest 17.9 ps ahead. The step stands here rather than in the tree stage, where the same
-  buffers changed every later repair and a trial stopped at a lane budget's maximum.
+  against that mean, and on the release build the earliest port register came 64.4 ps ahead of
+  it, behind leaves of pair 1's tap among others. A leaf whose port registers come more than
+  20 ps early gets a ``BUFx4`` ahead of it on the clock rule, a round at a time, and the stage
+  stops with an error after eight rounds. The release build took two rounds and 16 buffers on 8
+  leaves, which left the earliest 17.3 ps ahead. The step stands here rather than in the tree
+  stage, where the same buffers changed every later repair.
 * Every net at a lane pin with a budget in the lane's functional constraints is held to it
   (``LANE BUDGETS`` in ``flow/sempach_vrf/eco.tcl``). The stage computes the time outside the lane
-  as the budget check does, from the lane's clock pin and the insertion that the lane's views
-  give, with the period and uncertainties that the timer holds from the constraints. It puts
+  as the budget check does, from the lane's mean clock arrival, with the period and uncertainties
+  that the timer holds from the constraints. The mean is the clock pin's arrival plus the mean
+  arrival behind the pin, which the lane's views stage tabulates for slews of 0 to 320 ps at the
+  lane's clock port (``vrf_lane_slow.insertion_slew`` and ``vrf_lane_fast.insertion_slew``) and the
+  stage reads at the pin's early and late slew, since behind a slower edge the lane's tree is
+  slower. It puts
   ``BUFx2`` cells next to the pin until both corners clear the minimum by 3 ps. A net over its
   maximum has the cells of its worst path in the top sized up, nearest the pin first, while the
   minimum still holds. Where the path has no cell that may be sized (port buffers and the trunk are

@@ -5,35 +5,36 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe release 1.3, commit ``3596487``. ``make signoff`` from a clean checkout of
+These notes describe release 1.4, commit ``25c9725``. ``make signoff`` from a clean checkout of
 that commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
-``sempach_vrf``. The own checks on the runs' netlists, parasitics and layouts ended with 12 passed
-and 5 failed. Three of the failures are the crosstalk checks, which fail and are listed open (see
-Crosstalk). The other two are the lane budgets at SS in both modes, where rows of ``u_lane_7`` are
-over budget (see What was run and what was not). The make target therefore ended with an error. The
-release runs of both levels (``make release``, ``signoff run --release``) on the same build gave
-SIGNOFF PASS at each, with the figures within the record. The lane is release 1.2's. Its RTL and
-flow are unchanged, and its sign-off figures and hand-off constraint figures are those of release
-1.2 (``91fd4e6``). The constraints, the outline, the pin plan and the supply grid are unchanged as
-well.
+``sempach_vrf``. The own checks on the runs' netlists, parasitics and layouts ended with 14 passed
+and 3 failed. The three failures are the crosstalk checks, which are listed open (see
+Crosstalk), and the make target therefore ended with an error. The release runs of both levels
+(``make release``, ``signoff run --release``) on the same build gave SIGNOFF PASS at each, with
+the figures within the record. The RTL is release 1.3's, and so is the lane, whose final DEF is
+the same byte for byte. The lane's sign-off figures and hand-off constraint figures are therefore
+unchanged. The constraints, the outline, the pin plan and the supply grid are unchanged as well.
 
-Release 1.3 changes the top in two ways:
+Release 1.4 changes the top in two ways:
 
-* In ``vrf_core_regs`` the core domain's answer to an APB request (acknowledge, error flag and
-  read data) survives a core reset. The acknowledge falls only once the request is seen low, in
-  reset too, and the error flag and read data have no reset and load only on the edge that raises
-  the acknowledge. A core-domain read cut by a core reset after the core has answered now ends
-  normally with that answer, or is refused with ``pslverr`` 1 and data 0. In release 1.2 it could
-  end with ``pslverr`` 0 and data 0 (run record "Core reset against an answered APB read"). The
-  top was synthesized and laid out again from this RTL.
-* The top's ECO stage holds the clock of the port registers within 20 ps of the mean clock
-  arrival at the top's registers, with clock buffers ahead of early leaves (see Clocks, and run
-  record "Port registers' clock at the top"). Sign-off's port register skew is 18.0 ps at SS,
-  against 40.0 ps in release 1.2 and a limit of 52.1 ps.
+* The global route stage gives a net that feeds only lane clock pins in one row of gcells, and
+  whose guides stray more than four gcells beyond the box of its pins, straight guides: the
+  driver's gcell, a column on M5 and the pins' row on M4. The leaf net of pair 3 now runs straight
+  across the spine (see Clocks).
+* The top's ECO stage holds each lane port to its budget with the lane's mean clock arrival
+  counted as the arrival at the lane's clock pin plus the mean arrival behind the pin. The lane's
+  views stage tabulates the latter for 17 slews at the clock port, 0 to 320 ps, at each corner
+  (``vrf_lane_slow.insertion_slew`` and the others), and the repair reads the table at the pin's
+  early and late slew. On this build it put 126 delay cells for the budgets' minima and sized 13
+  delay cells on ``u_lane_7``'s inputs to plain buffers for their maximum.
 
-The lane holds 27,648 placed cells without taps and the top 35,443, with its 78 glitch buffers and
-16 clock buffers of the port registers, so the core holds 256,627 (256,548 in release 1.2). The
-figures below come from the runs of ``3596487`` unless a row says otherwise:
+With both, every lane budget row passes at SS and FF in both modes (see What was run and what was
+not). The run record "Lane 7's clock and the lane budgets at the top" gives the cause and the
+trials.
+
+The lane holds 27,648 placed cells without taps and the top 35,326, with its 80 glitch buffers and
+16 clock buffers of the port registers, so the core holds 256,510. The figures below come from the
+runs of ``25c9725`` unless a row says otherwise:
 
 * the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
   (``report.json`` of each),
@@ -215,19 +216,19 @@ their coupling to other nets lower (Lane floorplan, section Clock routing rule).
      - SS (ps)
      - FF (ps)
    * - tap arrivals, pairs 0 to 3
-     - 284.4, 284.1, 285.4, 286.2
-     - 186.0, 185.6, 185.5, 185.7
+     - 282.5, 281.2, 282.2, 283.0
+     - 183.9, 183.4, 184.1, 184.3
    * - tap spread (limit 10)
-     - 2.1
-     - 0.4
+     - 1.8
+     - 0.9
    * - mean insertion at the lanes' registers
-     - 599.2
-     - 373.9
+     - 589.7
+     - 367.3
    * - mean insertion at the spine's registers
-     - 583.1
-     - 360.6
+     - 579.8
+     - 358.0
    * - port register skew (limit 52.1)
-     - 18.0
+     - 18.3
      - 9.4
 
 These are from the own checks on the netlists and SPEF of the two sign-off runs
@@ -235,37 +236,35 @@ These are from the own checks on the netlists and SPEF of the two sign-off runs
 clocks group of the top's sign-off run. The top's ECO stage extracts the routed top as sign-off
 does, with OpenROAD's extractor and the platform's via resistances
 (``flow/lib/signoff_extract.tcl``), sizes the trunk's eight buffers on that extraction and makes
-its hold repair on it. It found the taps 9.0 ps apart before the balance and left them at 283.3 to
-284.2 ps at SS and 184.2 to 185.4 ps at FF (``build/sempach_vrf/eco.log``).
+its hold repair on it. It found the taps 8.0 ps apart before the balance and left them at 282.6 to
+283.4 ps at SS and 184.2 to 184.7 ps at FF (``build/sempach_vrf/eco.log``).
 
 Sign-off holds the clock of every register behind the micro-op link, the load and store data and
 the scan ports within 5% of the period of the mean arrival at the top's registers. The tree
 builder balances each tap's sinks but not each leaf against that mean, so after the balance the
 ECO stage measures these port registers on the same extraction. Each leaf whose port registers
 come more than 20 ps ahead of the mean gets a ``BUFx4`` ahead of it, on the clock rule, and the
-step repeats until no leaf does. On this build the earliest port register came 65.0 ps ahead of
-the mean, then 43.4 ps and 17.9 ps after two rounds of 8 buffers each. The step delays early
+step repeats until no leaf does. On this build the earliest port register came 64.4 ps ahead of
+the mean, then 42.8 ps and 17.3 ps after two rounds of 8 buffers each. The step delays early
 leaves only.
 
-The port register buffers, the glitch sizes, the repairs behind them, the route of the 5,241 nets
+The port register buffers, the glitch sizes, the repairs behind them, the route of the 4,942 nets
 that these changed and the last round on sign-off's extraction then moved the taps to the figures
 above. ``make top-eco`` also writes the final taps on that extraction
 (``build/sempach_vrf/final.taps.rpt``), but ``make signoff`` does not build it, and the signed-off
-build has none. Release 1.2 left the taps 1.2 ps apart at SS and 1.0 ps at FF, with the mean
-insertion at 590.7 ps in the lanes and 564.3 ps in the spine at SS.
+build has none.
 
-The two lanes of pair 3 are clocked later than the others. At SS the budget check puts the clock
-pin of ``u_lane_7`` at 348.0 ps and that of ``u_lane_6`` at 329.2 ps, against 312.0 to 314.0 ps for
-lanes 0 to 5 (``build/own_routed/budgets_func-ss.log``). Both lanes hang on one leaf net of pair
-3's tap, whose route to ``u_lane_7``'s pin makes a detour of about 130 um (run record "Port
-registers' clock at the top"). The own check of the targets finds the register farthest from the
-mean arrival of the design in ``u_lane_7``, 49.7 ps after it at SS, within its limit of 52.1 ps
-(16.1 ps in release 1.2). The lane budget rows that fail at SS are those of ``u_lane_7`` (see What
-was run and what was not). Why the router made the detour was not traced. The ECO stage's budget
-repair gave lane 7's inputs no delay cells, most likely because it counts each lane's mean clock
-as the pin's arrival plus one insertion from the lane's views, while the lane's tree behind the
-99 ps slew at lane 7's pin is 10 ps slower (run record "Port registers' clock at the top", section
-Lane budgets).
+Lanes 6 and 7 hang on one leaf net of pair 3's tap, ``clknet_leaf_0_clock_tap_3_out``, whose
+buffer stands in the spine. The net runs from the buffer straight across the spine on M6 at
+y = 73.36 um to the clock pins of ``u_lane_6`` and ``u_lane_7`` (the top's final DEF). At SS the
+budget check puts both pins at 319.6 ps and the mean arrival at both lanes' registers at 556.4 ps,
+against 308.4 to 310.1 ps and 543.7 to 545.5 ps for lanes 0 to 5
+(``build/own_routed/budgets_func-ss.log``). The ECO stage's budget repair read the two pins at
+319.6 ps, with a slew of 30.4 to 34.9 ps, and took the lanes' mean arrival 237.9 ps behind them.
+For lanes 0 to 5 it read 308.4 to 311.3 ps, 23.6 to 27.7 ps and 236.3 to 236.5 ps
+(``build/sempach_vrf/eco.log``). The own check of the targets finds the register farthest from
+the mean arrival of the design in ``u_lane_6``, 19.1 ps after it at SS and 12.9 ps at FF, within
+the limit of 52.1 ps (``build/own_routed/targets_ss.log`` and ``targets_ff.log``).
 
 Resets
 ------
@@ -304,6 +303,12 @@ Each lane forces its pipe and spine valids, readies, done bits and load credit l
 already hold 0. Both levels therefore cut the paths from ``spine_rst_n`` through a lane to the
 pipe ports and to the spine registers behind ``spine_st_valid``, ``spine_ld_credit`` and
 ``spine_done``. An assertion in the lane checks those registers at every release.
+
+A core reset does not clear the core domain's answer to an APB request. In ``vrf_core_regs`` the
+acknowledge falls only once the request is seen low, in reset too, and the error flag and read
+data have no reset and load only on the edge that raises the acknowledge. A core-domain read cut
+by a core reset therefore ends either normally, with what the core had answered before the reset,
+or with ``pslverr`` 1 and data 0 (run record "Core reset against an answered APB read").
 
 Scan
 ----
@@ -428,7 +433,7 @@ The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that o
 in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
 lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 373.5 mW, about 2.15 W/mm2. It is the average over
+The power on the bench's workload run, at TT, is 373.4 mW, about 2.15 W/mm2. It is the average over
 that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
 .. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
@@ -442,10 +447,10 @@ that run (1,852 ns, about 1,778 cycles), not a figure at full load.
      - 350.8
      - 43.85 mW each, from the lane's own run
    * - top's own logic
-     - 22.7
+     - 22.6
      - 6.5 mW of it in the clock network
    * - block
-     - 373.5
+     - 373.4
      -
 
 Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
@@ -453,7 +458,7 @@ bench run, and not with the top's workload. Of the lane's 43.85 mW, 37.8 mW is i
 file macros: 32 mW from the 2.0 mW per macro that the lane's sign-off configuration states, and
 5.8 mW from their Liberty figures. The kit has no power model of the macros, so the lane's and the
 block's power and drop are estimates. Glitch power is left out, since the activity comes from a
-run without cell delays. The top's own logic draws 0.2 mW more than in release 1.2.
+run without cell delays.
 
 Crosstalk
 ---------
@@ -469,10 +474,10 @@ between the top's wires and the lanes' from the two layouts. It judges two thing
 * setup and hold with every coupling capacitance counted twice for late arrivals and not at all
   for early ones.
 
-Both fail on release 1.3 at every level, and they are listed open. Between the route and the ECO
+Both fail on release 1.4 at every level, and they are listed open. Between the route and the ECO
 stage the top's flow sizes up the driver of every net whose glitch bound on the top's own
 extraction exceeds its noise limit, and buffers the nets whose driver has no stronger size. On
-this build it sized 2,437 drivers and buffered 78 nets (``build/sempach_vrf/eco.log``). The lane
+this build it sized 2,426 drivers and buffered 80 nets (``build/sempach_vrf/eco.log``). The lane
 has no such repair. On the final layouts the check reads:
 
 .. list-table:: Crosstalk on sign-off's extraction, functional mode
@@ -490,28 +495,36 @@ has no such repair. On the final layouts the check reads:
      - -37.6
      - -26.5 at FF
    * - top
-     - 1,230 (903)
-     - -269.1
-     - -106.1
-     - -175.1 at SS
+     - 1,214 (930)
+     - -274.7
+     - -108.7
+     - -192.3 at SS
    * - flat
-     - 2,490 (2,314)
-     - -269.1
-     - -104.2
-     - -147.4 at SS
+     - 2,477 (2,339)
+     - -274.7
+     - -117.4
+     - -192.3 at SS
 
 The slacks count every coupling twice late and never early. The shift mode has the same worst hold
 and a positive setup slack. In the lane most of the nets over the margin are long runs between the
-macro rows behind weak drivers. At the top about a fifth of them (240 of 1,230 at FF) are outputs
+macro rows behind weak drivers. At the top about a fifth of them (249 of 1,214 at FF) are outputs
 of ``SDFHx1`` flops, most of them in the load and store stages, which the repair keeps at their
-size because their clock pins load the balanced trees. The worst victim, at -269.1 mV, is one of
-these. Most of the rest are spine nets behind inverters and
-buffers, and the repair had already sized the drivers of many of them. The bound takes no timing
-windows, so it is pessimistic wherever neighbours cannot switch together, but the analysis cannot
-show where that is. The block is closed on coupling counted once, as sign-off times it. Wires of
-the chip outside the block are not in the analysis. The run record "Crosstalk" gives the method
-and the noise margins, and the run record "Glitch repair in the flow" gives the repair and why the
-top keeps part of its victims.
+size because their clock pins load the balanced trees. The worst victim, at -274.7 mV, is one of
+these (``_03980_``, behind ``u_load_stage.stage_1_data[161]``). Most of the rest are spine nets
+behind inverters and buffers, and the repair had already sized the drivers of many of them. The
+bound takes no timing windows, so it is pessimistic wherever neighbours cannot switch together,
+but the analysis cannot show where that is. The block is closed on coupling counted once, as
+sign-off times it. Wires of the chip outside the block are not in the analysis. The run record
+"Crosstalk" gives the method and the noise margins, and the run record "Glitch repair in the flow"
+gives the repair and why the top keeps part of its victims.
+
+The new layout of the top moved the flat figures against release 1.3. The check counts 2,477
+victims over the limit at FF and 2,339 at SS (2,490 and 2,314), with the worst at -274.7 mV
+(-269.1 mV). With the coupling doubled late and dropped early, setup at SS is -117.4 ps (-104.2 ps)
+and hold -192.3 ps at SS and -119.2 ps at FF (-147.4 and -109.4 ps). The budget repair now puts 106
+fewer delay cells beside the lane pins, and the ECO stage routes again every net whose pins
+changed, so many nets away from pair 3 have new neighbours. The run record "Lane 7's clock and the
+lane budgets at the top", section Crosstalk, traces the worst victim and the worst hold path.
 
 Hand-off views
 --------------
@@ -601,13 +614,13 @@ signed-off build every file passed:
      - 662
      - 1,320
    * - ``sempach_vrf`` func
-     - +29.452
-     - +3.000
+     - +26.823
+     - +1.444
      - 4,935
      - 9,862
    * - ``sempach_vrf`` shift
-     - +293.716
-     - +3.000
+     - +307.747
+     - +1.462
      - 4,935
      - 9,858
 
@@ -627,18 +640,18 @@ What the Liberty views leave out
 * The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
   views that passes a macro is an estimate, and the top's views inherit it.
 * The derates, on the top's clock-to-output arcs. Read back against flat timing, these arcs come
-  out 33.5 to 65.7 ps shorter at SS and 19.4 to 26.3 ps longer at FF, a ratio of about 1.05 and
+  out 33.4 to 66.1 ps shorter at SS and 19.2 to 24.9 ps longer at FF, a ratio of about 1.05 and
   0.95, so the views appear to leave out the 5% derates of the constraints. Setup at every input
-  agrees with flat timing within 0.1 ps and hold within 0.4 ps. Until the views are written with
+  agrees with flat timing within 0.2 ps and hold within 0.4 ps. Until the views are written with
   the derates, a clock-to-output figure of the slow view should be taken 5% larger and one of the
   fast view 5% smaller.
 
 The sign-off run of the top timed the lanes through their Liberty views, not flat. Its slack
-figures (setup +33.8 ps at SS, hold +3.2 ps at FF) therefore rest on that abstract. Flat timing of
+figures (setup +28.7 ps at SS, hold +1.4 ps at FF) therefore rest on that abstract. Flat timing of
 both levels on the same netlists and SPEF meets every path in both modes: setup +22.6 ps at SS, on
-a path inside the lanes, and hold +4.1 ps at FF over the whole design, and through the lane ports at
-least +27.1 ps of setup (``alu_op_ready`` of ``u_lane_1``) and +16.1 ps of hold at FF
-(``alu_res_data`` of ``u_lane_7``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
+a path inside the lanes, and hold +4.1 ps at FF over the whole design, and through the lane ports
+at least +26.1 ps of setup (``alu_op_ready`` of ``u_lane_7``) and +20.0 ps of hold at FF
+(``spine_st_data`` of ``u_lane_7``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
 
 The views were read back as the hand-off's own check (``build/handoff/liberty_vs_flat.rst``): the
 top's abstract as a macro in a one-cell wrapper, timed with its Liberty views from the clock edge
@@ -661,76 +674,76 @@ only change in the working tree of that hand-off was the run record ``runs/signo
      - Liberty less flat
    * - pipe inputs
      - setup, SS
-     - ``alu_op_ready[1]``
-     - -17.9 (estimate)
-     - -17.8
-     - -0.1 to +0.1
+     - ``alu_op_ready[7]``
+     - -12.4 (estimate)
+     - -12.3
+     - -0.1 to +0.0
    * - pipe inputs
      - hold, FF
-     - ``alu_res_data[450]``
-     - 294.1 (estimate)
-     - 294.2
-     - -0.1 to +0.0
+     - ``alu_res_data[416]``
+     - 268.0 (estimate)
+     - 268.0
+     - -0.1 to +0.1
    * - pipe outputs
      - clock to output, max, SS
-     - ``alu_res_ready[6]``
-     - 1344.8 (estimate)
-     - 1410.5
-     - -65.7 to -34.3
+     - ``alu_res_ready[7]``
+     - 1351.7 (estimate)
+     - 1417.8
+     - -66.1 to -34.1
    * - pipe outputs
      - clock to output, min, FF
      - ``alu_op_a[104]``
-     - 401.6 (estimate)
-     - 381.6
-     - +20.0 to +26.3
+     - 398.6 (estimate)
+     - 378.8
+     - +19.8 to +24.9
    * - micro-op inputs
      - setup, SS
      - ``uop_valid``
-     - -150.1
-     - -150.1
-     - -0.1 to +0.1
+     - -145.0
+     - -144.9
+     - -0.2 to +0.1
    * - micro-op inputs
      - hold, FF
-     - ``uop_data[46]``
-     - 301.3
-     - 301.3
+     - ``uop_data[29]``
+     - 301.1
+     - 301.1
      - -0.4 to +0.0
    * - micro-op output
      - clock to output, max, SS
      - ``uop_ready``
-     - 853.6
-     - 894.9
-     - -41.3
+     - 851.4
+     - 892.5
+     - -41.1
    * - micro-op output
      - clock to output, min, FF
      - ``uop_ready``
-     - 462.2
-     - 439.1
-     - +23.1
+     - 460.1
+     - 437.1
+     - +23.0
    * - load and store inputs
      - setup, SS
      - ``ld_valid``
-     - -182.1
-     - -182.0
+     - -208.8
+     - -208.8
      - -0.1 to +0.0
    * - load and store inputs
      - hold, FF
-     - ``ld_data[224]``
-     - 302.4
-     - 302.4
-     - -0.3 to +0.0
+     - ``ld_data[419]``
+     - 300.3
+     - 300.3
+     - -0.2 to +0.0
    * - load and store outputs
      - clock to output, max, SS
      - ``st_valid``
-     - 891.0
-     - 934.1
-     - -43.1 to -33.5
+     - 887.1
+     - 930.0
+     - -42.9 to -33.4
    * - load and store outputs
      - clock to output, min, FF
      - ``st_data[1]``
-     - 393.5
-     - 374.1
-     - +19.4 to +22.0
+     - 390.4
+     - 371.2
+     - +19.2 to +21.9
 
 A setup figure is the time by which an input must arrive ahead of the clock edge at the ``clk`` pin
 (a negative figure allows it after the edge), and a hold figure the time for which it must be held
@@ -740,38 +753,38 @@ multicycles and bounds need constraints of their own.
 What was run and what was not
 -----------------------------
 
-Run on the build of release 1.3 (``make signoff`` from a clean checkout of ``3596487``):
+Run on the build of release 1.4 (``make signoff`` from a clean checkout of ``25c9725``):
 
 * the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
 * the own checks on the sign-off runs' netlists, SPEF and layouts, which passed: the scan shift
   through all 37 chains, the four-state reset check of both levels, flat timing in both modes at
   SS and FF, the targets that sign-off does not measure, the lane budgets in all eight contexts in
-  both modes at FF, every row within budget with a worst margin of +6.1 ps (``u_lane_7`` pipe input
-  minimum), and each level's abstract against its pin table (662 lane pins and 4,935 top pins in
-  place),
-* the lane budgets in both modes at SS in the same run, which failed (the check is described in
-  the Lane port budgets note, section "Checking the budgets"). In ``func`` two of 96 rows are over
-  budget, the pipe input minimum of ``u_lane_7`` (-12.0 ps at ``fma_res_data[27]``) and its pipe
-  output maximum (-6.8 ps at ``alu_op_b[8]``). In ``shift`` the same minimum is the one row over.
-  Flat timing through both port groups meets, with 54.6 and 40.0 ps of slack
-  (``build/own_routed/budgets_func-ss.log``). The cause is lane 7's later clock (see Clocks), and
-  the two checks are open,
+  both modes at SS and FF, and each level's abstract against its pin table (662 lane pins and
+  4,935 top pins in place). The check is described in the Lane port budgets note, section
+  "Checking the budgets". Every row is within budget, with a worst margin of +2.2 ps at SS
+  (``u_lane_7`` pipe input maximum in ``func``, ``u_lane_6`` spine output minimum in ``shift``)
+  and +6.1 ps at FF (``u_lane_6`` spine output minimum) (``build/own_routed/budgets_*.log``),
 * the crosstalk checks of the lane, the top and the flat design in the same run, which failed on
   glitch and on timing at all three (see Crosstalk). ``make signoff`` therefore ended with an error
   after SIGNOFF PASS at both levels,
-* the repair of the lane budgets' maxima in the top's ECO stage, which swapped two delay cells of
-  ``u_lane_7`` for ``BUFx2``. It brought ``alu_op_ready`` from 513.5 to 476.2 ps and
-  ``alu_res_data[32]`` from 515.8 to 476.9 ps against their maximum of 500 ps
-  (``build/sempach_vrf/eco.log``),
+* the repair of the lane budgets' maxima in the top's ECO stage, which sized 13 delay cells on
+  ``u_lane_7``'s inputs to ``BUFx2``. It brought ``alu_op_ready`` from 530.3 to 493.0 ps,
+  ``alu_res_data[32]`` from 532.7 to 493.7 ps and eleven bits of ``fma_res_data`` and
+  ``alu_res_data`` from between 511.0 and 513.9 ps to between 492.9 and 494.3 ps, against their
+  maximum of 500 ps (``build/sempach_vrf/eco.log``),
 * ``make handoff THREADS=4``, which ended with status 0: the views, the hand-off SDC and its
   read-back, flat timing and budgets on the hand-off data, and the views read back (table above).
-  Its budget runs on the hand-off data fail at SS as well, with four rows over in ``func`` (the
-  two of ``u_lane_7`` and the spine input maxima of ``u_lane_0`` and ``u_lane_1``, by 1.4 ps at
-  most) and one in ``shift`` (run record "Flat timing reports and hand-off checks"),
-* the keep-out queries of this note, on the top's final GDS and DEF,
-* ``make release``: the release runs of both levels on the same build, SIGNOFF PASS at each with
-  the figures within the record. The record is ``runs/signoff.csv`` as the sign-off runs of the
-  same build had rewritten it.
+  Its budget run on the hand-off data fails at SS in ``func``, with the spine input maxima of
+  ``u_lane_0`` and ``u_lane_1`` over by 4.6 and 5.5 ps, where sign-off's extraction leaves them
+  +14.3 and +13.6 ps. Its other three runs pass (run record "Flat timing reports and hand-off
+  checks"),
+* the keep-out queries of this note, on the top's final GDS and database,
+* ``make release``: the release runs of both levels on the same build, which ended with status 0
+  and SIGNOFF PASS at each with the figures within the record. The record is ``runs/signoff.csv``
+  as the sign-off runs of the same build had rewritten it. The verdicts were::
+
+    SIGNOFF PASS vrf_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sempach_vrf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Not run or not covered:
 
@@ -782,6 +795,8 @@ Not run or not covered:
   it reads are unchanged since.
 * the derates of the top's clock-to-output arcs, which the Liberty views appear to leave out
   (see What the Liberty views leave out).
+* why the hand-off data puts the spine input maxima of ``u_lane_0`` and ``u_lane_1`` about 19 ps
+  later than sign-off's extraction does. The two rows are open on the hand-off data.
 * power at full load. The workload run does not keep every pipe busy, and the lanes count with
   their own run's average.
 * dynamic drop and electromigration. The drop analysis is static, with ideal supplies at the bump

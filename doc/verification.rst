@@ -417,11 +417,9 @@ repeated on it. None of the changes is in the repository.
 Coverage
 --------
 
-Sign-off's coverage check over all twelve runs reaches 99.5% of the RTL's lines (783 of 787) and
-99.4% of its branches (361 of 363), in folder ``top_coverage`` of :doc:`../runs/lane_mutants`. On
-release 1.3's RTL, with the mended core registers, the top's sign-off run of ``make signoff`` on
-``3596487`` reached 784 of 788 lines and 365 of 367 branches, missing the same four lines and two
-branches. What is left cannot be reached from the ports:
+Sign-off's coverage check over all twelve runs reaches 99.5% of the RTL's lines (784 of 788) and
+99.5% of its branches (365 of 367), in the top's sign-off run of ``make signoff`` on the release
+build. What is left cannot be reached from the ports:
 
 - ``vrf_lane_seq``, the branch that queues a new read instruction in the cycle its port takes up
   the queued one (four lines and one branch). A port's third instruction issues only after the
@@ -430,10 +428,6 @@ branches. What is left cannot be reached from the ports:
 - ``vrf_apb_regs``, the ``START`` state kept for a second ``pclk`` cycle. The core drops its
   acknowledge about three ``clk`` cycles after the request falls, so at 960 MHz against 100 MHz
   the synchronized acknowledge is always low by the second cycle of ``START``.
-
-Before these runs were extended, the bench missed the core reset during a waiting or starting
-core-domain access, the request that is still up when the core leaves reset, and every register
-from v32 up. Toggles of ``scan_in``, ``scan_en`` and ``test_mode`` were also missing.
 
 Mutants
 -------

@@ -462,3 +462,51 @@ The core holds 256,627 placed cells without the taps, 79 more than in release 1.
 repair fell by 328 cells and its hold repair and budget cells rose by 175 and 102. Synthesis of the
 mended core registers gave 39 more cells and the same 869 clock gates. Which repair moved for
 which cause was not traced.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's synthesis and lane. The top is laid out again from the global
+route on, with the leaf nets of the lane clock pins on straight guides and the lane budget repair
+counting each lane's mean clock at its pin's slew (``lane_clock_route.rst``). The columns of 1.4
+come from ``make cell-count`` on the top of ``make signoff`` on a clean checkout of ``25c9725``.
+The glitch repair adds 80 buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - top, 1.3
+     - top, 1.4
+     - core, 1.3
+     - core, 1.4
+   * - slew, load and length repair
+     - 931
+     - 929
+     - 1,043
+     - 1,041
+   * - hold repair
+     - 1,089
+     - 1,078
+     - 7,665
+     - 7,654
+   * - lane budget minima
+     - 232
+     - 126
+     - 232
+     - 126
+   * - glitch buffers
+     - 78
+     - 80
+     - 78
+     - 80
+   * - **placed cells without taps**
+     - **35,443**
+     - **35,326**
+     - **256,627**
+     - **256,510**
+
+Every other class has the count of release 1.3. The core holds 256,510 placed cells without the
+taps, 117 fewer than in release 1.3, most of them the 106 delay cells that the budget repair no
+longer puts next to the lane pins once it counts each lane's mean clock behind its pin's slew.
