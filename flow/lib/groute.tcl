@@ -74,17 +74,17 @@ proc straighten_block_clock_guides {} {
     set cells [concat [list $driver_cell] $sink_cells]
     set pitch [expr {[lindex $driver_cell 3] - [lindex $driver_cell 1]}]
     set limit [expr {4 * $pitch}]
-    set x0 [expr {[tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 0}]] - $limit}]
-    set y0 [expr {[tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]] - $limit}]
-    set x1 [expr {[tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]] + $limit}]
-    set y1 [expr {[tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 3}]] + $limit}]
+    set x0 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 3}]]
     set stray 0
     set guides [$net getGuides]
     foreach guide $guides {
       set box [$guide getBox]
       set stray [expr {max($stray, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1)}]
     }
-    if {$stray <= 0} {
+    if {$stray <= $limit} {
       continue
     }
     set rows [lsort -unique [lmap cell $sink_cells {lindex $cell 1}]]
@@ -95,8 +95,6 @@ proc straighten_block_clock_guides {} {
     lassign $driver_cell cx0 cy0 cx1 cy1
     set row_y0 [lindex $rows 0]
     set row_y1 [lindex $sink_cells 0 3]
-    set row_x0 [tcl::mathfunc::min {*}[lmap cell $cells {lindex $cell 0}]]
-    set row_x1 [tcl::mathfunc::max {*}[lmap cell $cells {lindex $cell 2}]]
     set new {}
     set tech_layer [$tech findLayer M1]
     while {$tech_layer ne "NULL"} {
@@ -109,8 +107,7 @@ proc straighten_block_clock_guides {} {
       set tech_layer [$tech_layer getUpperLayer]
     }
     lappend new [list $column_layer $cx0 [expr {min($cy0, $row_y0)}] $cx1 [expr {max($cy1, $row_y1)}]]
-    lappend new [list $column_layer $cx0 $row_y0 $cx1 $row_y1]
-    lappend new [list $row_layer $row_x0 $row_y0 $row_x1 $row_y1]
+    lappend new [list $row_layer $x0 $row_y0 $x1 $row_y1]
     foreach cell [concat [list [list $cx0 $row_y0 $cx1 $row_y1]] $sink_cells] {
       lappend new [list $row_layer {*}$cell] [list $column_layer {*}$cell]
     }
@@ -123,7 +120,7 @@ proc straighten_block_clock_guides {} {
       odb::dbGuide_create $net $layer $layer [odb::new_Rect $bx0 $by0 $bx1 $by1] 0
     }
     utl::info FLW 118 [format "%s: %d straight guides in place of %d that strayed %.1f um beyond its pins' box" \
-      [$net getName] [llength $new] $count [ord::dbu_to_microns [expr {$stray + $limit}]]]
+      [$net getName] [llength $new] $count [ord::dbu_to_microns $stray]]
     incr straightened
   }
   utl::info FLW 119 "$straightened nets to block clock pins got straight guides"
