@@ -26,7 +26,10 @@ PNR_TOOL := laypnr
 # Hook scripts of the router's own commands, which the flow's scripts pick up by stage.
 # Hold repair pads only the ends that miss the margin (-hold_missed_only). By default the router
 # also keeps slack in hand at ends that meet it, which took 845 buffers at the top for one end.
-PNR_OPTIONS := PNR_HOOKS=tools/pnr_hooks PNR_OPTIONS_repair_timing_hold=-hold_missed_only
+# The crosstalk delay repair sizes cells and does nothing else (-sequence size).
+PNR_OPTIONS := PNR_HOOKS=tools/pnr_hooks PNR_OPTIONS_repair_timing_hold=-hold_missed_only \
+	PNR_OPTIONS_repair_timing_sizing="-sequence size"
+
 PNR_HOOK_FILES := $(wildcard tools/pnr_hooks/*.tcl)
 # $(call pnr,script,log,variables)
 pnr = env $(3) $(PNR_OPTIONS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
