@@ -8,6 +8,9 @@
 # (flow/lib/glitch_repair.tcl). Each level is repaired on its own extraction; the coupling to the
 # other level is left to the check.
 GLITCH_MARGIN := 10
+# Behind the glitch rounds, the level's setup at SS is repaired by sizing on the check's doubled
+# coupling (flow/lib/crosstalk_sizing.tcl), aiming at the check's own limit.
+GLITCH_DELAY_FLOOR := 0
 GLITCH_ROUNDS := 1 2 3
 GLITCH_THRESHOLDS := $(BUILD)/crosstalk/thresholds.txt
 # In the last round, a net whose driver has no size of its kind that holds the margin gets one of
@@ -33,7 +36,16 @@ $(2)/glitch/netlist-1.v: $(2)/route.odb
 	@mkdir -p $$(@D)
 	cp $(2)/route.v $$@
 
-$(2)/glitch/repair.tsv: $(foreach round,$(GLITCH_ROUNDS),$(2)/glitch/repair-$(round).tsv)
+$(2)/glitch/delay.tsv: $(2)/route.odb $(2)/glitch/route.spef $(foreach round,$(GLITCH_ROUNDS),$(2)/glitch/repair-$(round).tsv) \
+		flow/lib/crosstalk_sizing.tcl flow/lib/read_def.tcl $(6)
+	$$(call pnr,flow/lib/crosstalk_sizing.tcl,$(2)/glitch/delay.log,PLATFORM=$(PLATFORM) MACRO_LEFS='$(3)' \
+		DEF=$(2)/route.def SPEF=$(2)/glitch/route.spef MACRO_LIBS='$(firstword $(6))' DONT_USE='$(7)' \
+		SIZES='$(foreach round,$(GLITCH_ROUNDS),$(2)/glitch/repair-$(round).tsv)' HELD=$(2)/route.held \
+		SDC=constraints/$(if $(filter top,$(1)),$(TOP),$(LANE))_func.sdc FLOOR=$(GLITCH_DELAY_FLOOR) OUTPUT=$$@.new)
+	grep 'FLW-0122' $(2)/glitch/delay.log
+	mv $$@.new $$@
+
+$(2)/glitch/repair.tsv: $(foreach round,$(GLITCH_ROUNDS),$(2)/glitch/repair-$(round).tsv) $(2)/glitch/delay.tsv
 	cat $$^ > $$@
 
 $(foreach round,$(GLITCH_ROUNDS),$(eval $(call glitch_round,$(1),$(2),$(4),$(5),$(6),$(7),$(round))))

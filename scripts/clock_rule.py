@@ -60,7 +60,7 @@ def read_net(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--rule", required=True)
+    parser.add_argument("--rule", required=True, nargs="+", help="rules, each defined, one of which every net above the registers carries")
     parser.add_argument("--ports", nargs="+", default=["clk"])
     parser.add_argument("--taper-limit", type=float, default=0.10, help="share of ruled wire written as taper")
     args = parser.parse_args()
@@ -93,7 +93,8 @@ def main():
         for pin in pins:
             driven[pin] = name
 
-    verdict(any(line.strip() == f"- {args.rule}" for line in rules), f"{args.rule} is defined")
+    for rule in args.rule:
+        verdict(any(line.strip() == f"- {rule}" for line in rules), f"{rule} is defined")
 
     # Clock network from the ports, through buffers, inverters and clock gates
     queue = [net for net, (pins, *_) in nets.items() if any(pin == ("PIN", port) for pin in pins for port in args.ports)]
@@ -119,11 +120,12 @@ def main():
         else:
             above.append(net)
 
-    missing = [net for net in above if nets[net][1] != args.rule]
+    named = " or ".join(args.rule)
+    missing = [net for net in above if nets[net][1] not in args.rule]
     verdict(bool(above) and not missing, f"{len(above) - len(missing)} of {len(above)} clock nets above the registers "
-            f"carry {args.rule}" + (f", not {' '.join(missing[:5])}" if missing else ""))
-    ruled = sum(nets[net][2] for net in above if nets[net][1] == args.rule)
-    tapered = sum(nets[net][3] for net in above if nets[net][1] == args.rule)
+            f"carry {named}" + (f", not {' '.join(missing[:5])}" if missing else ""))
+    ruled = sum(nets[net][2] for net in above if nets[net][1] in args.rule)
+    tapered = sum(nets[net][3] for net in above if nets[net][1] in args.rule)
     share = tapered / ruled if ruled else 1.0
     verdict(ruled > 0 and share <= args.taper_limit, f"{tapered / units:.0f} of {ruled / units:.0f} um of ruled clock wire "
             f"written as taper ({100 * share:.1f}%, limit {100 * args.taper_limit:.0f}%)")

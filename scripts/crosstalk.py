@@ -1184,12 +1184,31 @@ def slack(args):
 # smallest drive of its kind and threshold whose bound holds the margin at both corners, or else
 # to the one that lowers the bound most. With --buffers, a net whose driver has no such size gets
 # the smallest buffer of the driver's threshold that holds the margin, at the driver, where that
-# lowers the bound more. Ports, blocks, registers and the cells that the flow holds keep their
-# drivers.
+# lowers the bound more. Ports, blocks and the cells that the flow holds keep their drivers, and a
+# register takes only a size whose clock pin loads the tree as its own does. An input port's buffer
+# is held at the size that the budgets assume at the port, but its net may get a buffer behind it.
 FAMILY = re.compile(r"^(?P<kind>[A-Za-z0-9]+?)x(?P<size>[0-9]+)(?P<tail>f?)_ASAP7_75t_(?P<vt>L|SL)$")
-# Registers, latches and clock gates keep their size and get no buffer: their clock pins load the
-# clock trees, which are balanced before the repair.
+# Latches and clock gates keep their size and get no buffer, since the trees are balanced before
+# the repair. A register may take a stronger size whose clock pin capacitance is within
+# REGISTER_CLOCK_LOAD of its own at both corners (SDFHx2 and x3 are 2% under x1, x4 is 31% over),
+# but never a buffer, which would add a cell for each of the spine's many register victims.
 CLOCKED = ("SDF", "DFF", "DHL", "DLL", "ICG", "ASYNC")
+REGISTERS = ("SDF", "DFF")
+REGISTER_CLOCK_LOAD = 0.05
+
+
+def same_clock_load(cells, master, other):
+    for corner in cells:
+        pins = [pin for pin, data in cells[corner][master].items() if pin in ("CLK", "CLKN")]
+        if not pins:
+            return False
+        for pin in pins:
+            own = cells[corner][master][pin]["capacitance"]
+            if pin not in cells[corner][other] or own <= 0:
+                return False
+            if abs(cells[corner][other][pin]["capacitance"] - own) > REGISTER_CLOCK_LOAD * own:
+                return False
+    return True
 
 
 def sizes_of(cells, master, pin, barred):
@@ -1270,6 +1289,8 @@ def repair(args):
             net.driver = (kind, name, changed[name], pin)
         net.receivers = [(path, pin, changed.get(path, cell)) for path, pin, cell in net.receivers]
     drivers = {name: driver_name(net) for name, net in nets.items()}
+    port_buffers = {path for net in nets.values() if any(direction == "I" for _, direction in net.ports)
+                    for path, _, _ in net.receivers}
 
     def worst(net):
         rows = [glitch(net, corner, cells[corner], lambda name: slews[corner].get(drivers.get(name)),
@@ -1303,14 +1324,18 @@ def repair(args):
             continue
         victims += 1
         kind, name, cell, pin = net.driver
-        if kind == "cell" and (name in held or cell.startswith(CLOCKED)):
+        register = kind == "cell" and cell.startswith(REGISTERS)
+        port_buffer = kind == "cell" and name in held and name in port_buffers
+        if kind == "cell" and ((name in held and not port_buffer) or (cell.startswith(CLOCKED) and not register)):
             kept.append((net.name, name, cell, before))
             continue
-        candidates = sizes_of(cells["ss"], cell, pin, args.dont_use) if kind == "cell" else []
+        candidates = sizes_of(cells["ss"], cell, pin, args.dont_use) if kind == "cell" and not port_buffer else []
         candidates = [size for size in candidates if size in cells["ff"]]
+        if register:
+            candidates = [size for size in candidates if same_clock_load(cells, cell, size)]
         best = first_holding(net, candidates, lambda size: (kind, name, size, pin))
         if kind == "cell" and args.buffers and (best is None or best[1] < margin) and cell in cells["ss"] \
-                and not cell.startswith("vrf_lane"):
+                and not cell.startswith("vrf_lane") and not register:
             # no size of its kind holds the margin: a buffer at the driver takes the net over
             vt = cell.rsplit("_", 1)[-1]
             found = first_holding(net, [b for b in args.buffers if b.endswith("_" + vt)],

@@ -4,7 +4,19 @@
 # the nets whose driver has no size that holds the margin get a buffer at the driver. Both are
 # kept from later repairs, and the slew and load limits are repaired again behind them. Cells that
 # the flow keeps as they are (port buffers, the trunk) keep their size, and later rounds' rows for
-# them are passed over. A row whose cell is no longer the one it names stops the stage.
+# them are passed over, but an input port's buffer may get a buffer behind it. A row whose cell is
+# no longer the one it names stops the stage.
+
+# A cell whose input is on a port's net
+proc port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc apply_glitch_sizes {path} {
   set chip [ord::get_db_block]
   set sized 0
@@ -23,10 +35,10 @@ proc apply_glitch_sizes {path} {
         close $channel
         utl::error FLW 103 "glitch buffers: no net $net"
       }
-      # a driver that the flow holds keeps its net as it is; one that an earlier round sized lets
-      # the buffer in
+      # a driver that the flow holds keeps its net as it is; one that an earlier round sized, or an
+      # input port's buffer, lets the buffer in
       set held [$chip findInst $driver]
-      if {$held ne "NULL" && [$held isDoNotTouch] && ![dict exists $ours $driver]} {
+      if {$held ne "NULL" && [$held isDoNotTouch] && ![dict exists $ours $driver] && ![port_buffer $held]} {
         incr kept
         continue
       }

@@ -35,6 +35,7 @@ set block_clock_guides {M4 M5}
 # CLOCK TRUNK
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 75.0                    ;# longest wire between trunk buffers
+set trunk_spacing 4                     ;# times each layer's spacing, on the trunk's nets
 
 # PLACEMENT
 set place_density 0.55

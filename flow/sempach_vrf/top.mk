@@ -138,7 +138,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
 	cat $(TOP_BUILD)/eco_before_repair.timing.rpt $(TOP_BUILD)/final.timing.rpt
 	test -s $(TOP_BUILD)/final.def
 	! awk '/^NETS /,/^END NETS/' $(TOP_BUILD)/final.def | grep -E $(TOP_WIRE_OFF_LAYERS)
-	python3 scripts/clock_rule.py $(TOP_BUILD)/final.def --rule $(CLOCK_RULE) --ports clk pclk
+	python3 scripts/clock_rule.py $(TOP_BUILD)/final.def --rule $(CLOCK_RULE) clock_trunk_space --ports clk pclk
 
 $(TOP_BUILD)/final.taps.rpt: $(TOP_BUILD)/final.odb flow/$(TOP)/tap_report.tcl flow/$(TOP)/taps.tcl flow/lib/signoff_extract.tcl flow/lib/read_def.tcl
 	$(call pnr,flow/$(TOP)/tap_report.tcl,$(TOP_BUILD)/tap_report.log,$(TOP_PNR_ENV) OPENROAD_EXE=$(OPENROAD))
