@@ -858,7 +858,7 @@ ECO stage holds its nets at the lane pins to the lane budgets' minima (``LANE BU
 the lane's mean clock arrival, which it takes as the clock pin's arrival plus the mean behind the
 pin that the lane's views stage tabulates by the slew at the lane's clock port, read at the pin's
 own slew. It puts ``BUFx2`` cells next to the pin until both corners clear the minimum by 3 ps
-(30 ps for the scan inputs, see below). On the top of release 1.4 it put 126 cells on 126 nets.
+(30 ps for the scan inputs, see below). On the top of release 1.5 it put 132 cells on 128 nets.
 It holds the maxima too: a net over
 its maximum has the cells of its worst path in the top sized up, and where no cell on that path
 may be sized, as behind the fixed port buffers of the pipe inputs, the stage stops with an error

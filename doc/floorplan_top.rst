@@ -230,9 +230,12 @@ pair 0 at SS.
      - the pair's two lane clock pins
 
 All are BUFx12f cells, fixed and kept from resizing. Each tap already drives its two lane clock
-pins. The spine's registers stay on the root net until the tree stage. The trunk's nets are
-routed at twice each layer's spacing, as are all clock nets above the registers (Lane floorplan,
-Clock routing rule).
+pins. The spine's registers stay on the root net until the tree stage. The trunk's nets from the
+root to the branches are routed at four times each layer's spacing (``clock_trunk_space``), since
+they run 70 to 140 um on M7 beside the spine's buses and their coupling made most of the spread
+between the early and the late clock at every register on the crosstalk check
+(``runs/trunk_spacing.rst``). The taps' nets and all other clock nets above the registers take
+twice the spacing (Lane floorplan, Clock routing rule).
 
 Clock tree
 ----------
@@ -347,7 +350,7 @@ gcells, and whose guides stray more than four gcells beyond the box of its pins,
 the driver's gcell, a column on M5 to the pins' row and that row on M4, the pins' layer. It does so
 after the first global route and again after the incremental one that ends the stage. Each pair's
 leaf then runs straight across the spine on M6, and the four leaves reach their two lane pins each
-at 308 to 320 ps with a slew of 24 to 35 ps at SS on the ECO stage's extraction.
+at 305.8 to 308.8 ps with a slew of 22.5 to 28.0 ps at SS on the ECO stage's extraction.
 
 Detailed routing follows only a global route whose worst setup slack is within 20 ps and whose hold
 slack is within 15 ps (5 ps beyond the 10 ps that the repair there leaves to the ECO stage).
@@ -366,12 +369,16 @@ and sign-off are made. It loads the extracted wires for SS and FF and then makes
 * The registers behind the link, load and store data and scan ports are held within 20 ps of the
   mean clock arrival at the top's registers, against sign-off's limit of 5% of the period
   (52.1 ps). The tree builder balances each tap's sinks to its 30 ps target but not every leaf
-  against that mean, and on the release build the earliest port register came 64.4 ps ahead of
-  it, behind leaves of pair 1's tap among others. A leaf whose port registers come more than
+  against that mean, and on the release build the earliest port register came 43.2 ps ahead of
+  it. A leaf whose port registers come more than
   20 ps early gets a ``BUFx4`` ahead of it on the clock rule, a round at a time, and the stage
-  stops with an error after eight rounds. The release build took two rounds and 16 buffers on 8
-  leaves, which left the earliest 17.3 ps ahead. The step stands here rather than in the tree
+  stops with an error after eight rounds. The release build took two rounds of buffers, 11 in all,
+  which left the earliest 16.9 ps ahead. The step stands here rather than in the tree
   stage, where the same buffers changed every later repair.
+* The drivers that the glitch repair sized and the nets that it buffered between the route and
+  this stage take their change, and so do the cells that the sizing on the crosstalk check's
+  doubled coupling sized behind it (``runs/glitch_repair.rst``, ``runs/trunk_spacing.rst``).
+  Later repairs keep them.
 * Every net at a lane pin with a budget in the lane's functional constraints is held to it
   (``LANE BUDGETS`` in ``flow/sempach_vrf/eco.tcl``). The stage computes the time outside the lane
   as the budget check does, from the lane's mean clock arrival, with the period and uncertainties

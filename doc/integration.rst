@@ -5,36 +5,41 @@ Sempach-VRF is handed to chip integration as one hard block, ``sempach_vrf``, of
 It holds eight placements of one lane partition, ``vrf_lane``, in four mirrored pairs along a
 vertical spine, and needs no separate handling of the lanes at the chip level.
 
-These notes describe release 1.4, commit ``25c9725``. ``make signoff`` from a clean checkout of
-that commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
-``sempach_vrf``. The own checks on the runs' netlists, parasitics and layouts ended with 14 passed
-and 3 failed. The three failures are the crosstalk checks, which are listed open (see
-Crosstalk), and the make target therefore ended with an error. The release runs of both levels
-(``make release``, ``signoff run --release``) on the same build gave SIGNOFF PASS at each, with
-the figures within the record. The RTL is release 1.3's, and so is the lane, whose final DEF is
-the same byte for byte. The lane's sign-off figures and hand-off constraint figures are therefore
-unchanged. The constraints, the outline, the pin plan and the supply grid are unchanged as well.
+These notes describe release 1.5, commit ``f6d04af``. ``make signoff`` from a clean checkout of that
+commit built both levels from RTL to GDS and gave SIGNOFF PASS at ``vrf_lane`` and at
+``sempach_vrf``, with the lock group passed at both. The own checks on the runs' netlists,
+parasitics and layouts ended with ``14 passed, 3 failed``. The three failures are the crosstalk
+checks, which are listed open (see Crosstalk), and the make target therefore ended with an error. In
+the release runs on the same build (``make release``, ``signoff run --release``) the lane gave
+SIGNOFF PASS. The top's first release run gave SIGNOFF FAIL, because one tile of its routing check
+lost its router process (exit -9) and was not checked, and ``make release`` ended with status 2. A
+second release run of the top on the same build gave SIGNOFF PASS, with the figures within the
+record (see What was run and what was not). The RTL is release 1.4's, and so is the lane, whose
+final DEF is the same byte for byte. The lane's sign-off figures and hand-off constraint figures are
+therefore unchanged. The constraints, the outline, the pin plan and the supply grid are unchanged as
+well.
 
-Release 1.4 changes the top in two ways:
+Release 1.5 changes the top in three ways:
 
-* The global route stage gives a net that feeds only lane clock pins in one row of gcells, and
-  whose guides stray more than four gcells beyond the box of its pins, straight guides: the
-  driver's gcell, a column on M5 and the pins' row on M4. The leaf net of pair 3 now runs straight
-  across the spine (see Clocks).
-* The top's ECO stage holds each lane port to its budget with the lane's mean clock arrival
-  counted as the arrival at the lane's clock pin plus the mean arrival behind the pin. The lane's
-  views stage tabulates the latter for 17 slews at the clock port, 0 to 320 ps, at each corner
-  (``vrf_lane_slow.insertion_slew`` and the others), and the repair reads the table at the pin's
-  early and late slew. On this build it put 126 delay cells for the budgets' minima and sized 13
-  delay cells on ``u_lane_7``'s inputs to plain buffers for their maximum.
+* The trunk's nets, from the ``clk`` pin down to the branch buffers, are routed at four times each
+  layer's spacing (rule ``clock_trunk_space``). The taps' nets and all other clock nets above the
+  registers stay at twice the spacing (rule ``clock_double_space``).
+* The glitch repair may size a register to a stronger size whose clock pin load is within 5% of
+  its own (``SDFHx2`` and ``SDFHx3`` in place of ``SDFHx1``), and may buffer a net behind an input
+  port buffer.
+* A sizing repair on the crosstalk check's doubled coupling runs behind the glitch rounds
+  (``flow/lib/crosstalk_sizing.tcl``), and the ECO stage applies its rows after the glitch rows.
 
-With both, every lane budget row passes at SS and FF in both modes (see What was run and what was
-not). The run record "Lane 7's clock and the lane budgets at the top" gives the cause and the
+The flat crosstalk check now counts 2,370 victims over the limit at FF and 2,266 at SS (2,477 and
+2,339 on release 1.4), with the worst at -171.1 mV (-274.7 mV). With the coupling doubled late and
+dropped early, setup at SS is -100.9 ps (-117.4 ps) and hold -88.0 ps at SS and -54.9 ps at FF
+(-192.3 and -119.2 ps). The checks still fail (see Crosstalk). The run record "The trunk's spacing
+and the crosstalk figures of release 1.5" (``runs/trunk_spacing.rst``) gives the cause and the
 trials.
 
-The lane holds 27,648 placed cells without taps and the top 35,326, with its 80 glitch buffers and
-16 clock buffers of the port registers, so the core holds 256,510. The figures below come from the
-runs of ``25c9725`` unless a row says otherwise:
+The lane holds 27,648 placed cells without taps and the top 34,691, with its 98 glitch buffers and
+11 clock buffers of the port registers, so the core holds 255,875. The figures below come from the
+runs of ``f6d04af`` unless a row says otherwise:
 
 * the sign-off runs in ``build/signoff/vrf_lane`` and ``build/signoff/sempach_vrf``
   (``report.json`` of each),
@@ -204,9 +209,10 @@ Clocks
 ``clk`` (960 MHz) enters at the top edge above the spine. A trunk down the spine feeds four taps,
 one for each pair, and each tap drives the clock pins of its two lanes, so the chip's tree sees one
 clock pin. ``pclk`` (100 MHz) is asynchronous to ``clk``. The paths between the two domains are
-held to 1 ns each way, without clock latency. The trunk, the taps and every clock net above the
-registers of both levels run at twice each layer's spacing, on a rule of their own, which keeps
-their coupling to other nets lower (Lane floorplan, section Clock routing rule).
+held to 1 ns each way, without clock latency. The taps and every clock net above the registers of
+both levels run at twice each layer's spacing, on a rule of their own, which keeps their coupling
+to other nets lower (Lane floorplan, section Clock routing rule). The trunk's nets, which run down
+the spine on M7 beside its buses, take four times the spacing.
 
 .. list-table:: Clock figures on sign-off's extraction
    :header-rows: 1
@@ -216,55 +222,64 @@ their coupling to other nets lower (Lane floorplan, section Clock routing rule).
      - SS (ps)
      - FF (ps)
    * - tap arrivals, pairs 0 to 3
-     - 282.5, 281.2, 282.2, 283.0
-     - 183.9, 183.4, 184.1, 184.3
+     - 280.6, 280.7, 279.8, 279.4
+     - 179.8, 179.9, 179.8, 179.3
    * - tap spread (limit 10)
-     - 1.8
-     - 0.9
+     - 1.3
+     - 0.7
    * - mean insertion at the lanes' registers
-     - 589.7
-     - 367.3
+     - 584.3
+     - 361.4
    * - mean insertion at the spine's registers
-     - 579.8
-     - 358.0
+     - 569.3
+     - 348.5
    * - port register skew (limit 52.1)
-     - 18.3
-     - 9.4
+     - 17.7
+     - 6.4
 
 These are from the own checks on the netlists and SPEF of the two sign-off runs
 (``build/own_routed/targets_ss.log`` and ``targets_ff.log``), and the port register skew from the
 clocks group of the top's sign-off run. The top's ECO stage extracts the routed top as sign-off
 does, with OpenROAD's extractor and the platform's via resistances
 (``flow/lib/signoff_extract.tcl``), sizes the trunk's eight buffers on that extraction and makes
-its hold repair on it. It found the taps 8.0 ps apart before the balance and left them at 282.6 to
-283.4 ps at SS and 184.2 to 184.7 ps at FF (``build/sempach_vrf/eco.log``).
+its hold repair on it. It found the taps 4.2 ps apart before the balance and left them at 279.9 to
+280.4 ps at SS and 179.3 to 179.8 ps at FF (``build/sempach_vrf/eco.log``).
 
 Sign-off holds the clock of every register behind the micro-op link, the load and store data and
 the scan ports within 5% of the period of the mean arrival at the top's registers. The tree
 builder balances each tap's sinks but not each leaf against that mean, so after the balance the
 ECO stage measures these port registers on the same extraction. Each leaf whose port registers
 come more than 20 ps ahead of the mean gets a ``BUFx4`` ahead of it, on the clock rule, and the
-step repeats until no leaf does. On this build the earliest port register came 64.4 ps ahead of
-the mean, then 42.8 ps and 17.3 ps after two rounds of 8 buffers each. The step delays early
-leaves only.
+step repeats until no leaf does. On this build the earliest port register came 43.2 ps ahead of
+the mean, then 22.8 ps after a round of 9 buffers and 16.9 ps after a round of 2. The step delays
+early leaves only.
 
-The port register buffers, the glitch sizes, the repairs behind them, the route of the 4,942 nets
+The port register buffers, the glitch sizes, the repairs behind them, the route of the 5,521 nets
 that these changed and the last round on sign-off's extraction then moved the taps to the figures
 above. ``make top-eco`` also writes the final taps on that extraction
 (``build/sempach_vrf/final.taps.rpt``), but ``make signoff`` does not build it, and the signed-off
 build has none.
 
-Lanes 6 and 7 hang on one leaf net of pair 3's tap, ``clknet_leaf_0_clock_tap_3_out``, whose
-buffer stands in the spine. The net runs from the buffer straight across the spine on M6 at
-y = 73.36 um to the clock pins of ``u_lane_6`` and ``u_lane_7`` (the top's final DEF). At SS the
-budget check puts both pins at 319.6 ps and the mean arrival at both lanes' registers at 556.4 ps,
-against 308.4 to 310.1 ps and 543.7 to 545.5 ps for lanes 0 to 5
-(``build/own_routed/budgets_func-ss.log``). The ECO stage's budget repair read the two pins at
-319.6 ps, with a slew of 30.4 to 34.9 ps, and took the lanes' mean arrival 237.9 ps behind them.
-For lanes 0 to 5 it read 308.4 to 311.3 ps, 23.6 to 27.7 ps and 236.3 to 236.5 ps
-(``build/sempach_vrf/eco.log``). The own check of the targets finds the register farthest from
-the mean arrival of the design in ``u_lane_6``, 19.1 ps after it at SS and 12.9 ps at FF, within
-the limit of 52.1 ps (``build/own_routed/targets_ss.log`` and ``targets_ff.log``).
+Each pair's two lanes hang on one leaf net of the pair's tap, whose buffer stands in the spine. The
+global route stage gives such a net straight guides when it feeds only lane clock pins in one row
+of gcells and its guides stray more than four gcells beyond the box of its pins: the driver's
+gcell, a column on M5 and the pins' row on M4. On this build it did so for pair 3's net,
+``clknet_leaf_0_clock_tap_3_out``, which runs from its buffer down a column on M7 and across the
+spine on M6 at y = 73.23 and 73.36 um to the clock pins of ``u_lane_6`` and ``u_lane_7`` (the top's
+final DEF). At SS the budget check puts the eight lane clock pins at 305.4 to 309.3 ps and the mean
+arrival at the lanes' registers at 540.4 to 544.7 ps, with lanes 6 and 7 at 305.4 and 305.9 ps
+(``build/own_routed/budgets_func-ss.log``).
+
+The top's ECO stage holds each lane port to its budget with the lane's mean clock arrival counted
+as the arrival at the lane's clock pin plus the mean arrival behind the pin. The lane's views stage
+tabulates the latter for 17 slews at the clock port, 0 to 320 ps, at each corner
+(``vrf_lane_slow.insertion_slew`` and the others), and the repair reads the table at the pin's
+early and late slew. On this build it read the eight pins at 305.8 to 308.8 ps at SS, with a slew
+of 22.5 to 28.0 ps, and took the lanes' mean arrival 236.1 to 236.5 ps behind them. It put 132
+delay cells on 128 nets for the budgets' minima and resized no cell for their maxima
+(``build/sempach_vrf/eco.log``). The own check of the targets finds the register farthest from the
+mean arrival of the design in ``u_lane_3``, 13.1 ps after it at SS and 10.5 ps at FF, within the
+limit of 52.1 ps (``build/own_routed/targets_ss.log`` and ``targets_ff.log``).
 
 Resets
 ------
@@ -433,7 +448,7 @@ The worst point of the top (13.1 mV on ``VSS``) lies in ``u_lane_7``, and that o
 in ``u_lane_2``. Both figures are estimates, because the register file macros draw what the
 lane's sign-off configuration states for them (see below).
 
-The power on the bench's workload run, at TT, is 373.4 mW, about 2.15 W/mm2. It is the average over
+The power on the bench's workload run, at TT, is 373.1 mW, about 2.15 W/mm2. It is the average over
 that run (1,852 ns, about 1,778 cycles), not a figure at full load.
 
 .. list-table:: Power on the workload run, TT (``report.json`` of both sign-off runs)
@@ -447,10 +462,10 @@ that run (1,852 ns, about 1,778 cycles), not a figure at full load.
      - 350.8
      - 43.85 mW each, from the lane's own run
    * - top's own logic
-     - 22.6
+     - 22.3
      - 6.5 mW of it in the clock network
    * - block
-     - 373.4
+     - 373.1
      -
 
 Each lane counts with the power of the lane's sign-off run, from the activity of the lane's own
@@ -474,11 +489,17 @@ between the top's wires and the lanes' from the two layouts. It judges two thing
 * setup and hold with every coupling capacitance counted twice for late arrivals and not at all
   for early ones.
 
-Both fail on release 1.4 at every level, and they are listed open. Between the route and the ECO
-stage the top's flow sizes up the driver of every net whose glitch bound on the top's own
-extraction exceeds its noise limit, and buffers the nets whose driver has no stronger size. On
-this build it sized 2,426 drivers and buffered 80 nets (``build/sempach_vrf/eco.log``). The lane
-has no such repair. On the final layouts the check reads:
+Both fail at every level, and they are listed open. Between the route and the ECO stage the top's
+flow sizes up the driver of every net whose glitch bound on the top's own extraction exceeds its
+noise limit, and buffers the nets whose driver has no stronger size, in three rounds. A register
+takes only a stronger size whose clock pin load is within 5% of its own, and no buffer. An input
+port buffer keeps the size that the budgets assume, but its net may get a buffer behind it. Behind
+the three rounds the routed top is timed at SS with the coupling doubled late and dropped early,
+and its setup is repaired by sizing alone. On the route stage's extraction this sized 33 cells and
+took the top's worst setup on the doubled coupling from -42.5 to -24.5 ps
+(``build/sempach_vrf/glitch/delay.log``). The ECO stage applied the rows of both and so sized
+2,745 drivers and buffered 98 nets (``build/sempach_vrf/eco.log``). The lane has no such repair.
+On the final layouts the check reads:
 
 .. list-table:: Crosstalk on sign-off's extraction, functional mode
    :header-rows: 1
@@ -495,36 +516,29 @@ has no such repair. On the final layouts the check reads:
      - -37.6
      - -26.5 at FF
    * - top
-     - 1,214 (930)
-     - -274.7
-     - -108.7
-     - -192.3 at SS
+     - 1,106 (858)
+     - -171.1
+     - -100.9
+     - -72.0 at SS
    * - flat
-     - 2,477 (2,339)
-     - -274.7
-     - -117.4
-     - -192.3 at SS
+     - 2,370 (2,266)
+     - -171.1
+     - -100.9
+     - -88.0 at SS
 
 The slacks count every coupling twice late and never early. The shift mode has the same worst hold
 and a positive setup slack. In the lane most of the nets over the margin are long runs between the
-macro rows behind weak drivers. At the top about a fifth of them (249 of 1,214 at FF) are outputs
-of ``SDFHx1`` flops, most of them in the load and store stages, which the repair keeps at their
-size because their clock pins load the balanced trees. The worst victim, at -274.7 mV, is one of
-these (``_03980_``, behind ``u_load_stage.stage_1_data[161]``). Most of the rest are spine nets
-behind inverters and buffers, and the repair had already sized the drivers of many of them. The
-bound takes no timing windows, so it is pessimistic wherever neighbours cannot switch together,
-but the analysis cannot show where that is. The block is closed on coupling counted once, as
-sign-off times it. Wires of the chip outside the block are not in the analysis. The run record
-"Crosstalk" gives the method and the noise margins, and the run record "Glitch repair in the flow"
-gives the repair and why the top keeps part of its victims.
-
-The new layout of the top moved the flat figures against release 1.3. The check counts 2,477
-victims over the limit at FF and 2,339 at SS (2,490 and 2,314), with the worst at -274.7 mV
-(-269.1 mV). With the coupling doubled late and dropped early, setup at SS is -117.4 ps (-104.2 ps)
-and hold -192.3 ps at SS and -119.2 ps at FF (-147.4 and -109.4 ps). The budget repair now puts 106
-fewer delay cells beside the lane pins, and the ECO stage routes again every net whose pins
-changed, so many nets away from pair 3 have new neighbours. The run record "Lane 7's clock and the
-lane budgets at the top", section Crosstalk, traces the worst victim and the worst hold path.
+macro rows behind weak drivers. At the top 82 of the 1,106 at FF are outputs of scan flops, most of
+them in the load and store stages, which the repair may size only within their clock pin load and
+never buffers. The worst victim, at -171.1 mV, is one of these (``_03952_``, behind
+``u_load_stage.stage_1_data[133]``, which the repair sized to ``SDFHx2``). Another 15 are nets
+behind input port buffers. Most of the rest are spine nets behind inverters and buffers, and the
+repair had already sized the drivers of many of them. The bound takes no timing windows, so it is
+pessimistic wherever neighbours cannot switch together, but the analysis cannot show where that is.
+The block is closed on coupling counted once, as sign-off times it. Wires of the chip outside the
+block are not in the analysis. The run record "Crosstalk" gives the method and the noise margins,
+and the run record "Glitch repair in the flow" gives the repair and why the top keeps part of its
+victims.
 
 Hand-off views
 --------------
@@ -614,13 +628,13 @@ signed-off build every file passed:
      - 662
      - 1,320
    * - ``sempach_vrf`` func
-     - +26.823
-     - +1.444
+     - +41.237
+     - +2.284
      - 4,935
      - 9,862
    * - ``sempach_vrf`` shift
-     - +307.747
-     - +1.462
+     - +286.573
+     - +2.284
      - 4,935
      - 9,858
 
@@ -640,18 +654,18 @@ What the Liberty views leave out
 * The macros' corners. Their timing model is typical only, so every arc of the lane's SS and FF
   views that passes a macro is an estimate, and the top's views inherit it.
 * The derates, on the top's clock-to-output arcs. Read back against flat timing, these arcs come
-  out 33.4 to 66.1 ps shorter at SS and 19.2 to 24.9 ps longer at FF, a ratio of about 1.05 and
+  out 32.7 to 65.8 ps shorter at SS and 18.9 to 24.4 ps longer at FF, a ratio of about 1.05 and
   0.95, so the views appear to leave out the 5% derates of the constraints. Setup at every input
   agrees with flat timing within 0.2 ps and hold within 0.4 ps. Until the views are written with
   the derates, a clock-to-output figure of the slow view should be taken 5% larger and one of the
   fast view 5% smaller.
 
 The sign-off run of the top timed the lanes through their Liberty views, not flat. Its slack
-figures (setup +28.7 ps at SS, hold +1.4 ps at FF) therefore rest on that abstract. Flat timing of
+figures (setup +45.1 ps at SS, hold +4.3 ps at FF) therefore rest on that abstract. Flat timing of
 both levels on the same netlists and SPEF meets every path in both modes: setup +22.6 ps at SS, on
-a path inside the lanes, and hold +4.1 ps at FF over the whole design, and through the lane ports
-at least +26.1 ps of setup (``alu_op_ready`` of ``u_lane_7``) and +20.0 ps of hold at FF
-(``spine_st_data`` of ``u_lane_7``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
+a path inside the lanes, and hold +4.3 ps at FF over the whole design, and through the lane ports
+at least +34.9 ps of setup (``alu_op_ready`` of ``u_lane_6``) and +26.1 ps of hold at FF
+(``alu_op_a`` of ``u_lane_6``) (``build/own_routed/flat_func.log``, ``flat_shift.log``).
 
 The views were read back as the hand-off's own check (``build/handoff/liberty_vs_flat.rst``): the
 top's abstract as a macro in a one-cell wrapper, timed with its Liberty views from the clock edge
@@ -674,76 +688,76 @@ only change in the working tree of that hand-off was the run record ``runs/signo
      - Liberty less flat
    * - pipe inputs
      - setup, SS
-     - ``alu_op_ready[7]``
-     - -12.4 (estimate)
-     - -12.3
-     - -0.1 to +0.0
+     - ``alu_op_ready[1]``
+     - -12.1 (estimate)
+     - -12.0
+     - -0.2 to +0.0
    * - pipe inputs
      - hold, FF
-     - ``alu_res_data[416]``
-     - 268.0 (estimate)
-     - 268.0
-     - -0.1 to +0.1
+     - ``alu_res_data[224]``
+     - 258.7 (estimate)
+     - 258.8
+     - -0.1 to +0.0
    * - pipe outputs
      - clock to output, max, SS
      - ``alu_res_ready[7]``
-     - 1351.7 (estimate)
-     - 1417.8
-     - -66.1 to -34.1
+     - 1346.2 (estimate)
+     - 1412.0
+     - -65.8 to -34.0
    * - pipe outputs
      - clock to output, min, FF
      - ``alu_op_a[104]``
-     - 398.6 (estimate)
-     - 378.8
-     - +19.8 to +24.9
+     - 396.1 (estimate)
+     - 376.4
+     - +19.7 to +24.4
    * - micro-op inputs
      - setup, SS
      - ``uop_valid``
-     - -145.0
-     - -144.9
-     - -0.2 to +0.1
+     - -126.4
+     - -126.5
+     - -0.1 to +0.1
    * - micro-op inputs
      - hold, FF
-     - ``uop_data[29]``
-     - 301.1
-     - 301.1
-     - -0.4 to +0.0
+     - ``uop_data[47]``
+     - 284.4
+     - 284.5
+     - -0.3 to +0.0
    * - micro-op output
      - clock to output, max, SS
      - ``uop_ready``
-     - 851.4
-     - 892.5
-     - -41.1
+     - 833.5
+     - 874.3
+     - -40.8
    * - micro-op output
      - clock to output, min, FF
      - ``uop_ready``
-     - 460.1
-     - 437.1
-     - +23.0
+     - 431.2
+     - 409.9
+     - +21.3
    * - load and store inputs
      - setup, SS
      - ``ld_valid``
-     - -208.8
-     - -208.8
-     - -0.1 to +0.0
+     - -198.7
+     - -198.7
+     - -0.1 to +0.1
    * - load and store inputs
      - hold, FF
-     - ``ld_data[419]``
-     - 300.3
-     - 300.3
-     - -0.2 to +0.0
+     - ``ld_data[412]``
+     - 287.6
+     - 287.7
+     - -0.4 to +0.0
    * - load and store outputs
      - clock to output, max, SS
      - ``st_valid``
-     - 887.1
-     - 930.0
-     - -42.9 to -33.4
+     - 841.7
+     - 882.4
+     - -40.7 to -32.7
    * - load and store outputs
      - clock to output, min, FF
-     - ``st_data[1]``
-     - 390.4
-     - 371.2
-     - +19.2 to +21.9
+     - ``st_data[144]``
+     - 383.2
+     - 364.3
+     - +18.9 to +21.5
 
 A setup figure is the time by which an input must arrive ahead of the clock edge at the ``clk`` pin
 (a negative figure allows it after the edge), and a hold figure the time for which it must be held
@@ -753,38 +767,41 @@ multicycles and bounds need constraints of their own.
 What was run and what was not
 -----------------------------
 
-Run on the build of release 1.4 (``make signoff`` from a clean checkout of ``25c9725``):
+Run on the build of release 1.5 (``make signoff`` from a clean checkout of ``f6d04af``):
 
-* the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals,
+* the sign-off runs of both levels, SIGNOFF PASS at each, with the die area goals and the lock
+  group,
 * the own checks on the sign-off runs' netlists, SPEF and layouts, which passed: the scan shift
   through all 37 chains, the four-state reset check of both levels, flat timing in both modes at
   SS and FF, the targets that sign-off does not measure, the lane budgets in all eight contexts in
   both modes at SS and FF, and each level's abstract against its pin table (662 lane pins and
   4,935 top pins in place). The check is described in the Lane port budgets note, section
-  "Checking the budgets". Every row is within budget, with a worst margin of +2.2 ps at SS
-  (``u_lane_7`` pipe input maximum in ``func``, ``u_lane_6`` spine output minimum in ``shift``)
-  and +6.1 ps at FF (``u_lane_6`` spine output minimum) (``build/own_routed/budgets_*.log``),
+  "Checking the budgets". Every row is within budget, with a worst margin of +3.8 ps at SS and
+  +8.2 ps at FF, both at the ``u_lane_6`` spine output minimum in both modes
+  (``build/own_routed/budgets_*.log``),
 * the crosstalk checks of the lane, the top and the flat design in the same run, which failed on
   glitch and on timing at all three (see Crosstalk). ``make signoff`` therefore ended with an error
   after SIGNOFF PASS at both levels,
-* the repair of the lane budgets' maxima in the top's ECO stage, which sized 13 delay cells on
-  ``u_lane_7``'s inputs to ``BUFx2``. It brought ``alu_op_ready`` from 530.3 to 493.0 ps,
-  ``alu_res_data[32]`` from 532.7 to 493.7 ps and eleven bits of ``fma_res_data`` and
-  ``alu_res_data`` from between 511.0 and 513.9 ps to between 492.9 and 494.3 ps, against their
-  maximum of 500 ps (``build/sempach_vrf/eco.log``),
+* the repair of the lane budgets in the top's ECO stage, which put 132 delay cells on 128 nets for
+  their minima and found no maximum to repair (``build/sempach_vrf/eco.log``),
 * ``make handoff THREADS=4``, which ended with status 0: the views, the hand-off SDC and its
   read-back, flat timing and budgets on the hand-off data, and the views read back (table above).
-  Its budget run on the hand-off data fails at SS in ``func``, with the spine input maxima of
-  ``u_lane_0`` and ``u_lane_1`` over by 4.6 and 5.5 ps, where sign-off's extraction leaves them
-  +14.3 and +13.6 ps. Its other three runs pass (run record "Flat timing reports and hand-off
-  checks"),
-* the keep-out queries of this note, on the top's final GDS and database,
-* ``make release``: the release runs of both levels on the same build, which ended with status 0
-  and SIGNOFF PASS at each with the figures within the record. The record is ``runs/signoff.csv``
-  as the sign-off runs of the same build had rewritten it. The verdicts were::
+  Its four budget runs on the hand-off data pass, with a worst margin of +2.7 ps at SS and +7.0 ps
+  at FF, both at the ``u_lane_6`` spine output minimum (run record "Flat timing reports and
+  hand-off checks"),
+* the keep-out queries of this note, on the top's final DEF,
+* ``make release``: the release runs of both levels on the same build, against ``runs/signoff.csv``
+  as the sign-off runs of the same build had rewritten it. It ended with status 2. The lane passed
+  with its figures within the record. The top's run passed every group but routing, where the
+  router process that checks the rules on tile 17 exited with -9, so the tile went unchecked::
 
-    SIGNOFF PASS vrf_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS sempach_vrf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vrf_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL sempach_vrf (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults
+
+* a second release run of the top on the same build, which passed the routing group (6 of 6 items)
+  and the record group (21 of 21) and gave::
+
+    SIGNOFF PASS sempach_vrf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not run or not covered:
 
@@ -795,8 +812,6 @@ Not run or not covered:
   it reads are unchanged since.
 * the derates of the top's clock-to-output arcs, which the Liberty views appear to leave out
   (see What the Liberty views leave out).
-* why the hand-off data puts the spine input maxima of ``u_lane_0`` and ``u_lane_1`` about 19 ps
-  later than sign-off's extraction does. The two rows are open on the hand-off data.
 * power at full load. The workload run does not keep every pipe busy, and the lanes count with
   their own run's average.
 * dynamic drop and electromigration. The drop analysis is static, with ideal supplies at the bump

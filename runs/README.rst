@@ -744,6 +744,111 @@ its own.
      - n/a
      - pass
      - n/a
+   * - ``trunk_spacing``, registers sized against glitches, on release 1.4's route
+     - ECO; sign-off's slack, electrical and clocks groups passed; budget check passed (+2.3 ps)
+     - +31.6
+     - 0
+     - +3.2
+     - 312 tracks
+     - 0
+     - 137,436 (79%)
+   * - ``trunk_spacing``, the trunk and upper clock nets on M8 and M9
+     - ECO (failed): 12 min-step markers on M8 after the route, 2 after the ECO route, on signal nets
+     - +33.5
+     - 0
+     - +4.2
+     - 58 tracks
+     - 12
+     - 137,441 (80%)
+   * - ``trunk_spacing``, M8 and M9 with blockages outside the clock guides
+     - ECO; no markers; dropped, since the top's routing limit is M7
+     - +29.2
+     - 0
+     - +4.2
+     - 58 tracks
+     - 0
+     - 137,476 (80%)
+   * - ``trunk_spacing``, the trunk at six times the spacing
+     - ECO; sign-off's slack, electrical and clocks groups passed; budget check failed at SS (lane 7's
+       pipe inputs 5.1 ps over their maximum)
+     - +37.4
+     - 0
+     - +1.2
+     - 306 tracks
+     - 0
+     - 137,421 (79%)
+   * - ``trunk_spacing``, six times the spacing and buffers behind input port buffers
+     - ECO; budget check failed at SS (lane 7's pipe inputs 6.1 ps over)
+     - +36.8
+     - 0
+     - +0.5
+     - 306 tracks
+     - 0
+     - 137,425 (79%)
+   * - ``trunk_spacing``, the trunk at four times the spacing
+     - ECO; budget check passed (+4.1 ps)
+     - +43.3
+     - 0
+     - +3.9
+     - 111 tracks
+     - 0
+     - 137,357 (79%)
+   * - ``trunk_spacing``, four times and buffers behind input port buffers
+     - ECO; budget check passed (+4.1 ps)
+     - +44.6
+     - 0
+     - +3.9
+     - 111 tracks
+     - 0
+     - 137,359 (79%)
+   * - ``trunk_spacing``, sizing on the doubled coupling inside the ECO stage
+     - ECO (failed): the stage's extraction no longer matched the nets that glitch buffers split
+     - n/a
+     - n/a
+     - n/a
+     - 111 tracks
+     - n/a
+     - n/a
+   * - ``trunk_spacing``, sizing on the doubled coupling behind the glitch rounds
+     - ECO; budget check passed (+3.8 ps)
+     - +44.7
+     - 0
+     - +3.9
+     - 111 tracks
+     - 0
+     - 137,363 (79%)
+   * - lane sign-off run of release 1.5 (``make signoff`` on a clean checkout of ``f6d04af``)
+     - SIGNOFF PASS; release 1.4's lane, byte for byte
+     - +11.0
+     - 0
+     - +5.1
+     - n/a
+     - pass
+     - n/a
+   * - top sign-off run of release 1.5 (the same ``make signoff``)
+     - SIGNOFF PASS; own checks 14 passed, the 3 crosstalk checks failed
+     - +45.1
+     - 0
+     - +4.3
+     - 111 tracks
+     - pass
+     - 137,363 (79%)
+   * - lane and top release runs on the same build (``make release``, ``f6d04af``)
+     - lane SIGNOFF PASS; top SIGNOFF FAIL on ``routing``, whose rule check was killed out of memory
+     - +11.0, +45.1
+     - 0
+     - +5.1, +4.3
+     - n/a
+     - pass; n/a
+     - n/a
+   * - top release run again, alone on the same build
+     - SIGNOFF PASS, figures within the record
+     - +45.1
+     - 0
+     - +4.3
+     - n/a
+     - pass
+     - n/a
 
 The clean runs of ``3465fe9`` and ``c617f08`` wrote the same DEF and netlist files at both levels,
 byte for byte. Only the bench changed between them, and with it the workload's power. The machine
@@ -811,6 +916,17 @@ folders of their own. The clean checkout stood outside the folder that holds the
 its runs gave ``lock`` as not applicable; run alone (``signoff run --only lock``) at both levels on
 a checkout of the same commit beside that folder, the group passed.
 
+Release 1.5 is ``f6d04af``: ``make signoff`` from a clean checkout took 84 min and ended with an
+error, since the three crosstalk checks of its own-check step failed. The checkout stood beside the
+folder that holds the locked limits, and the ``lock`` group passed at both levels. Its lane equals
+release 1.4's byte for byte, and its top's final DEF equals that of the last ``trunk_spacing``
+trial. The trials were built from copies of release 1.4's clean build in folders of their own.
+``make release`` on the build took 44 min: the lane's release run passed, and the top's failed its
+``routing`` group, whose rule check on one tile was killed by the kernel when it had taken 22.8 GB
+while both release runs ran side by side. The top's release run was then started again alone on
+the same build, with the same command line, and passed (56 min). ``make handoff THREADS=4`` took
+2 min.
+
 RTL freeze is declared at commit ``ce2bbee`` (the store stage with head, output and skid
 registers, and the core registers' arming after reset). The layout runs from ``49bb080`` on build
 that RTL unchanged, up to release 1.2. Releases 1.3 and 1.4 build the RTL of ``cbbce58``, whose
@@ -872,6 +988,10 @@ Notes:
   round the die's bottom edge, and the budget repair's count of a lane's mean clock, the two causes
   of release 1.3's miss of the lane budgets; the straight guides, the table of the mean arrival by
   clock slew, the trials, and the crosstalk figures that moved with the new layout.
+* ``trunk_spacing.rst``: the crosstalk check's clock spread traced to the trunk's coupling, the
+  trunk's nets at four times the spacing, registers and the nets behind input port buffers open to
+  the glitch repair, a sizing repair on the check's doubled coupling, and the trials on M8 and M9
+  and at six times the spacing that were dropped.
 * ``signoff_excerpts.rst``: generated by ``scripts/signoff_excerpts.py`` from the logs of one
   ``make signoff`` and ``make release``. The script stops with an error on a missing log, a run
   without its verdict line, an own check without its closing line or a missing release verdict;

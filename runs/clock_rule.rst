@@ -44,7 +44,9 @@ room. A trial gave the trunk's ten nets and the tap nets four times the spacing 
 at double. The trunk's coupled capacitance fell from 35.3 to 19.1 fF, but about 30 um of the
 upper branch moved off M7 onto M3 to M6, the ECO stage's balance left the taps 6.7 ps apart at
 SS and 6.5 ps at FF on sign-off's extraction, the global route ended with 23 tracks of overflow,
-and the top's final hold fell to +1.6 ps. Double spacing was kept.
+and the top's final hold fell to +1.6 ps. Double spacing was kept. Release 1.5 gives the trunk's
+nets from the root to the branches four times the spacing, with the taps left at double, for the
+crosstalk check's clock spread (``runs/trunk_spacing.rst``).
 
 Before and after
 ----------------

@@ -23,13 +23,20 @@ The step runs between the route and the ECO stage (``flow/glitch.mk``):
 - ``scripts/crosstalk.py repair`` takes every net over its limit at either corner and tries the
   stronger sizes of its driver's kind at the same threshold, smallest first, up to the first that
   holds a margin of 10 mV at both corners, or else the one that lowers the bound most. Delay cells
-  (the ``xp`` sizes), ports, the lane block, registers, latches, clock gates and the cells that the
-  flow holds (``route.held``: port buffers, the trunk, the budget pads) keep their drivers.
+  (the ``xp`` sizes), ports, the lane block, latches, clock gates and the cells that the flow holds
+  (``route.held``: port buffers, the trunk, the budget pads) keep their drivers. A register takes
+  only a size whose clock pin capacitance is within 5% of its own at both corners (``SDFHx2`` and
+  ``SDFHx3`` for ``SDFHx1``), so that the balanced trees keep their load.
 - A stronger driver gives its neighbours sharper edges. Each further round therefore times the
   netlist with the sizes so far (``scripts/crosstalk.py sized-netlist``) and sizes again. There are
   three rounds. In the last, a net whose driver has no size that holds the margin (NAND2x2, AO32x2
   and the like are the largest of their kind) gets a buffer of the driver's threshold at its
-  driver, the smallest that holds the margin.
+  driver, the smallest that holds the margin. So does a net behind an input port's buffer, which
+  keeps its size for the budgets. Registers get no buffer.
+- Behind the rounds, the routed level with their sizes is timed at SS with the coupling doubled late
+  and its setup repaired by sizing alone, aiming at the check's limit
+  (``flow/lib/crosstalk_sizing.tcl``, run record "The trunk's spacing and the crosstalk figures of
+  release 1.5"). Its rows follow the rounds' rows.
 - The top's ECO stage applies the rows of all rounds in order (``flow/lib/glitch_repair.tcl``)
   once the trunk is balanced and ahead of the lane budgets, marks the sized cells so that later
   repairs keep them, and repairs slew and load behind them. A row whose cell is not the master it
@@ -215,5 +222,5 @@ Not checked
   420 victims on the route stage's extraction. More rounds were not tried.
 - The lane is not repaired, since its views feed the top's synthesis. A lane repair that keeps the
   top's port registers within sign-off's spread was not found.
-- The delay part of the check is not repaired here. Hold with the coupling dropped early loses
-  most in the clock trees.
+- Of the delay part of the check, only setup at the top is repaired here, by sizing on the route
+  stage's layout. Hold with the coupling dropped early loses most in the clock trees.

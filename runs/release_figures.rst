@@ -1,7 +1,7 @@
 Release figures 1.0 to 1.2
 ==========================
 
-The README gives release 1.4's figures beside release 1.3's. This table keeps release 1.0's
+The README gives release 1.5's figures beside release 1.4's. This table keeps release 1.0's
 beside 1.1's, as the README gave them at release 1.1 (commit ``2cd1c41``). Each figure comes from the
 runs of its release, recorded in ``runs/signoff.csv`` at that release, unless the row says otherwise.
 
@@ -299,6 +299,85 @@ gives for the lane of 1.2 to 1.4.
    * - coverage of lines and branches
      - at least 90%
      - 99.5%, 99.4%
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 96.7%, 95%
+
+Release 1.3
+-----------
+
+The README gave the top's figures of release 1.3 (``3596487``) beside those of release 1.4 until
+release 1.5. They come from the runs of release 1.3, recorded in ``runs/signoff.csv`` at that
+release, unless the row says otherwise. The lane's figures of 1.3 are those that the README gives
+for the lane of 1.2 to 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - target
+     - limit
+     - top, 1.3
+   * - setup slack at SS, 960 MHz, 5% OCV, 30 ps uncertainty
+     - at least 0
+     - +33.8 ps
+   * - hold slack at FF, 8 ps uncertainty
+     - at least 0
+     - +3.2 ps
+   * - shift mode at 100 MHz, setup at SS and hold at FF
+     - at least 0
+     - +0.32 ns, +3.2 ps
+   * - flat timing across both levels, every port of all eight lanes, both modes and corners
+     - at least 0
+     - setup +22.6 ps at SS, hold +4.1 ps at FF
+   * - lane budgets in all eight contexts, both modes
+     - within the lane's constraints
+     - at SS, lane 7's pipe inputs 12.0 ps under their minimum (both modes) and its operand outputs 6.8 ps over their maximum (func); every row at FF, worst +6.1 ps
+   * - pins against the pin tables, on each level's abstract
+     - every pin at its place
+     - 4,935 of 4,935
+   * - crosstalk: victims over the receivers' noise margin at FF (own check)
+     - none
+     - 1,230 at the top and 2,490 flat, worst -269.1 mV
+   * - crosstalk: slack with coupling doubled late and dropped early, func, SS and FF (own check)
+     - at least 0
+     - setup -106.1 ps, hold -175.1 ps; flat -104.2 and -147.4 ps
+   * - chain of four 256-element instructions
+     - 32 cycles
+     - 32
+   * - read latency, equal in every lane
+     - at most 12 cycles
+     - 12
+   * - static IR drop per rail
+     - 0.8% lane, 2.2% top
+     - 1.88%
+   * - power at full load (the bench's workload, TT)
+     - none (0.8 W estimated)
+     - 373.47 mW with the eight lanes
+   * - cell area (standard cells)
+     - none
+     - 6,236.96 um2
+   * - SLVT share of cells
+     - at most 25%
+     - 11.6%
+   * - placed cells without taps (synthesized)
+     - 25,000 lane, 14,000 top (estimates); release 1.1's own target: 240,000 in the core
+     - 35,443 (21,641), 256,627 in the core, target missed (``runs/synthesis_count.rst``)
+   * - outline, starting utilization
+     - lane 16,100 to 16,750 um2 at 53%; top at most 177,000 um2, about 2 to 1
+     - the same
+   * - monitor keep-out
+     - 15 by 15 um, no cells, no routing below M6
+     - held
+   * - clock tap skew at the top, on sign-off's extraction
+     - within 10 ps
+     - 2.1 ps at SS, 0.4 ps at FF
+   * - router markers, DRC, LVS
+     - none
+     - 0, pass, pass
+   * - coverage of lines and branches
+     - at least 90%
+     - 99.5%, 99.5%
    * - mutants caught, all and control
      - 85% and 70%
      - 96.7%, 95%

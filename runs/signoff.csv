@@ -4,20 +4,20 @@ sempach_vrf,bench_cycles,376
 sempach_vrf,bench_read_latency_cycles,12
 sempach_vrf,bench_workload_end_ns,668
 sempach_vrf,bench_workload_start_ns,276
-sempach_vrf,cell_area_um2,6227.25
+sempach_vrf,cell_area_um2,6162.16
 sempach_vrf,core_area_um2,172876
 sempach_vrf,die_area_um2,173460
 sempach_vrf,excepted_endpoints,1589
 sempach_vrf,exceptions,22
-sempach_vrf,hold_slack_ns,0.001409
+sempach_vrf,hold_slack_ns,0.004329
 sempach_vrf,max_delays_ns,1
 sempach_vrf,multicycles,3
 sempach_vrf,period_ns,1.04167
-sempach_vrf,power_mw,373.405
-sempach_vrf,setup_slack_ns,0.02873
+sempach_vrf,power_mw,373.128
+sempach_vrf,setup_slack_ns,0.045113
 sempach_vrf,synth_cells,21641
 sempach_vrf,timed_endpoints,49006
-sempach_vrf,wire_length_um,651438
+sempach_vrf,wire_length_um,650556
 vrf_lane,bench_chain_cycles,32
 vrf_lane,bench_cycles,376
 vrf_lane,bench_read_latency_cycles,12

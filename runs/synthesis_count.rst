@@ -510,3 +510,62 @@ The glitch repair adds 80 buffers.
 Every other class has the count of release 1.3. The core holds 256,510 placed cells without the
 taps, 117 fewer than in release 1.3, most of them the 106 delay cells that the budget repair no
 longer puts next to the lane pins once it counts each lane's mean clock behind its pin's slew.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's synthesis and lane. The top is laid out again from the floorplan
+on, with the trunk's nets at four times the spacing, the glitch repair open to registers and to the
+nets behind input port buffers, and a sizing repair on the crosstalk check's doubled coupling
+(``trunk_spacing.rst``). The columns of 1.5 come from ``make cell-count`` on the top of ``make
+signoff`` on a clean checkout of ``f6d04af``. The classes that did not change are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - top, 1.4
+     - top, 1.5
+     - core, 1.4
+     - core, 1.5
+   * - logic
+     - 11,414
+     - 11,444
+     - 132,302
+     - 132,332
+   * - clock tree buffers
+     - 1,390
+     - 1,353
+     - 4,166
+     - 4,129
+   * - setup repair
+     - 5,401
+     - 4,953
+     - 25,057
+     - 24,609
+   * - slew, load and length repair
+     - 929
+     - 818
+     - 1,041
+     - 930
+   * - hold repair
+     - 1,078
+     - 985
+     - 7,654
+     - 7,561
+   * - lane budget minima
+     - 126
+     - 132
+     - 126
+     - 132
+   * - glitch buffers
+     - 80
+     - 98
+     - 80
+     - 98
+   * - **placed cells without taps**
+     - **35,326**
+     - **34,691**
+     - **256,510**
+     - **255,875**
